@@ -1,0 +1,37 @@
+# Hoshiarpur-RCA build: RTL checks, flow, sign-off and hand-off views
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_CONFIG := signoff/rca.toml
+
+.PHONY: all ci bench signoff-fast early floorplan-check model signoff clean
+
+all: ci
+
+include flow/flow.mk
+include model/model.mk
+
+# BENCH AND FRONT-END SIGN-OFF
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-fast:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# PLACED-DESIGN CHECKS
+early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+
+floorplan-check: ci-place
+	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_ODB)
+
+# CI ENTRY POINT
+ci:
+	bash scripts/ci_steps.sh
+
+# FULL SIGN-OFF, OUTSIDE CI
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/flow build/signoff

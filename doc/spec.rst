@@ -1,0 +1,220 @@
+Hoshiarpur-RCA specification
+============================
+
+Hoshiarpur-RCA attributes RoCEv2 traffic to NVMe-over-Fabrics commands for a storage network analyzer. It takes parsed
+headers and capsules from the packet parser, one 256-bit descriptor a core cycle, finds the command that each packet
+belongs to, counts its bytes, retires the command on its response capsule and streams 128-bit records to the trace
+writer. The analyzer carries two copies, one for each 800GbE capture port. The block is flat, in ASAP7, with top module
+and sign-off level ``rca``, and is closed at 1.171875 GHz in an L-shaped outline.
+
+The ports, formats, outcomes and flow control are in the interface specification (Hoshiarpur-RCA interface). This
+document covers the structure, clocking, floorplan and the sizes and margins behind them.
+
+Function
+--------
+
+We track ``NUM_QP`` = 32 queue pairs in flops. A pair holds both endpoint QPNs, an expected PSN for the host's and for the
+target's request sequence, the state of the target's current RDMA WRITE message (slot, generation, bytes, retries), and
+the head and tail of its list of outstanding RDMA READs in a shared pool of 64 read entries.
+
+Commands live in a 1,024-slot command table of four 256x128 single-port SRAM banks. The slot is ``{pair, cid[4:0]}``
+(in general k = 10 - log2(NUM_QP) CID bits), so every slot is used at 16 and at 32 pairs. The bank is slot[1:0] ^
+slot[k+1:k] and the bank address slot[9:2], so one pair's commands spread over all four banks.
+
+Keyed SGL descriptors live in a 4-way interval table of four 256x128 SRAMs, one way each, 256 sets hashed on the remote
+key. A way holds valid, the key tag, the 64-bit address, the 24-bit length, the slot and the slot's generation (125 of 128
+bits). The lookup compares the tag, the pair bits of the stored slot and the 64-bit bounds on all four ways straight
+after the SRAM read.
+
+Records go into a 64-beat two-clock FIFO of four 64x64 two-clock register files toward the trace writer.
+
+Units
+-----
+
+===================== ================================================================================
+Unit                  Function
+===================== ================================================================================
+rca_ingress           input register, skid buffer, class decode, cost and stall rule, configuration writes
+rca_qp                QPN match, PSN check, message state, read entries
+rca_capsule           command insertion and eviction, way choice and reservation
+rca_lookup            interval read, tag, pair and bounds compare, way select
+rca_update            seen-bytes read-modify-write, late check, retirement
+rca_command_table     four banks, a 12-entry write buffer each, same-slot bypass, sweep after reset
+rca_interval_table    four ways, the 8-entry write queue with forwarding
+rca_format            record packing, counters, readback, pairing into beats
+rca_record_fifo       64-beat two-clock FIFO with Gray pointers
+rca_egress            FIFO read and output skid buffer on the trace clock
+rca_clock, rca_reset  glitch-free core clock mux, test muxes, reset synchronizers and bridging
+===================== ================================================================================
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``rca_sram_256x128``,
+``rca_sram_2clk_64x64``, ``rca_clock_gate``, ``rca_clock_mux`` and ``rca_sync``. Both memories have behavioural models
+of our own with the LEF's pins, because the kit's two-clock model has other ports and its single-port model ORs writes
+into the array.
+
+Pipeline
+--------
+
+=========== =====================================================================================
+Stage       Work
+=========== =====================================================================================
+1           input register and decode
+2           QPN compare against every pair, configuration write applied
+3           PSN read, check and update, key hash, SRAM addresses
+4           interval read of four ways with queue forwarding, tag and pair compare, 64-bit subtract, registered
+5           length compare, way select, slot
+6           message state and read entry read, accumulate and write, drop decision, post to its bank
+7           bank read, skipped when the slot is in the bank's write buffer
+8           seen-bytes add with same-slot bypass, write into the write buffer, retirement, interval writes queued
+9           record packing
+10          FIFO write
+=========== =====================================================================================
+
+Each context field is read and written in one stage (PSN state in stage 3, message state and read entries in stage 6),
+so interleaved pairs need no forwarding. A first or middle packet touches no SRAM, and a message posts one update at its
+last or only packet. A response capsule reads, retires and invalidates. A command capsule reads the old slot for the alias
+check and then writes it.
+
+Latency
+~~~~~~~
+
+The capture trigger's holding buffer takes 14 core cycles, so a descriptor must reach the record FIFO within 14 cycles of
+its handshake. The ten stages give 10 cycles, and the pairing of records into beats can hold a record one more cycle
+while it waits for a partner, so the bound is 11 cycles, 3 under the limit. Reads never wait, so the count is fixed.
+
+Bank write buffers and the stall rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank does one read or one write a cycle. The read of an update happens at stage 7 without fail, because at most one
+descriptor enters a cycle. The write goes into the bank's write buffer, which is searched by slot and merged on a hit, and
+drains in cycles with no read. A slot found in the buffer skips the bank read, which leaves that cycle for draining.
+
+The buffer is sized so that full-rate one-cycle posts spread over the banks never stall. Between a descriptor's
+acceptance and its buffer write at stage 8 at most eight posting descriptors are ahead of it, all of which can land in one
+bank before it drains, so a buffer of 12 entries leaves 3 entries of working occupancy without a stall. The ingress
+lowers desc_tready when, for some bank, the occupancy plus the posting descriptors in stages 1 to 8 reaches 11. Posts that
+all go to one bank and all read it cannot exceed half rate on a single-port bank, and the rule then stalls.
+
+Interval-table writes (insertions, evictions, retirements) go into an 8-entry queue that drains in cycles with no interval
+read at stage 4. A read of a set takes queued writes to that set into account. A command capsule's free way is reserved
+from stage 4 until its insertion is queued, so two capsules in flight never take one way. A command capsule and a single
+packet RDMA WRITE take two cycles, which leaves a cycle free for the queue and the banks.
+
+Record FIFO and rates
+~~~~~~~~~~~~~~~~~~~~~
+
+At most one beat is written every two core cycles, because a beat holds two records from consecutive cycles, or one record
+and a null. That is 585.9 million beats a second in FULL and 390.6 million in HALF, against 800 million that trc_clk can
+drain, so the FIFO only fills when the trace writer stalls. Its 64 beats hold up to 128 records, and it fills in 128 core
+cycles at the worst. The write side counts a beat free once the read pointer has crossed back through two flops of the
+core clock, and the ingress stops when the free count less the descriptors in flight falls below 3, so no record is ever
+written to a full FIFO.
+
+Clocks and modes
+----------------
+
+=========== ============== ================= =========================================
+Clock       Period         Setup uncertainty Reaches
+=========== ============== ================= =========================================
+pll_a       0.853333 ns    25.6 ps           core tree in FULL, its own mux flops
+pll_b       1.28 ns        38.4 ps           core tree in HALF, its own mux flops
+trc_clk     1.25 ns        37.5 ps           trace tree
+scan_clk    10 ns          300 ps            every flop in SHIFT
+=========== ============== ================= =========================================
+
+Hold uncertainty is 8 ps for every clock.
+
+The glitch-free mux in ``rca_clock`` sits at the notch's inner corner. It gates the raw pll_a and pll_b with one
+integrated clock gate each. Each gate's enable comes from a two-flop synchronizer in its own source's domain,
+cross-coupled so that a source is enabled only after the other one's enable has been seen low. One AO222 cell forms the
+core root from the two gated clocks (test_mode low) and scan_clk (test_mode high). The core path from a PLL pin to the
+root is two cells, budgeted at 100 ps at SS, which leaves 270 ps of the 380 ps insertion limit for the tree. The four
+synchronizer flops of the mux are clocked through small test muxes off the core path, so they shift on scan_clk too. They
+take no reset. The select forces the deselected side's first stage to zero, so the pair settles from any state within two
+cycles of each source, and the selected clock runs through every core reset. trc_clk passes its own test mux near the
+south edge.
+
+=========== ======= ============================================================ ===================
+Mode        Name    Case analysis                                                Core tree carries
+=========== ======= ============================================================ ===================
+FULL        full    test_mode = 0, scan_en = 0, pll_b gate enable = 0            pll_a
+HALF        half    test_mode = 0, scan_en = 0, pll_a gate enable = 0            pll_b
+SHIFT       shift   test_mode = 1, scan_en = 1                                   scan_clk
+=========== ======= ============================================================ ===================
+
+The implementation reads one merged SDC so that one placement, tree and route serve every mode. In it the exclusivity of
+the two rates sits on generated clocks at the mux output, created once the tree is built, and never on pll_a and pll_b
+themselves, because that would drop the bounds on the mux's own synchronizers. Paths between pll_a and pll_b and between
+the core and trace domains get ``set_max_delay -ignore_clock_latency`` of at most 0.8 ns with ``set_false_path -hold``.
+
+Rate changes happen only with the link idle. A switch takes at most two cycles of the old source to close its gate and
+two of the new source to open the other, and no pulse at the core root is shorter than half a pll_a period.
+
+Resets
+~~~~~~
+
+All flops but the mux's synchronizers reset synchronously. Each reset port enters each clock domain through its own
+two-flop synchronizer. The minimum lengths, the lost records and the state kept are given in the interface specification.
+A core reset stops the FIFO's write side and a trace reset its read side. Each reset is carried into the other domain, and
+both FIFO pointers stay at zero until both sides have left reset. After a core reset the block writes zero into every
+word of the eight table SRAMs (256 cycles, all in parallel) before desc_tready rises.
+
+Floorplan
+---------
+
+The outline is a square of side S with its north-east quarter cut away for the clock generator and the port PLL. S is set
+at RTL freeze so that cells, taps and macros fill 53% of the L.
+
+=========================== ===================================================
+Item                        Area
+=========================== ===================================================
+8 x fakeram_256x128         8 x 16.72 x 84.0 um = 11,235.8 um2
+4 x fakeregfile_64x64       4 x 8.36 x 28.0 um = 936.3 um2
+standard cells and taps     7,000 um2 (planning estimate, to be measured)
+total                       19,172 um2
+L at 53%                    36,174 um2, so S = sqrt(4/3 x 36,174) = 219.6 um
+=========================== ===================================================
+
+Each leg of the L is then about 110 um wide, enough for two pin-facing pairs of 16.7 um macros with logic channels between
+them.
+
+=============================== ===============================================================================
+Region                          Contents
+=============================== ===============================================================================
+north-west quarter              interval table along the north edge as two pin-facing pairs, lookup logic below
+south-west quarter              ingress along the west edge, queue pairs in the middle, capsule and format logic,
+                                FIFO register files near the south edge, egress at the record pins
+south-east quarter              command table along the east edge as two pin-facing pairs, update logic between
+notch inner corner              rca_clock, with pll_a, pll_b, scan_clk, rate_sel and core_rst_n within 5 um
+=============================== ===============================================================================
+
+The inner corner is about equally far from the three outer corners, so the core root sits there. The descriptor pins fill
+the west edge below the north macros in the parser's bit order, and the record pins the south edge west of the
+command-table macros in the trace writer's order. Macros keep a 2 um halo and sit flush with the die edge, so that no short
+row is left without taps. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that
+join them to an M8 and M9 mesh, with the supply pins on M9. The SRAMs' M4 supply pins join the M5 and M6 straps through
+a macro grid.
+
+Budgets
+-------
+
+=============================== ==============================================================================
+Item                            Budget
+=============================== ==============================================================================
+FULL flop to flop at SS         853 ps less uncertainty, clock-to-output, setup and 5% derate, about 650 ps
+SRAM read                       218 ps typical view with 10% derate, 240 ps
+Descriptor input                384 ps FULL, 576 ps HALF, minimum 0, from the mean clock arrival
+Record output                   500 ps on trc_clk, minimum 0
+Core insertion at SS            mux cells 100 ps, tree 270 ps, of 380 ps
+Power in FULL                   SRAMs 28.8 mW by assumption plus logic, IR drop at most 3% on each rail
+Placed slack                    no worse than -43 ps in FULL and -64 ps in HALF (5% of the period)
+=============================== ==============================================================================
+
+The whole IR-drop budget of 3% belongs to this level, since the block is flat.
+
+Verification
+------------
+
+The reference model (``model/rca_model.py``) follows the interface specification at transaction level and generates the
+bench's cases. The self-checking bench compares every record with the model's, in order. Two Murphi models run under
+``make model``, outside CI: one of the protocol's messages and one of the pipeline, cycle by cycle.
