@@ -1,0 +1,122 @@
+# CLOCKS
+create_clock -name pll_a -period 853.333 [get_ports pll_a]
+create_clock -name pll_b -period 1280 [get_ports pll_b]
+create_clock -name trc_clk -period 1250 [get_ports trc_clk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 25.6 [get_clocks pll_a]
+set_clock_uncertainty -setup 38.4 [get_clocks pll_b]
+set_clock_uncertainty -setup 37.5 [get_clocks trc_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# CORE ROOT
+# The root cell passes pll_a, pll_b or scan_clk, never two at once. Once the
+# tree is built, each source gets a generated clock at the root and only those
+# are made exclusive, so the mux's own synchronizers on pll_a and pll_b keep
+# their bounds. The tree builder stops on two generated clocks on one pin
+# (CTS-0114), so they are not created before.
+set core_full pll_a
+set core_half pll_b
+set core_shift scan_clk
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
+    set root [get_pins u_clock.u_root/Y]
+    create_generated_clock -name core_full -source [get_ports pll_a] -master_clock pll_a -combinational $root
+    create_generated_clock -name core_half -source [get_ports pll_b] -master_clock pll_b -combinational -add $root
+    create_generated_clock -name core_shift -source [get_ports scan_clk] -master_clock scan_clk -combinational -add $root
+    # Only one source passes the root at a time.
+    set_clock_groups -physically_exclusive -group core_full -group core_half -group core_shift
+    set_clock_uncertainty -setup 25.6 [get_clocks core_full]
+    set_clock_uncertainty -setup 38.4 [get_clocks core_half]
+    set_clock_uncertainty -setup 300 [get_clocks core_shift]
+    set_clock_uncertainty -hold 8 [get_clocks {core_full core_half core_shift}]
+    set_propagated_clock [all_clocks]
+    set core_full core_full
+    set core_half core_half
+    set core_shift core_shift
+}
+
+# TEST CLOCK
+# test_mode is left free here so that shift paths get hold repair. It is static,
+# so scan_clk never launches or captures against a functional clock.
+set_clock_groups -logically_exclusive -group [get_clocks [list scan_clk $core_shift]] \
+    -group [get_clocks [list pll_a pll_b trc_clk $core_full $core_half]]
+
+# MUX SYNCHRONIZERS
+# pll_a and pll_b meet in the glitch-free mux's cross-coupled enable
+# synchronizers, and before the tree is built also across the whole core. Their
+# edges have no fixed relation, so the paths are bounded in delay and their
+# hold check is dropped.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pll_a] -to [get_clocks pll_b]
+set_false_path -hold -from [get_clocks pll_a] -to [get_clocks pll_b]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pll_b] -to [get_clocks pll_a]
+set_false_path -hold -from [get_clocks pll_b] -to [get_clocks pll_a]
+
+# CORE AND TRACE
+# trc_clk is asynchronous to the core clock. The record FIFO's Gray pointers
+# and the reset bridge cross through synchronizers, and the bound keeps the
+# bits of a pointer within one period of either clock.
+set core_clocks [get_clocks [list $core_full $core_half]]
+set_max_delay 800 -ignore_clock_latency -from $core_clocks -to [get_clocks trc_clk]
+set_false_path -hold -from $core_clocks -to [get_clocks trc_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks trc_clk] -to $core_clocks
+set_false_path -hold -from [get_clocks trc_clk] -to $core_clocks
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {desc_tvalid desc_tdata* rec_tready}]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# DESCRIPTOR BUS
+# Both rates are timed together, each against its own core clock.
+set desc_inputs [get_ports {desc_tvalid desc_tdata*}]
+set outside [at_mean_arrival $core_full]
+set_input_delay {*}$outside -max 384 $desc_inputs
+set_input_delay {*}$outside -min 0 $desc_inputs
+set_output_delay {*}$outside -max 384 [get_ports desc_tready]
+set_output_delay {*}$outside -min 0 [get_ports desc_tready]
+set outside [at_mean_arrival $core_half]
+set_input_delay {*}$outside -max 576 -add_delay $desc_inputs
+set_input_delay {*}$outside -min 0 -add_delay $desc_inputs
+set_output_delay {*}$outside -max 576 -add_delay [get_ports desc_tready]
+set_output_delay {*}$outside -min 0 -add_delay [get_ports desc_tready]
+
+# RECORD BUS
+set rec_outputs [get_ports {rec_tvalid rec_tdata*}]
+set outside [at_mean_arrival trc_clk]
+set_input_delay {*}$outside -max 500 [get_ports rec_tready]
+set_input_delay {*}$outside -min 0 [get_ports rec_tready]
+set_output_delay {*}$outside -max 500 $rec_outputs
+set_output_delay {*}$outside -min 0 $rec_outputs
+
+# SCAN
+# Scan ports and scan_en are timed in shift alone, with 40% of the period outside.
+set scan_ports [get_ports {scan_in* scan_en}]
+set outside [at_mean_arrival $core_shift]
+set_input_delay {*}$outside -max 4000 $scan_ports
+set_input_delay {*}$outside -min 0 $scan_ports
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# test_mode changes only while every clock is stopped.
+set_false_path -from [get_ports test_mode]
+
+# ASYNCHRONOUS INPUTS
+# rate_sel and both resets have no clock outside the block. Each enters
+# through a two-flop synchronizer, so its path is bounded in delay and its
+# hold check is dropped.
+set async_inputs [get_ports {rate_sel core_rst_n trc_rst_n}]
+set_max_delay 800 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
