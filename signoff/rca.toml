@@ -41,3 +41,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched on the placed database, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock.u_sync_a.stage", "u_clock.u_sync_b.stage"]
+to = ["u_clock.u_sync_a.stage", "u_clock.u_sync_b.stage"]
+gated_by = ["rate_sel"]
+reason = "cross-coupled enables of the glitch-free mux, each gated by rate_sel, the mux's select"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+to = ["u_clock.u_sync_a.stage", "u_clock.u_sync_b.stage"]
+gated_by = ["u_clock.u_sync_a.stage", "u_clock.u_sync_b.stage"]
+reason = "rate_sel is an outside pin, changed only with the link idle, and each side takes it gated by the other side's enable"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "trc_rst_n"]
+to = ["u_reset.u_core_in_core.stage", "u_reset.u_core_in_trc.stage", "u_reset.u_trc_in_core.stage", "u_reset.u_trc_in_trc.stage"]
+reason = "each reset port enters each clock domain through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.rd_count[6]"]
+to = ["u_fifo.u_wr_gray_sync.stage", "u_fifo.u_rd_gray_sync.stage"]
+reason = "Gray pointers of the record FIFO; synthesis merges the read pointer's top Gray bit with its binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_hold_q", "u_fifo.rd_hold_q"]
+to = ["u_fifo.u_wr_hold_sync.stage", "u_fifo.u_rd_hold_sync.stage"]
+reason = "each side's hold, registered, tells the other side when both pointers may clear"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test inputs, changed only while every clock is stopped"
