@@ -1,0 +1,26 @@
+// Static 2:1 clock test multiplexer.
+module rca_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // The kit has no multiplexer cell. The select is static in every mode,
+  // so its inverter stays off the clock path and the clock sees one AO22.
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_cell (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,23 @@
+// Multi-flop synchronizer for a signal entering a clock domain.
+module rca_sync #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  // No reset, so every stage but the last feeds only the next flop
+  always_ff @(posedge clk) begin
+    stage[0] <= data_in;
+    for (int i = 1; i < STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign data_out = stage[STAGES-1];
+
+endmodule
