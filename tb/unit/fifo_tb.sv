@@ -49,9 +49,11 @@ module fifo_tb;
     .rd_data  (rd_data)
   );
 
+  // The egress is cleared by the read side's hold, so a core reset also
+  // withdraws rec_tvalid once it reaches the trace domain.
   rca_egress u_egress (
     .clk        (trc_clk),
-    .rst        (trc_rst),
+    .rst        (rd_hold),
     .rd_valid   (rd_valid),
     .rd_ready   (rd_ready),
     .rd_data    (rd_data),
@@ -116,14 +118,14 @@ module fifo_tb;
   logic         last_ready = 1'b0;
   logic [255:0] last_data = '0;
   int           stall_left = 0;
-  logic         last_trc_rst = 1'b0;
+  logic         last_rd_hold = 1'b0;
 
   always @(posedge trc_clk) begin
     if (checks_on) begin
-      if (last_trc_rst && rec_tvalid) begin
-        fail("rec_tvalid high in trace reset");
+      if (last_rd_hold && rec_tvalid) begin
+        fail("rec_tvalid high in hold");
       end
-      if (last_valid && !last_ready && !trc_rst) begin
+      if (last_valid && !last_ready && !rd_hold) begin
         if (!rec_tvalid || rec_tdata != last_data) begin
           fail("record dropped or changed while stalled");
         end
@@ -154,7 +156,7 @@ module fifo_tb;
       end
     end
     last_valid <= rec_tvalid;
-    last_trc_rst <= trc_rst;
+    last_rd_hold <= rd_hold;
     last_ready <= rec_tready;
     last_data <= rec_tdata;
     if (stall_left > 0) begin
