@@ -363,15 +363,25 @@ Resets
 All logic but the clock mux resets synchronously through a reset synchronizer in each clock domain. The core clock keeps
 running through a core reset.
 
-- Core reset alone (core_rst_n low for at least 8 core cycles and 4 trc_clk cycles): desc_tready is low from the third
+- Core reset alone (core_rst_n low for at least 8 core cycles and 8 trc_clk cycles): desc_tready is low from the third
   core edge after core_rst_n falls. The pipeline, contexts, configuration, counters, write buffers and FIFO write side
   are cleared, and the FIFO is emptied. After release the block writes every command-table and interval-table word to
   zero (256 cycles) and then raises desc_tready. Records in flight and in the FIFO are lost. rec_tvalid falls once the
   reset reaches the trace domain.
-- Trace reset alone (trc_rst_n low for at least 4 trc_clk cycles and 8 core cycles): the egress and the FIFO read side
+- Trace reset alone (trc_rst_n low for at least 8 trc_clk cycles and 8 core cycles): the egress and the FIFO read side
   are cleared and rec_tvalid is low. The core holds desc_tready low while it sees the trace reset, and records that
   reach the FIFO in that time are dropped and counted (records_dropped). Contexts, tables and configuration keep their
   state.
 - Both pointers of the FIFO are held at zero until both sides have left reset.
+- The minimum length covers the worst case of every synchronizer capturing one edge late: each side must see the other's
+  pointer at zero before it leaves its hold, which needs 4 cycles of one clock and 2 of the other (6.7 ns in FULL, 7.6 ns
+  in HALF). Eight cycles of each clock leave margin in both rates.
 
 The first descriptor offered when desc_tready rises after a reset is accepted in that cycle.
+
+Rate changes
+------------
+
+rate_sel changes only with the link idle and must then stay unchanged for at least 8 pll_b cycles (10.24 ns). The switch
+takes at most 3 cycles of the old source to close its gate and 3 of the new one to open the other. A change back within
+that time could open both gates and give pulses much shorter than half a pll_a period.
