@@ -1,0 +1,153 @@
+// Command table of four single-port banks, each behind a write buffer that merges by slot.
+module rca_command_table
+  import rca_pkg::*;
+#(
+  parameter int NUM_QP = 32
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  // SWEEP
+  input  logic                  sweep_valid,
+  input  logic [7:0]            sweep_addr,
+  // READ, STAGE 6
+  input  logic                  read_valid,
+  input  logic [SLOT_BITS-1:0]  read_slot,
+  // READ DATA, STAGE 7
+  output command_t              read_word,
+  // WRITE, STAGE 8
+  input  logic                  write_valid,
+  input  logic [SLOT_BITS-1:0]  write_slot,
+  input  command_t              write_word,
+  // STALL RULE
+  output logic [BANKS-1:0][3:0] occupancy
+);
+
+  localparam int CID_BITS = SLOT_BITS - $clog2(NUM_QP);
+  localparam int DEPTH = BANK_BUFFER_DEPTH;
+
+  logic [1:0]       read_bank;
+  logic [7:0]       read_addr;
+  logic [1:0]       write_bank;
+  logic [7:0]       write_addr;
+  logic [1:0]       held_bank;
+  logic [7:0]       held_addr;
+  logic [127:0]     sram_rdata [BANKS];
+  command_t         bank_word [BANKS];
+
+  // SLOT TO BANK
+  // The bank hashes in the low pair bits so that one pair's commands use every bank.
+  assign read_bank = read_slot[1:0] ^ read_slot[CID_BITS+1:CID_BITS];
+  assign read_addr = read_slot[9:2];
+  assign write_bank = write_slot[1:0] ^ write_slot[CID_BITS+1:CID_BITS];
+  assign write_addr = write_slot[9:2];
+
+  // STAGE 7 ADDRESS
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      held_bank <= read_bank;
+      held_addr <= read_addr;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic             here;
+    logic             buffer_hit;
+    logic             read_port;
+    logic             drain_block;
+    logic             port_free;
+    logic             drain_valid;
+    logic [7:0]       drain_addr;
+    logic [COMMAND_BITS-1:0] drain_data;
+    logic [DEPTH-1:0] entry_valid;
+    logic [7:0]       entry_addr [DEPTH];
+    logic [COMMAND_BITS-1:0] entry_data [DEPTH];
+    logic [3:0]       count;
+    logic             enable;
+    logic             write;
+    logic [7:0]       addr;
+    logic [127:0]     wdata;
+    logic [COMMAND_BITS-1:0] held_data;
+    logic             held_hit;
+
+    // STAGE 6 PORT CHOICE
+    // A slot already in the buffer skips the bank read, which frees the cycle for draining.
+    assign here = read_valid && read_bank == 2'(b);
+
+    always_comb begin
+      buffer_hit = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (entry_valid[i] && entry_addr[i] == read_addr) begin
+          buffer_hit = 1'b1;
+        end
+      end
+    end
+
+    assign read_port = here && !buffer_hit;
+    assign drain_block = here && count != '0 && drain_addr == read_addr;
+    assign port_free = !sweep_valid && !read_port;
+
+    rca_write_queue #(
+      .DEPTH     (DEPTH),
+      .ADDR_BITS (8),
+      .DATA_BITS (COMMAND_BITS)
+    ) u_buffer (
+      .clk         (clk),
+      .rst         (rst),
+      .write_valid (write_valid && write_bank == 2'(b)),
+      .write_addr  (write_addr),
+      .write_data  (write_word),
+      .port_free   (port_free),
+      .drain_block (drain_block),
+      .drain_valid (drain_valid),
+      .drain_addr  (drain_addr),
+      .drain_data  (drain_data),
+      .entry_valid (entry_valid),
+      .entry_addr  (entry_addr),
+      .entry_data  (entry_data),
+      .count       (count)
+    );
+
+    assign occupancy[b] = count;
+
+    // SRAM PORT
+    assign enable = sweep_valid || read_port || drain_valid;
+    assign write = sweep_valid || !read_port;
+    assign addr = sweep_valid ? sweep_addr : (read_port ? read_addr : drain_addr);
+    assign wdata = sweep_valid ? '0 : 128'(drain_data);
+
+    rca_sram_256x128 u_sram (
+      .clk   (clk),
+      .enable(enable),
+      .write (write),
+      .addr  (addr),
+      .wdata (wdata),
+      .rdata (sram_rdata[b])
+    );
+
+    // STAGE 7 BUFFER SEARCH
+    always_comb begin
+      held_hit = 1'b0;
+      held_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (entry_valid[i] && entry_addr[i] == held_addr) begin
+          held_hit = 1'b1;
+          held_data = held_data | entry_data[i];
+        end
+      end
+    end
+
+    assign bank_word[b] = held_hit ? command_t'(held_data) : command_t'(sram_rdata[b][COMMAND_BITS-1:0]);
+  end
+
+  // STAGE 7 DATA
+  // Only the addressed bank's word is used; the others are don't-care.
+  always_comb begin
+    read_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (held_bank == 2'(b)) begin
+        read_word = bank_word[b];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,237 @@
+// Descriptor input register, decode, flow control and the table sweep after reset.
+module rca_ingress
+  import rca_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  // DESCRIPTOR PORT
+  input  logic                  desc_tvalid,
+  output logic                  desc_tready,
+  input  logic [255:0]          desc_tdata,
+  // FLOW CONTROL INPUTS
+  input  logic                  wr_hold,
+  input  logic [6:0]            fifo_free,
+  input  logic [1:0]            records_written,
+  input  logic [BANKS-1:0][3:0] bank_occupancy,
+  input  logic [3:0]            queue_occupancy,
+  input  pipe_t                 s8,
+  input  pipe_t                 s9,
+  // PIPELINE
+  output pipe_t                 s2,
+  output logic [3:0]            now,
+  // SWEEP
+  output logic                  sweep_valid,
+  output logic [SET_BITS-1:0]   sweep_addr
+);
+
+  logic        accept;
+  logic [3:0]  kind;
+  logic [7:0]  opcode;
+  logic [1:0]  capsule;
+  logic        send;
+  logic        double_cost;
+  logic        configuration;
+  logic        posting;
+  logic [1:0]  interval_weight;
+  logic [3:0]  hold;
+  logic [3:0]  hold_next;
+  logic [4:0]  in_flight;
+  logic [3:0]  posting_count;
+  logic [4:0]  weight_count;
+  logic [1:0]  weight_leaving;
+  logic        credit_ok;
+  logic        buffer_ok;
+  logic        queue_ok;
+  logic        s1_valid;
+  descriptor_t s1_desc;
+  logic [3:0]  s1_stamp;
+  logic        s1_posting;
+  logic [1:0]  s1_weight;
+  logic [3:0]  s1_kind;
+  logic [7:0]  s1_opcode;
+  logic [1:0]  s1_capsule;
+  pipe_t       decoded;
+
+  // PORT DECODE
+  // Cost and stall weights are taken from the port so that the ready register
+  // sees the descriptor in its own handshake cycle.
+  assign accept = desc_tvalid && desc_tready;
+  assign kind = desc_kind(desc_tdata);
+  assign opcode = desc_opcode(desc_tdata);
+  assign capsule = desc_capsule(desc_tdata);
+  assign send = kind == KIND_PACKET && opcode == OP_SEND_ONLY;
+  assign double_cost = (send && capsule == CAPSULE_COMMAND) || (kind == KIND_PACKET && opcode == OP_WRITE_ONLY);
+  assign configuration = kind == KIND_CONFIG;
+
+  // Every READ RESPONSE counts as posting, because any of them can close a read.
+  assign posting = (send && (capsule == CAPSULE_COMMAND || capsule == CAPSULE_RESPONSE))
+                   || (kind == KIND_PACKET && (opcode == OP_WRITE_LAST || opcode == OP_WRITE_ONLY
+                       || opcode == OP_READ_RESPONSE_FIRST || opcode == OP_READ_RESPONSE_MIDDLE
+                       || opcode == OP_READ_RESPONSE_LAST || opcode == OP_READ_RESPONSE_ONLY));
+
+  always_comb begin
+    interval_weight = 2'd0;
+    if (send && capsule == CAPSULE_COMMAND) begin
+      interval_weight = 2'd2;
+    end else if (send && capsule == CAPSULE_RESPONSE) begin
+      interval_weight = 2'd1;
+    end
+  end
+
+  // INPUT REGISTER
+  // The pipeline never stalls, so an accepted descriptor always moves on and
+  // the input register needs no skid entry behind it.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      s1_desc <= desc_tdata;
+      s1_stamp <= now;
+      s1_posting <= posting;
+      s1_weight <= interval_weight;
+    end
+    s1_valid <= !rst && accept;
+  end
+
+  // STAGE 1 DECODE
+  assign s1_kind = desc_kind(s1_desc);
+  assign s1_opcode = desc_opcode(s1_desc);
+  assign s1_capsule = desc_capsule(s1_desc);
+
+  always_comb begin
+    decoded = '0;
+    decoded.valid = 1'b1;
+    decoded.desc = s1_desc;
+    decoded.stamp = s1_stamp;
+    decoded.posting = s1_posting;
+    decoded.interval_weight = s1_weight;
+    decoded.kind_packet = s1_kind == KIND_PACKET;
+    decoded.kind_config = s1_kind == KIND_CONFIG;
+    decoded.kind_readback = s1_kind == KIND_READBACK;
+    decoded.op_send = s1_opcode == OP_SEND_ONLY;
+    decoded.op_write_first = s1_opcode == OP_WRITE_FIRST;
+    decoded.op_write_middle = s1_opcode == OP_WRITE_MIDDLE;
+    decoded.op_write_last = s1_opcode == OP_WRITE_LAST;
+    decoded.op_write_only = s1_opcode == OP_WRITE_ONLY;
+    decoded.op_read_request = s1_opcode == OP_READ_REQUEST;
+    decoded.op_read_response = s1_opcode == OP_READ_RESPONSE_FIRST || s1_opcode == OP_READ_RESPONSE_MIDDLE
+                               || s1_opcode == OP_READ_RESPONSE_LAST || s1_opcode == OP_READ_RESPONSE_ONLY;
+    decoded.op_response_closing = s1_opcode == OP_READ_RESPONSE_LAST || s1_opcode == OP_READ_RESPONSE_ONLY;
+    decoded.capsule_command = s1_capsule == CAPSULE_COMMAND;
+    decoded.capsule_response = s1_capsule == CAPSULE_RESPONSE;
+    decoded.config_global = s1_kind == KIND_CONFIG && s1_opcode == REG_GLOBAL;
+    decoded.config_pair = s1_kind == KIND_CONFIG && s1_opcode == REG_PAIR;
+    decoded.config_clear = s1_kind == KIND_CONFIG && s1_opcode == REG_CLEAR;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2 <= decoded;
+    end
+    s2.valid <= !rst && s1_valid;
+  end
+
+  // ACCEPT CYCLE COUNT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= '0;
+    end else begin
+      now <= now + 4'd1;
+    end
+  end
+
+  // COST
+  // A descriptor of cost 2 holds the input for one more cycle, a
+  // configuration write for eleven.
+  always_comb begin
+    if (accept && configuration) begin
+      hold_next = 4'd11;
+    end else if (accept && double_cost) begin
+      hold_next = 4'd1;
+    end else if (hold != '0) begin
+      hold_next = hold - 4'd1;
+    end else begin
+      hold_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= '0;
+    end else begin
+      hold <= hold_next;
+    end
+  end
+
+  // FIFO CREDIT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 5'(accept) - 5'(records_written);
+    end
+  end
+
+  assign credit_ok = {1'b0, fifo_free} >= 8'(in_flight) + 8'(CREDIT_MARGIN);
+
+  // BANK WRITE BUFFERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      posting_count <= '0;
+    end else begin
+      posting_count <= posting_count + 4'(accept && posting) - 4'(s8.valid && s8.posting);
+    end
+  end
+
+  always_comb begin
+    buffer_ok = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      if (5'(bank_occupancy[b]) + 5'(posting_count) >= 5'(BANK_STALL_LEVEL)) begin
+        buffer_ok = 1'b0;
+      end
+    end
+  end
+
+  // INTERVAL WRITE QUEUE
+  // A command capsule queues its invalidation at stage 8 and its insertion at
+  // stage 9, so its second unit is released one stage later.
+  assign weight_leaving = 2'(s8.valid && s8.interval_weight != '0)
+                          + 2'(s9.valid && s9.interval_weight == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weight_count <= '0;
+    end else begin
+      weight_count <= weight_count + 5'(accept ? interval_weight : 2'd0) - 5'(weight_leaving);
+    end
+  end
+
+  assign queue_ok = 5'(queue_occupancy) + weight_count < 5'(QUEUE_STALL_LEVEL);
+
+  // READY
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_tready <= 1'b0;
+    end else begin
+      desc_tready <= !sweep_valid && !wr_hold && hold_next == '0 && credit_ok && buffer_ok && queue_ok;
+    end
+  end
+
+  // SWEEP
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_valid <= 1'b1;
+      sweep_addr <= '0;
+    end else if (sweep_valid) begin
+      sweep_valid <= sweep_addr != '1;
+      sweep_addr <= sweep_addr + 8'd1;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(desc_tready && sweep_valid));
+      assert (posting_count <= 4'd8);
+    end
+  end
+
+endmodule

@@ -1,0 +1,713 @@
+// Queue-pair contexts: QPN match, sequence check, write-message state and outstanding reads.
+module rca_qp
+  import rca_pkg::*;
+#(
+  parameter int NUM_QP = 32
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  // STAGES 2 AND 3
+  input  pipe_t                s2,
+  output pipe_t                s3,
+  output pipe_t                s4,
+  // STAGE 6
+  input  pipe_t                s6,
+  output pipe_t                s7,
+  output logic                 table_read_valid,
+  output logic [SLOT_BITS-1:0] table_read_slot
+);
+
+  localparam int QP_BITS = $clog2(NUM_QP);
+  localparam int CID_BITS = SLOT_BITS - QP_BITS;
+  localparam int POOL = READ_POOL - 1;   // a pair's oldest read is held in its context
+  localparam int POOL_BITS = $clog2(READ_POOL);
+
+  // STAGE 2 QPN MATCH
+
+  logic              pair_valid [NUM_QP];
+  logic [23:0]       host_qpn [NUM_QP];
+  logic [23:0]       target_qpn [NUM_QP];
+  logic [2:0]        mtu_code;
+
+  logic [23:0]       qpn;
+  logic [NUM_QP-1:0] match_target;
+  logic [NUM_QP-1:0] match_any;
+  logic [NUM_QP-1:0] winner;
+  logic [4:0]        match_pair;
+  logic              tracked;
+  logic              to_target;
+  logic [243:0]      config_data_2;
+  logic [4:0]        config_pair_2;
+  logic              config_pair_ok_2;
+  logic [31:0]       dma_length;
+  logic [23:0]       quotient;
+  logic              remainder;
+  logic [23:0]       read_last_offset;
+  logic [31:0]       key;
+
+  assign qpn = desc_qpn(s2.desc);
+
+  always_comb begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      match_target[i] = pair_valid[i] && target_qpn[i] == qpn;
+      match_any[i] = pair_valid[i] && (target_qpn[i] == qpn || host_qpn[i] == qpn);
+    end
+  end
+
+  // Lowest index wins; within a pair the target QPN is tried first.
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    winner = '0;
+    match_pair = '0;
+    for (int i = 0; i < NUM_QP; i++) begin
+      winner[i] = match_any[i] && !seen;
+      seen = seen || match_any[i];
+      if (winner[i]) begin
+        match_pair = match_pair | 5'(i);
+      end
+    end
+  end
+
+  assign tracked = match_any != '0;
+  assign to_target = (winner & match_target) != '0;
+
+  // Response count of a READ REQUEST, less one, at the configured path MTU
+  assign dma_length = desc_dma_length(s2.desc);
+
+  always_comb begin
+    case (mtu_code)
+      3'd0: begin
+        quotient = dma_length[31:8];
+        remainder = dma_length[7:0] != '0;
+      end
+      3'd1: begin
+        quotient = {1'b0, dma_length[31:9]};
+        remainder = dma_length[8:0] != '0;
+      end
+      3'd2: begin
+        quotient = {2'b0, dma_length[31:10]};
+        remainder = dma_length[9:0] != '0;
+      end
+      3'd3: begin
+        quotient = {3'b0, dma_length[31:11]};
+        remainder = dma_length[10:0] != '0;
+      end
+      default: begin
+        quotient = {4'b0, dma_length[31:12]};
+        remainder = dma_length[11:0] != '0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    if (!s2.op_read_request || dma_length == '0) begin
+      read_last_offset = '0;
+    end else if (remainder) begin
+      read_last_offset = quotient;
+    end else begin
+      read_last_offset = quotient - 24'd1;
+    end
+  end
+
+  assign key = s2.op_send ? desc_sgl_key(s2.desc) : desc_rkey(s2.desc);
+
+  // Configuration writes to the pair registers and the path MTU
+  assign config_data_2 = desc_config_data(s2.desc);
+  assign config_pair_2 = config_data_2[4:0];
+  assign config_pair_ok_2 = 32'(config_pair_2) < NUM_QP;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (rst) begin
+        pair_valid[i] <= 1'b0;
+        host_qpn[i] <= '0;
+        target_qpn[i] <= '0;
+      end else if (s2.valid && s2.config_pair && config_pair_ok_2 && config_pair_2 == 5'(i)) begin
+        pair_valid[i] <= config_data_2[5];
+        host_qpn[i] <= config_data_2[29:6];
+        target_qpn[i] <= config_data_2[53:30];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mtu_code <= MTU_RESET;
+    end else if (s2.valid && s2.config_global) begin
+      mtu_code <= config_data_2[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2.valid) begin
+      s3 <= s2;
+      s3.tracked <= s2.kind_packet && tracked;
+      s3.to_target <= to_target;
+      s3.pair <= s2.config_pair ? config_pair_2 : match_pair;
+      s3.cls_command <= s2.kind_packet && tracked && s2.op_send && s2.capsule_command && to_target;
+      s3.cls_response <= s2.kind_packet && tracked && s2.op_send && s2.capsule_response && !to_target;
+      s3.cls_write_first <= s2.kind_packet && tracked && s2.op_write_first && !to_target;
+      s3.cls_write_middle <= s2.kind_packet && tracked && s2.op_write_middle && !to_target;
+      s3.cls_write_last <= s2.kind_packet && tracked && s2.op_write_last && !to_target;
+      s3.cls_write_only <= s2.kind_packet && tracked && s2.op_write_only && !to_target;
+      s3.cls_read_request <= s2.kind_packet && tracked && s2.op_read_request && !to_target;
+      s3.cls_read_response <= s2.kind_packet && tracked && s2.op_read_response && to_target;
+      s3.cls_other <= !(s2.kind_config || s2.kind_readback) && !(s2.kind_packet && tracked && (
+                      (s2.op_send && s2.capsule_command && to_target)
+                      || (s2.op_send && s2.capsule_response && !to_target)
+                      || ((s2.op_write_first || s2.op_write_middle || s2.op_write_last
+                           || s2.op_write_only || s2.op_read_request) && !to_target)
+                      || (s2.op_read_response && to_target)));
+      s3.read_last_offset <= read_last_offset;
+      s3.set <= key_set(key);
+    end
+    s3.valid <= !rst && s2.valid;
+  end
+
+  // STAGE 3 SEQUENCE CHECK
+
+  logic [23:0]       host_psn [NUM_QP];
+  logic [23:0]       target_psn [NUM_QP];
+
+  logic [NUM_QP-1:0] select_3;
+  logic              sequenced;
+  logic              host_side;
+  logic [23:0]       psn_3;
+  logic [23:0]       expected;
+  logic [23:0]       distance;
+  logic              behind;
+  logic [23:0]       following;
+  logic [243:0]      config_data_3;
+  logic [7:0]        readback_index;
+  logic              readback_pair;
+  logic [4:0]        readback_slot;
+  logic [115:0]      readback_value;
+
+  assign select_3 = NUM_QP'(1) << s3.pair[QP_BITS-1:0];
+  assign sequenced = s3.cls_command || s3.cls_response || s3.cls_write_first || s3.cls_write_middle
+                     || s3.cls_write_last || s3.cls_write_only || s3.cls_read_request;
+  assign host_side = s3.cls_command;
+  assign psn_3 = desc_psn(s3.desc);
+
+  always_comb begin
+    expected = '0;
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (select_3[i]) begin
+        expected = expected | (host_side ? host_psn[i] : target_psn[i]);
+      end
+    end
+  end
+
+  assign distance = psn_3 - expected;
+  assign behind = sequenced && distance[23];
+  assign following = psn_3 + s3.read_last_offset + 24'd1;
+
+  // Configuration of a pair's sequence numbers
+  assign config_data_3 = desc_config_data(s3.desc);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (rst) begin
+        host_psn[i] <= '0;
+        target_psn[i] <= '0;
+      end else if (s3.valid && s3.config_pair && s3.pair == 5'(i)) begin
+        host_psn[i] <= config_data_3[77:54];
+        target_psn[i] <= config_data_3[101:78];
+      end else if (s3.valid && sequenced && !behind && select_3[i]) begin
+        if (host_side) begin
+          host_psn[i] <= following;
+        end else begin
+          target_psn[i] <= following;
+        end
+      end
+    end
+  end
+
+  // Pair readback is read here, where the sequence numbers live, and carried
+  // in the request's unused descriptor bits to the record.
+  assign readback_index = desc_opcode(s3.desc);
+  assign readback_pair = readback_index[7] && 32'(readback_index[6:0]) < NUM_QP;
+  assign readback_slot = readback_index[4:0];
+
+  always_comb begin
+    readback_value = '0;
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (readback_slot == 5'(i)) begin
+        readback_value = {pair_valid[i], 19'b0, host_qpn[i], target_qpn[i], host_psn[i], target_psn[i]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3.valid) begin
+      s4 <= s3;
+      s4.behind <= behind;
+      s4.gap <= sequenced && !distance[23] && distance != '0;
+      if (s3.kind_readback) begin
+        s4.desc[115:0] <= readback_pair ? readback_value : '0;
+      end
+    end
+    s4.valid <= !rst && s3.valid;
+  end
+
+  // STAGE 6 WRITE MESSAGES AND OUTSTANDING READS
+
+  // Write message of each pair
+  logic                 message_open [NUM_QP];
+  logic                 message_bound [NUM_QP];
+  logic [SLOT_BITS-1:0] message_slot [NUM_QP];
+  logic [1:0]           message_generation [NUM_QP];
+  logic [23:0]          message_bytes [NUM_QP];
+  logic [3:0]           message_retry [NUM_QP];
+
+  // Oldest read of each pair, and the list of its later reads in the pool
+  logic [4:0]           read_count [NUM_QP];
+  logic [23:0]          head_first [NUM_QP];
+  logic [23:0]          head_last_offset [NUM_QP];
+  logic [23:0]          head_expected [NUM_QP];
+  logic [23:0]          head_bytes [NUM_QP];
+  logic [3:0]           head_retry [NUM_QP];
+  logic                 head_bound [NUM_QP];
+  logic [SLOT_BITS-1:0] head_slot [NUM_QP];
+  logic [1:0]           head_generation [NUM_QP];
+  logic [POOL_BITS-1:0] queue_head [NUM_QP];
+  logic [POOL_BITS-1:0] queue_tail [NUM_QP];
+
+  // Shared pool of later reads
+  logic [POOL-1:0]      pool_valid;
+  logic [4:0]           pool_pair [POOL];
+  logic [POOL_BITS-1:0] pool_next [POOL];
+  logic [23:0]          pool_first [POOL];
+  logic [23:0]          pool_last_offset [POOL];
+  logic                 pool_bound [POOL];
+  logic [SLOT_BITS-1:0] pool_slot [POOL];
+  logic [1:0]           pool_generation [POOL];
+  logic [6:0]           reads_total;
+
+  logic [NUM_QP-1:0]    select_6;
+  logic [23:0]          psn_6;
+  logic [23:0]          length_6;
+  logic [15:0]          cid_6;
+  logic [SLOT_BITS-1:0] command_slot;
+  logic                 target_write;
+
+  logic                 m_open;
+  logic                 m_bound;
+  logic [SLOT_BITS-1:0] m_slot;
+  logic [1:0]           m_generation;
+  logic [23:0]          m_bytes;
+  logic [3:0]           m_retry;
+  logic [4:0]           r_count;
+  logic [23:0]          h_first;
+  logic [23:0]          h_last_offset;
+  logic [23:0]          h_expected;
+  logic [23:0]          h_bytes;
+  logic [3:0]           h_retry;
+  logic                 h_bound;
+  logic [SLOT_BITS-1:0] h_slot;
+  logic [1:0]           h_generation;
+  logic [POOL_BITS-1:0] q_head;
+  logic [POOL_BITS-1:0] q_tail;
+
+  logic [24:0]          message_sum;
+  logic [23:0]          message_total;
+  logic [3:0]           message_retry_up;
+  logic [23:0]          response_distance;
+  logic [23:0]          response_offset;
+  logic                 response_behind;
+  logic                 response_in_range;
+  logic                 response_accept;
+  logic                 response_closing;
+  logic [24:0]          response_sum;
+  logic [23:0]          response_total;
+  logic [3:0]           head_retry_up;
+  logic                 request_full;
+  logic [POOL-1:0]      allocate_select;
+  logic [POOL_BITS-1:0] allocate_index;
+  logic [POOL-1:0]      next_select;
+  logic [23:0]          next_first;
+  logic [23:0]          next_last_offset;
+  logic                 next_bound;
+  logic [SLOT_BITS-1:0] next_slot;
+  logic [1:0]           next_generation;
+  logic [POOL_BITS-1:0] next_next;
+
+  logic                 take_read;
+  logic                 pop_read;
+  logic                 clear_pair;
+
+  assign select_6 = NUM_QP'(1) << s6.pair[QP_BITS-1:0];
+  assign psn_6 = desc_psn(s6.desc);
+  assign length_6 = 24'(desc_length(s6.desc));
+  assign cid_6 = desc_cid(s6.desc);
+  assign command_slot = {s6.pair[QP_BITS-1:0], cid_6[CID_BITS-1:0]};
+  assign target_write = s6.cls_write_first || s6.cls_write_middle || s6.cls_write_last || s6.cls_write_only;
+
+  // Context of the pair in stage 6
+  always_comb begin
+    m_open = 1'b0;
+    m_bound = 1'b0;
+    m_slot = '0;
+    m_generation = '0;
+    m_bytes = '0;
+    m_retry = '0;
+    r_count = '0;
+    h_first = '0;
+    h_last_offset = '0;
+    h_expected = '0;
+    h_bytes = '0;
+    h_retry = '0;
+    h_bound = 1'b0;
+    h_slot = '0;
+    h_generation = '0;
+    q_head = '0;
+    q_tail = '0;
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (select_6[i]) begin
+        m_open = m_open | message_open[i];
+        m_bound = m_bound | message_bound[i];
+        m_slot = m_slot | message_slot[i];
+        m_generation = m_generation | message_generation[i];
+        m_bytes = m_bytes | message_bytes[i];
+        m_retry = m_retry | message_retry[i];
+        r_count = r_count | read_count[i];
+        h_first = h_first | head_first[i];
+        h_last_offset = h_last_offset | head_last_offset[i];
+        h_expected = h_expected | head_expected[i];
+        h_bytes = h_bytes | head_bytes[i];
+        h_retry = h_retry | head_retry[i];
+        h_bound = h_bound | head_bound[i];
+        h_slot = h_slot | head_slot[i];
+        h_generation = h_generation | head_generation[i];
+        q_head = q_head | queue_head[i];
+        q_tail = q_tail | queue_tail[i];
+      end
+    end
+  end
+
+  // Byte and retry sums saturate, as the slot's own fields do
+  assign message_sum = {1'b0, m_bytes} + {1'b0, length_6};
+  assign message_total = message_sum[24] ? '1 : message_sum[23:0];
+  assign message_retry_up = m_retry == '1 ? m_retry : m_retry + 4'd1;
+
+  // Read response against the pair's oldest read
+  assign response_distance = psn_6 - h_expected;
+  assign response_offset = psn_6 - h_first;
+  assign response_behind = response_distance[23];
+  assign response_in_range = response_offset <= h_last_offset;
+  assign response_accept = r_count != '0 && !response_behind && response_in_range;
+  assign response_closing = s6.op_response_closing || response_offset == h_last_offset;
+  assign response_sum = {1'b0, h_bytes} + {1'b0, length_6};
+  assign response_total = response_sum[24] ? '1 : response_sum[23:0];
+  assign head_retry_up = h_retry == '1 ? h_retry : h_retry + 4'd1;
+
+  // Read request against the per-pair and pool limits
+  assign request_full = r_count == 5'(READS_PER_PAIR) || reads_total == 7'(READ_POOL);
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    allocate_select = '0;
+    allocate_index = '0;
+    for (int e = 0; e < POOL; e++) begin
+      allocate_select[e] = !pool_valid[e] && !seen;
+      seen = seen || !pool_valid[e];
+      if (allocate_select[e]) begin
+        allocate_index = allocate_index | POOL_BITS'(e);
+      end
+    end
+  end
+
+  // Next read of the pair, loaded into its context when the oldest closes
+  always_comb begin
+    next_first = '0;
+    next_last_offset = '0;
+    next_bound = 1'b0;
+    next_slot = '0;
+    next_generation = '0;
+    next_next = '0;
+    for (int e = 0; e < POOL; e++) begin
+      next_select[e] = q_head == POOL_BITS'(e);
+      if (next_select[e]) begin
+        next_first = next_first | pool_first[e];
+        next_last_offset = next_last_offset | pool_last_offset[e];
+        next_bound = next_bound | pool_bound[e];
+        next_slot = next_slot | pool_slot[e];
+        next_generation = next_generation | pool_generation[e];
+        next_next = next_next | pool_next[e];
+      end
+    end
+  end
+
+  assign take_read = s6.valid && s6.cls_read_request && !s6.behind && !request_full;
+  assign pop_read = s6.valid && s6.cls_read_response && response_accept && response_closing;
+  assign clear_pair = s6.valid && s6.config_pair && 32'(s6.pair) < NUM_QP;
+
+  // Table read for every descriptor that may post. A read response reads
+  // before it is known to close, to keep the bank port off the PSN compare.
+  always_comb begin
+    table_read_valid = 1'b0;
+    table_read_slot = command_slot;
+    if (s6.valid && !s6.behind) begin
+      if (s6.cls_command || s6.cls_response) begin
+        table_read_valid = 1'b1;
+      end
+      if (s6.cls_write_last) begin
+        table_read_valid = m_open && m_bound;
+        table_read_slot = m_slot;
+      end
+      if (s6.cls_write_only) begin
+        table_read_valid = s6.hit;
+        table_read_slot = s6.hit_slot;
+      end
+      if (s6.cls_read_response) begin
+        table_read_valid = r_count != '0 && h_bound;
+        table_read_slot = h_slot;
+      end
+    end
+  end
+
+  // Message state updates
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (rst) begin
+        message_open[i] <= 1'b0;
+      end else if (clear_pair && select_6[i]) begin
+        message_open[i] <= 1'b0;
+      end else if (s6.valid && select_6[i] && !s6.behind) begin
+        if (s6.cls_write_first) begin
+          message_open[i] <= 1'b1;
+        end
+        if (s6.cls_write_last) begin
+          message_open[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (s6.valid && select_6[i] && s6.cls_write_first && !s6.behind) begin
+        message_bound[i] <= s6.hit;
+        message_slot[i] <= s6.hit_slot;
+        message_generation[i] <= s6.hit_generation;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (s6.valid && select_6[i] && !s6.behind && s6.cls_write_first) begin
+        message_bytes[i] <= length_6;
+      end else if (s6.valid && select_6[i] && !s6.behind && s6.cls_write_middle && m_open && m_bound) begin
+        message_bytes[i] <= message_total;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (s6.valid && select_6[i] && !s6.behind && s6.cls_write_first) begin
+        message_retry[i] <= '0;
+      end else if (s6.valid && select_6[i] && s6.behind && target_write && m_open) begin
+        message_retry[i] <= message_retry_up;
+      end
+    end
+  end
+
+  // Read list updates
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (rst) begin
+        read_count[i] <= '0;
+      end else if (clear_pair && select_6[i]) begin
+        read_count[i] <= '0;
+      end else if (take_read && select_6[i]) begin
+        read_count[i] <= read_count[i] + 5'd1;
+      end else if (pop_read && select_6[i]) begin
+        read_count[i] <= read_count[i] - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_total <= '0;
+    end else if (clear_pair) begin
+      reads_total <= reads_total - 7'(r_count);
+    end else if (take_read) begin
+      reads_total <= reads_total + 7'd1;
+    end else if (pop_read) begin
+      reads_total <= reads_total - 7'd1;
+    end
+  end
+
+  // Static fields of the oldest read: set by a request into an empty list, or
+  // loaded from the pool when the oldest closes.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (take_read && select_6[i] && r_count == '0) begin
+        head_first[i] <= psn_6;
+        head_last_offset[i] <= s6.read_last_offset;
+        head_bound[i] <= s6.hit;
+        head_slot[i] <= s6.hit_slot;
+        head_generation[i] <= s6.hit_generation;
+      end else if (pop_read && select_6[i]) begin
+        head_first[i] <= next_first;
+        head_last_offset[i] <= next_last_offset;
+        head_bound[i] <= next_bound;
+        head_slot[i] <= next_slot;
+        head_generation[i] <= next_generation;
+      end
+    end
+  end
+
+  // Progress of the oldest read
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (take_read && select_6[i] && r_count == '0) begin
+        head_expected[i] <= psn_6;
+        head_bytes[i] <= '0;
+        head_retry[i] <= '0;
+      end else if (pop_read && select_6[i]) begin
+        head_expected[i] <= next_first;
+        head_bytes[i] <= '0;
+        head_retry[i] <= '0;
+      end else if (s6.valid && s6.cls_read_response && select_6[i] && r_count != '0) begin
+        if (response_behind) begin
+          head_retry[i] <= head_retry_up;
+        end else if (response_in_range) begin
+          head_expected[i] <= psn_6 + 24'd1;
+          head_bytes[i] <= response_total;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (take_read && select_6[i] && r_count != '0) begin
+        queue_tail[i] <= allocate_index;
+        if (r_count == 5'd1) begin
+          queue_head[i] <= allocate_index;
+        end
+      end else if (pop_read && select_6[i]) begin
+        queue_head[i] <= next_next;
+      end
+    end
+  end
+
+  // Pool entries
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < POOL; e++) begin
+      if (rst) begin
+        pool_valid[e] <= 1'b0;
+      end else if (clear_pair && pool_pair[e] == s6.pair) begin
+        pool_valid[e] <= 1'b0;
+      end else if (take_read && r_count != '0 && allocate_select[e]) begin
+        pool_valid[e] <= 1'b1;
+      end else if (pop_read && r_count > 5'd1 && next_select[e]) begin
+        pool_valid[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < POOL; e++) begin
+      if (take_read && r_count != '0 && allocate_select[e]) begin
+        pool_pair[e] <= s6.pair;
+        pool_first[e] <= psn_6;
+        pool_last_offset[e] <= s6.read_last_offset;
+        pool_bound[e] <= s6.hit;
+        pool_slot[e] <= s6.hit_slot;
+        pool_generation[e] <= s6.hit_generation;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < POOL; e++) begin
+      if (take_read && r_count > 5'd1 && q_tail == POOL_BITS'(e)) begin
+        pool_next[e] <= allocate_index;
+      end
+    end
+  end
+
+  // Outcome of the descriptor in stage 6
+  always_ff @(posedge clk) begin
+    if (s6.valid) begin
+      s7 <= s6;
+      s7.post <= 1'b0;
+      s7.slot <= '0;
+      s7.generation <= '0;
+      s7.total <= '0;
+      s7.retry <= '0;
+      s7.bound <= 1'b0;
+      s7.outcome <= OUTCOME_UNATTRIBUTED;
+      if (s6.behind) begin
+        s7.outcome <= OUTCOME_RETRANSMITTED;
+      end else if (s6.cls_command || s6.cls_response) begin
+        s7.post <= 1'b1;
+        s7.slot <= command_slot;
+      end else if (s6.cls_write_first) begin
+        if (s6.hit) begin
+          s7.slot <= s6.hit_slot;
+          s7.bound <= 1'b1;
+          s7.outcome <= OUTCOME_COUNTED;
+        end
+      end else if (s6.cls_write_middle) begin
+        if (m_open && m_bound) begin
+          s7.slot <= m_slot;
+          s7.bound <= 1'b1;
+          s7.outcome <= OUTCOME_COUNTED;
+        end
+      end else if (s6.cls_write_last) begin
+        if (m_open && m_bound) begin
+          s7.post <= 1'b1;
+          s7.slot <= m_slot;
+          s7.generation <= m_generation;
+          s7.total <= message_total;
+          s7.retry <= m_retry;
+          s7.bound <= 1'b1;
+          s7.outcome <= OUTCOME_COUNTED;
+        end
+      end else if (s6.cls_write_only) begin
+        if (s6.hit) begin
+          s7.post <= 1'b1;
+          s7.slot <= s6.hit_slot;
+          s7.generation <= s6.hit_generation;
+          s7.total <= length_6;
+          s7.bound <= 1'b1;
+          s7.outcome <= OUTCOME_COUNTED;
+        end
+      end else if (s6.cls_read_request) begin
+        if (request_full) begin
+          s7.outcome <= OUTCOME_READ_OVERFLOW;
+        end else if (s6.hit) begin
+          s7.slot <= s6.hit_slot;
+          s7.bound <= 1'b1;
+          s7.outcome <= OUTCOME_COUNTED;
+        end
+      end else if (s6.cls_read_response && r_count != '0) begin
+        if (response_behind) begin
+          s7.behind <= 1'b1;
+          s7.outcome <= OUTCOME_RETRANSMITTED;
+        end else if (response_in_range) begin
+          s7.gap <= response_distance != '0;
+          if (h_bound) begin
+            s7.post <= response_closing;
+            s7.slot <= h_slot;
+            s7.generation <= h_generation;
+            s7.total <= response_total;
+            s7.retry <= h_retry;
+            s7.bound <= 1'b1;
+            s7.outcome <= OUTCOME_COUNTED;
+          end
+        end
+      end
+    end
+    s7.valid <= !rst && s6.valid;
+  end
+
+endmodule

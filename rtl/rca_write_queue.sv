@@ -1,0 +1,114 @@
+// Write queue in front of a single-port SRAM, merged by address and drained in free port cycles.
+module rca_write_queue #(
+  parameter int DEPTH = 12,
+  parameter int ADDR_BITS = 8,
+  parameter int DATA_BITS = 122,
+  parameter int COUNT_BITS = $clog2(DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  // WRITE
+  input  logic                  write_valid,
+  input  logic [ADDR_BITS-1:0]  write_addr,
+  input  logic [DATA_BITS-1:0]  write_data,
+  // DRAIN
+  input  logic                  port_free,
+  input  logic                  drain_block,
+  output logic                  drain_valid,
+  output logic [ADDR_BITS-1:0]  drain_addr,
+  output logic [DATA_BITS-1:0]  drain_data,
+  // ENTRIES
+  output logic [DEPTH-1:0]      entry_valid,
+  output logic [ADDR_BITS-1:0]  entry_addr [DEPTH],
+  output logic [DATA_BITS-1:0]  entry_data [DEPTH],
+  output logic [COUNT_BITS-1:0] count
+);
+
+  logic [DEPTH-1:0] head;                // one-hot, oldest entry
+  logic [DEPTH-1:0] tail;                // one-hot, next free entry
+  logic [DEPTH-1:0] write_hit;
+  logic             merge;
+  logic             allocate;
+  logic             merge_head;
+
+  // SEARCH
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      write_hit[i] = entry_valid[i] && entry_addr[i] == write_addr;
+    end
+  end
+
+  assign merge = write_valid && write_hit != '0;
+  assign allocate = write_valid && write_hit == '0;
+  assign merge_head = merge && (write_hit & head) != '0;
+
+  // DRAIN
+  // The head is kept back in a cycle in which it takes a merge, because the
+  // SRAM would otherwise receive the word from before the merge.
+  assign drain_valid = port_free && count != '0 && !drain_block && !merge_head;
+
+  always_comb begin
+    drain_addr = '0;
+    drain_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head[i]) begin
+        drain_addr = drain_addr | entry_addr[i];
+        drain_data = drain_data | entry_data[i];
+      end
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
+      count <= '0;
+    end else begin
+      if (drain_valid) begin
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      end
+      if (allocate) begin
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+      end
+      count <= count + COUNT_BITS'(allocate) - COUNT_BITS'(drain_valid);
+    end
+  end
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rst) begin
+        entry_valid[i] <= 1'b0;
+      end else if (allocate && tail[i]) begin
+        entry_valid[i] <= 1'b1;
+      end else if (drain_valid && head[i]) begin
+        entry_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (allocate && tail[i]) begin
+        entry_addr[i] <= write_addr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if ((allocate && tail[i]) || (merge && write_hit[i])) begin
+        entry_data[i] <= write_data;
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst && allocate) begin
+      assert (count != COUNT_BITS'(DEPTH));
+    end
+  end
+
+endmodule
