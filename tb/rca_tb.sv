@@ -1,0 +1,867 @@
+`timescale 1ns/1ps
+
+module rca_tb;
+
+  localparam int MAX_ITEMS = 32768;
+  localparam int MAX_ALTERNATIVES = 512;
+  localparam int MAX_TRACE_RESETS = 16;
+  localparam int MAX_ERRORS = 20;
+  localparam real PLL_B_PERIOD = 1.28;
+  localparam real TRC_PERIOD = 1.25;
+  localparam real TRC_PHASE = 0.377;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int SWEEP_SLACK = 64;
+  localparam int STALL_LIMIT = 4000;
+  localparam int BLOCK_STALL = 64;
+  localparam int FIFO_BEATS = 64;
+  localparam int CREDIT_RESERVE = 3;
+  localparam int LATENCY_CORE_CYCLES = 14;
+  localparam int LATENCY_TRC_CYCLES = 6;
+
+  // CASE FILE OPERATIONS
+  localparam int OP_DESC = 0;
+  localparam int OP_CORE_RESET = 1;
+  localparam int OP_TRACE_RESET = 2;
+  localparam int OP_BOTH_RESET = 3;
+  localparam int OP_RATE = 4;
+  localparam int OP_DRAIN = 5;
+  localparam int OP_SINK = 6;
+  localparam int OP_BLOCK = 7;
+  localparam int OP_MARK = 8;
+  localparam int OP_IDLE = 9;
+  localparam int OP_END = 15;
+
+  localparam int MASK_FULL = 0;
+  localparam int MASK_WAY = 1;
+  localparam int MASK_DROPPED_CAPSULE = 2;
+  localparam int MASK_COUNTER_VALUE = 3;
+
+  localparam logic [255:0] FILLER_DESC = {4'h2, 8'h70, 244'b0};
+  localparam logic [127:0] FILLER_RECORD = {4'h5, 8'h70, 116'b0};
+
+  // PORTS
+  logic pll_a;
+  logic pll_b;
+  logic rate_sel;
+  logic core_rst_n;
+  logic trc_clk;
+  logic trc_rst_n;
+  logic desc_tvalid;
+  logic desc_tready;
+  logic [255:0] desc_tdata;
+  logic rec_tvalid;
+  logic rec_tready;
+  logic [255:0] rec_tdata;
+  logic scan_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  rca dut (
+    .pll_a(pll_a),
+    .pll_b(pll_b),
+    .rate_sel(rate_sel),
+    .core_rst_n(core_rst_n),
+    .trc_clk(trc_clk),
+    .trc_rst_n(trc_rst_n),
+    .desc_tvalid(desc_tvalid),
+    .desc_tready(desc_tready),
+    .desc_tdata(desc_tdata),
+    .rec_tvalid(rec_tvalid),
+    .rec_tready(rec_tready),
+    .rec_tdata(rec_tdata),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // The parser runs from the same clock selection as the block, so the source is clocked by this copy of the mux.
+  logic core_clk;
+  assign core_clk = rate_sel ? pll_b : pll_a;
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real pll_a_period;
+  real core_period;
+  logic [31:0] random_state;
+
+  // CASE DATA
+  logic [287:0] items [MAX_ITEMS];
+  logic [135:0] expected [MAX_ITEMS];
+  logic [159:0] alternative_lines [MAX_ALTERNATIVES];
+  logic [127:0] alternative [int];
+  int alternative_group [int];
+  int group_state [16];
+
+  // ACCEPTED DESCRIPTORS
+  int accepted;
+  real accept_time [MAX_ITEMS];
+  longint accept_cycle [MAX_ITEMS];
+  real accept_bound [MAX_ITEMS];
+  int fillers_accepted;
+
+  // CORE-SIDE STATE
+  longint core_cycle;
+  bit ready_seen;
+  bit transfer;
+  longint forbid_until;
+  bit core_reset_active;
+  longint core_reset_fall_cycle;
+  bit sweep_active;
+  longint sweep_release_cycle;
+  bit trace_reset_active;
+  longint trace_reset_fall_cycle;
+  real last_reset_time;
+  real disturb_time;
+
+  // THROUGHPUT
+  bit window_on;
+  longint window_cost;
+  longint window_valid;
+  bit segment_on;
+  longint segment_cost;
+  longint segment_valid;
+
+  // RECORD SIDE STATE
+  int pointer;
+  longint trc_edges;
+  longint core_reset_trc_edge;
+  longint trace_reset_trc_edge;
+  bit sink_blocked;
+  int sink_probability;
+  bit held_valid;
+  bit backlog;
+  logic [255:0] held_data;
+  real beat_appear;
+  real latency_max;
+  int records_received;
+
+  // CORE RESET BOUNDARIES
+  int core_boundary [$];
+  bit core_boundary_closed;
+
+  // TRACE RESET LOSSES
+  int trace_fall_index [MAX_TRACE_RESETS];
+  int trace_post_index [MAX_TRACE_RESETS];
+  bit trace_used [MAX_TRACE_RESETS];
+  int trace_resets;
+  int dropped_low;
+  int dropped_high;
+
+  // BACKPRESSURE CHECK
+  bit block_armed;
+  int block_stall;
+  bit block_check;
+  int block_index;
+  int block_beats;
+
+  // INTERVAL WAY TRACKING
+  bit slot_live [1024];
+  logic [7:0] slot_set [1024];
+  logic [1:0] slot_way [1024];
+  logic [3:0] way_live [256];
+  bit set_unknown [256];
+
+  int errors;
+  bit finished;
+
+  // REPORTING
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR %0t ps: %s", $time, message);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("FIGURE latency_max_ns %.3f", latency_max);
+    $display("records %0d of %0d accepted descriptors, %0d errors", records_received, accepted, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    pll_a = 0;
+    pll_b = 0;
+    trc_clk = 0;
+    scan_clk = 0;
+    pll_a_period = 0.853333;
+    if ($value$plusargs("period_ns=%f", pll_a_period))
+      $display("pll_a period %.6f ns", pll_a_period);
+    fork
+      forever #(pll_a_period / 2.0) pll_a = ~pll_a;
+      forever #(PLL_B_PERIOD / 2.0) pll_b = ~pll_b;
+      begin
+        #(TRC_PHASE);
+        forever #(TRC_PERIOD / 2.0) trc_clk = ~trc_clk;
+      end
+      forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    join_none
+  end
+
+  // RECORD HELPERS
+  function automatic logic [127:0] mask_of(input int kind);
+    logic [127:0] mask;
+    mask = '1;
+    case (kind)
+      MASK_WAY: mask[30:29] = 2'b0;
+      MASK_DROPPED_CAPSULE: mask[38:8] = '0;
+      MASK_COUNTER_VALUE: mask[31:0] = '0;
+      default: ;
+    endcase
+    return mask;
+  endfunction
+
+  // Gives 1 for the first outcome, 2 for the alternative, 0 for no match.
+  function automatic int match_record(input int index, input logic [127:0] value);
+    logic [127:0] mask;
+    bit first;
+    bit second;
+    int group;
+    mask = mask_of(int'(expected[index][129:128]));
+    first = ((value ^ expected[index][127:0]) & mask) == '0;
+    second = 0;
+    group = 0;
+    if (expected[index][130] && alternative.exists(index)) begin
+      second = ((value ^ alternative[index]) & mask) == '0;
+      group = alternative_group[index];
+    end
+    if (group != 0 && group_state[group] == 1)
+      return first ? 1 : 0;
+    if (group != 0 && group_state[group] == 2)
+      return second ? 2 : 0;
+    if (first)
+      return 1;
+    if (second)
+      return 2;
+    return 0;
+  endfunction
+
+  function automatic string describe(input logic [127:0] value);
+    return $sformatf("type %0d %032h", value[127:124], value);
+  endfunction
+
+  // WAY TRACKING
+  task automatic track_reset();
+    for (int slot = 0; slot < 1024; slot++)
+      slot_live[slot] = 0;
+    for (int set = 0; set < 256; set++) begin
+      way_live[set] = '0;
+      set_unknown[set] = 0;
+    end
+  endtask
+
+  task automatic free_slot(input int slot);
+    if (slot_live[slot])
+      way_live[slot_set[slot]][slot_way[slot]] = 1'b0;
+    slot_live[slot] = 0;
+  endtask
+
+  // A command record's way is free for the block to choose, so it is checked against the ways live at the time.
+  task automatic track(input logic [127:0] value, input bit lost);
+    int slot;
+    logic [7:0] set;
+    logic [1:0] way;
+    slot = int'(value[91:87]) * 32 + int'(value[75:71]);
+    if (value[127:124] == 4'd1 && !value[7]) begin
+      if (value[27:26] != 2'd0)
+        free_slot(slot);
+      slot_live[slot] = 0;
+      if (value[28]) begin
+        set = value[38:31];
+        way = value[30:29];
+        if (lost) begin
+          set_unknown[set] = 1;
+        end else begin
+          if (!set_unknown[set] && way_live[set][way])
+            fail($sformatf("command record puts slot %0d into live way %0d of set %0d", slot, way, set));
+          way_live[set][way] = 1'b1;
+          slot_live[slot] = 1;
+          slot_set[slot] = set;
+          slot_way[slot] = way;
+        end
+      end
+    end
+    if (value[127:124] == 4'd2 && value[10:9] == 2'd0)
+      free_slot(slot);
+  endtask
+
+  // RECORD CONSUMPTION
+  task automatic consume(input int index, input int outcome, input logic [127:0] value);
+    int group;
+    real latency;
+    logic [31:0] count;
+    if (expected[index][130] && alternative.exists(index)) begin
+      group = alternative_group[index];
+      if (group_state[group] == 0 && ((alternative[index] ^ expected[index][127:0]) & mask_of(int'(expected[index][129:128]))) != '0)
+        group_state[group] = outcome;
+    end
+    if (int'(expected[index][129:128]) == MASK_COUNTER_VALUE) begin
+      count = value[31:0];
+      if (count < dropped_low || count > dropped_high)
+        fail($sformatf("records_dropped reads %0d, the losses seen allow %0d to %0d", count, dropped_low, dropped_high));
+    end
+    if (value[127:124] == 4'd4 && value[123:116] == 8'h02) begin
+      dropped_low = 0;
+      dropped_high = 0;
+    end
+    if (accept_time[index] > disturb_time) begin
+      latency = beat_appear - accept_time[index];
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > accept_bound[index] + 0.002)
+        fail($sformatf("record %0d on rec_tdata %.3f ns after its handshake, bound %.3f ns", index, latency, accept_bound[index]));
+    end
+    track(value, 0);
+    records_received++;
+    pointer = index + 1;
+    if (core_boundary.size() > 0 && pointer == core_boundary[0])
+      cross_core_boundary();
+  endtask
+
+  task automatic cross_core_boundary();
+    void'(core_boundary.pop_front());
+    track_reset();
+    dropped_low = 0;
+    dropped_high = 0;
+  endtask
+
+  task automatic lose(input int index, input int trace_reset);
+    logic [127:0] value;
+    value = expected[index][127:0];
+    if (trace_reset >= 0) begin
+      track(value, 1);
+      dropped_high++;
+      if (index >= trace_fall_index[trace_reset])
+        dropped_low++;
+    end
+  endtask
+
+  // Returns the index of the record that matched, or -1.
+  task automatic receive(input logic [127:0] value, output int index);
+    int outcome;
+    int target;
+    int limit;
+    index = -1;
+    if (pointer >= accepted) begin
+      fail($sformatf("record with no accepted descriptor left: %s", describe(value)));
+      return;
+    end
+
+    if (core_boundary.size() > 0 && pointer < core_boundary[0]) begin
+      target = core_boundary[0];
+      outcome = match_record(pointer, value);
+      if (outcome != 0 && !core_boundary_closed) begin
+        index = pointer;
+        consume(pointer, outcome, value);
+        return;
+      end
+      if (value == FILLER_RECORD && !core_boundary_closed)
+        return;
+      if (target < accepted) begin
+        outcome = match_record(target, value);
+        if (outcome != 0) begin
+          for (int lost = pointer; lost < target; lost++)
+            lose(lost, -1);
+          pointer = target;
+          cross_core_boundary();
+          index = target;
+          consume(target, outcome, value);
+          return;
+        end
+      end
+      fail($sformatf("around a core reset, record %s matches neither record %0d nor the first after the reset (%0d)",
+                     describe(value), pointer, target));
+      return;
+    end
+
+    outcome = match_record(pointer, value);
+    if (outcome != 0) begin
+      index = pointer;
+      consume(pointer, outcome, value);
+      return;
+    end
+
+    for (int event_index = 0; event_index < trace_resets; event_index++) begin
+      if (trace_used[event_index])
+        continue;
+      if (trace_post_index[event_index] >= 0 && pointer >= trace_post_index[event_index])
+        continue;
+      limit = trace_post_index[event_index] >= 0 ? trace_post_index[event_index] : accepted - 1;
+      for (int candidate = pointer + 1; candidate <= limit && candidate < accepted; candidate++) begin
+        outcome = match_record(candidate, value);
+        if (outcome != 0) begin
+          for (int lost = pointer; lost < candidate; lost++)
+            lose(lost, event_index);
+          trace_used[event_index] = 1;
+          index = candidate;
+          consume(candidate, outcome, value);
+          return;
+        end
+      end
+    end
+
+    fail($sformatf("record %0d: expected %s, got %s", pointer, describe(expected[pointer][127:0]), describe(value)));
+    pointer++;
+  endtask
+
+  task automatic receive_beat(input logic [255:0] beat);
+    int lower;
+    int upper;
+    if (beat[127:0] == '0) begin
+      fail("null record in the lower half of a beat");
+      return;
+    end
+    receive(beat[127:0], lower);
+    if (beat[255:128] == '0) begin
+      if (lower >= 0 && lower + 1 < accepted && accept_cycle[lower + 1] == accept_cycle[lower] + 1
+          && accept_time[lower] > last_reset_time)
+        fail($sformatf("record %0d went out with a null partner though record %0d was accepted in the next cycle",
+                       lower, lower + 1));
+    end else begin
+      receive(beat[255:128], upper);
+    end
+  endtask
+
+  // RECORD STREAM
+  initial begin
+    rec_tready = 0;
+    held_valid = 0;
+    backlog = 0;
+    trc_edges = 0;
+    forever begin
+      @(negedge trc_clk);
+      trc_edges++;
+
+      if (!trc_rst_n && trc_edges - trace_reset_trc_edge >= 4 && rec_tvalid)
+        fail("rec_tvalid high in the fourth trc_clk cycle of a trace reset or later");
+      if (core_reset_active && trc_edges - core_reset_trc_edge >= 4) begin
+        core_boundary_closed = 1;
+        if (rec_tvalid)
+          fail("rec_tvalid high in the fourth trc_clk cycle of a core reset or later");
+      end
+
+      if (held_valid && trc_rst_n && !core_reset_active) begin
+        if (!rec_tvalid)
+          fail("rec_tvalid fell before its beat was taken");
+        else if (rec_tdata != held_data)
+          fail("rec_tdata changed before its beat was taken");
+      end
+      if (rec_tvalid && !held_valid)
+        beat_appear = $realtime - TRC_PERIOD / 2.0;
+
+      // rec_tready set here is sampled at the next rising edge together with the beat now on rec_tdata.
+      if (sink_blocked)
+        rec_tready = 0;
+      else if (sink_probability >= 256)
+        rec_tready = 1;
+      else
+        rec_tready = (next_random() & 32'hFF) < sink_probability;
+      // Records accepted while a backlog from trace-writer stalls drains are exempt from the latency bound.
+      if (!rec_tready)
+        backlog = 1;
+      if (backlog && pointer >= accepted && !rec_tvalid)
+        backlog = 0;
+      if (backlog)
+        disturb_time = $realtime + TRC_PERIOD;
+
+      if (rec_tvalid && rec_tready && trc_rst_n) begin
+        if (block_check)
+          block_beats++;
+        receive_beat(rec_tdata);
+        if (block_check && pointer >= block_index) begin
+          block_check = 0;
+          if (block_beats < FIFO_BEATS - CREDIT_RESERVE + 2)
+            fail($sformatf("desc_tready fell with %0d beats stored behind a stalled trace writer", block_beats));
+        end
+      end
+      held_valid = rec_tvalid && !rec_tready && trc_rst_n;
+      held_data = rec_tdata;
+    end
+  end
+
+  // CORE CYCLE
+  // Inputs change at the falling edge and desc_tready is sampled there, so the rising edge sees settled values.
+  task automatic tick();
+    @(posedge core_clk);
+    core_cycle++;
+    transfer = desc_tvalid && ready_seen;
+    // A cycle still inside the cost of the previous descriptor counts as offered even when the source is idle.
+    if ((desc_tvalid || core_cycle < forbid_until) && window_on)
+      window_valid++;
+    if ((desc_tvalid || core_cycle < forbid_until) && segment_on)
+      segment_valid++;
+    if (transfer && core_cycle < forbid_until)
+      fail("descriptor accepted inside the cost of the one before it");
+    @(negedge core_clk);
+    ready_seen = desc_tready;
+
+    if (ready_seen && core_cycle + 1 < forbid_until)
+      fail($sformatf("desc_tready high in cycle %0d of a descriptor of cost %0d", core_cycle + 1 - accept_cycle[accepted - 1],
+                     forbid_until - accept_cycle[accepted - 1]));
+    if (core_reset_active && core_cycle - core_reset_fall_cycle >= 3 && ready_seen)
+      fail("desc_tready high from the third core edge of a core reset");
+    if (trace_reset_active && core_cycle - trace_reset_fall_cycle >= 8 && ready_seen)
+      fail("desc_tready high while the trace reset has lasted eight core cycles");
+    if (sweep_active) begin
+      if (ready_seen && core_cycle - sweep_release_cycle < SWEEP_CYCLES)
+        fail($sformatf("desc_tready rose %0d core cycles after a core reset, before the table sweep",
+                       core_cycle - sweep_release_cycle));
+      if (ready_seen)
+        sweep_active = 0;
+      else if (core_cycle - sweep_release_cycle > SWEEP_CYCLES + SWEEP_SLACK)
+        begin
+          fail("desc_tready still low long after the table sweep");
+          sweep_active = 0;
+        end
+    end
+  endtask
+
+  task automatic note_accept(input int cost, input bit exact);
+    accept_time[accepted] = $realtime - core_period / 2.0;
+    accept_cycle[accepted] = core_cycle;
+    accept_bound[accepted] = LATENCY_CORE_CYCLES * core_period + LATENCY_TRC_CYCLES * TRC_PERIOD;
+    accepted++;
+    forbid_until = exact ? core_cycle + cost : core_cycle + 1;
+    if (window_on)
+      window_cost += cost;
+    if (segment_on)
+      segment_cost += cost;
+  endtask
+
+  task automatic offer(input logic [255:0] data, input int cost, input bit exact);
+    int stall;
+    desc_tvalid = 1;
+    desc_tdata = data;
+    stall = 0;
+    do begin
+      tick();
+      stall++;
+      if (block_armed) begin
+        block_stall = transfer ? 0 : block_stall + 1;
+        if (block_stall >= BLOCK_STALL) begin
+          block_armed = 0;
+          block_check = 1;
+          block_beats = 0;
+          block_index = accepted;
+          sink_blocked = 0;
+        end
+      end
+      if (stall > STALL_LIMIT) begin
+        fail("descriptor not accepted within the stall limit");
+        finish_run();
+      end
+    end while (!transfer);
+    note_accept(cost, exact);
+    desc_tvalid = 0;
+  endtask
+
+  task automatic idle(input int cycles);
+    desc_tvalid = 0;
+    for (int cycle = 0; cycle < cycles; cycle++)
+      tick();
+  endtask
+
+  task automatic drain(input int extra);
+    int wait_cycles;
+    if (block_armed) begin
+      fail("desc_tready never fell while the trace writer was stalled");
+      block_armed = 0;
+      sink_blocked = 0;
+    end
+    wait_cycles = 0;
+    desc_tvalid = 0;
+    while (pointer < accepted) begin
+      tick();
+      wait_cycles++;
+      if (wait_cycles > STALL_LIMIT) begin
+        fail($sformatf("%0d records missing after the input went idle", accepted - pointer));
+        finish_run();
+      end
+    end
+    idle(16 + extra);
+    if (!ready_seen && !sweep_active)
+      fail("desc_tready low with the block idle and every record delivered");
+  endtask
+
+  // RESETS
+  task automatic core_reset(input int length, input bit both);
+    int edges;
+    int trace_edges_start;
+    core_boundary.push_back(accepted);
+    core_boundary_closed = 0;
+    core_reset_active = 1;
+    core_reset_fall_cycle = core_cycle;
+    core_reset_trc_edge = trc_edges;
+    last_reset_time = $realtime;
+    core_rst_n = 0;
+    if (both) begin
+      trc_rst_n = 0;
+      trace_reset_trc_edge = trc_edges;
+    end
+    desc_tvalid = 1;
+    desc_tdata = FILLER_DESC;
+    edges = 0;
+    trace_edges_start = int'(trc_edges);
+    while (edges < (length > 8 ? length : 8) || trc_edges - trace_edges_start < 4) begin
+      tick();
+      edges++;
+      if (transfer) begin
+        if (edges > 3)
+          fail("descriptor accepted after the third core edge of a core reset");
+        fillers_accepted++;
+      end
+    end
+    core_rst_n = 1;
+    trc_rst_n = 1;
+    core_reset_active = 0;
+    disturb_time = $realtime;
+    desc_tvalid = 0;
+    sweep_active = 1;
+    sweep_release_cycle = core_cycle;
+    forbid_until = 0;
+  endtask
+
+  task automatic trace_reset(input int length);
+    int index;
+    index = trace_resets;
+    if (index >= MAX_TRACE_RESETS) begin
+      fail("too many trace resets in one case");
+      return;
+    end
+    trace_resets++;
+    trace_fall_index[index] = accepted;
+    trace_post_index[index] = -1;
+    trace_used[index] = 0;
+    fork
+      begin
+        longint start_trc;
+        int edges;
+        trace_reset_active = 1;
+        trace_reset_fall_cycle = core_cycle;
+        trace_reset_trc_edge = trc_edges;
+        last_reset_time = $realtime;
+        trc_rst_n = 0;
+        start_trc = trc_edges;
+        edges = 0;
+        while (edges < (length > 8 ? length : 8) || trc_edges - start_trc < 4) begin
+          @(negedge core_clk);
+          edges++;
+        end
+        trc_rst_n = 1;
+        trace_reset_active = 0;
+        trace_post_index[index] = accepted;
+        disturb_time = $realtime;
+      end
+    join_none
+  endtask
+
+  // RATE SWITCH
+  task automatic switch_rate(input bit half);
+    if (pointer != accepted)
+      fail("rate switch with records still in flight");
+    desc_tvalid = 0;
+    rate_sel = half;
+    #(64 * PLL_B_PERIOD);
+    @(negedge core_clk);
+    ready_seen = desc_tready;
+    core_period = half ? PLL_B_PERIOD : pll_a_period;
+    disturb_time = $realtime;
+  endtask
+
+  // CASE LOADING
+  task automatic load_case();
+    string base;
+    int handle;
+    base = {"tests/cases/", test_name};
+    handle = $fopen({base, ".desc.hex"}, "r");
+    if (handle == 0) begin
+      $display("ERROR no case file %s.desc.hex", base);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(handle);
+    for (int index = 0; index < MAX_ITEMS; index++)
+      items[index] = {32'(OP_END), 256'b0};
+    for (int index = 0; index < MAX_ALTERNATIVES; index++)
+      alternative_lines[index] = {16'hFFFF, 144'b0};
+    $readmemh({base, ".desc.hex"}, items);
+    $readmemh({base, ".rec.hex"}, expected);
+    $readmemh({base, ".alt.hex"}, alternative_lines);
+    for (int index = 0; index < MAX_ALTERNATIVES; index++) begin
+      if (alternative_lines[index][159:144] == 16'hFFFF)
+        break;
+      alternative[int'(alternative_lines[index][159:144])] = alternative_lines[index][127:0];
+      alternative_group[int'(alternative_lines[index][159:144])] = int'(alternative_lines[index][143:128]);
+    end
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(200_000.0);
+    fail("watchdog: the run did not finish in 200 us");
+    finish_run();
+  end
+
+  // STIMULUS
+  initial begin
+    logic [31:0] control;
+    int op;
+    int argument;
+    int item;
+
+    errors = 0;
+    finished = 0;
+    accepted = 0;
+    pointer = 0;
+    core_cycle = 0;
+    forbid_until = 0;
+    fillers_accepted = 0;
+    records_received = 0;
+    latency_max = 0.0;
+    last_reset_time = 0.0;
+    disturb_time = 0.0;
+    beat_appear = 0.0;
+    window_on = 0;
+    segment_on = 0;
+    window_cost = 0;
+    window_valid = 0;
+    segment_cost = 0;
+    segment_valid = 0;
+    sink_blocked = 0;
+    sink_probability = 256;
+    block_armed = 0;
+    block_check = 0;
+    block_stall = 0;
+    trace_resets = 0;
+    dropped_low = 0;
+    dropped_high = 0;
+    core_boundary_closed = 0;
+    core_reset_active = 0;
+    trace_reset_active = 0;
+    sweep_active = 0;
+    trace_reset_trc_edge = 0;
+    core_reset_trc_edge = 0;
+    for (int group = 0; group < 16; group++)
+      group_state[group] = 0;
+    track_reset();
+
+    rate_sel = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    desc_tvalid = 0;
+    desc_tdata = '0;
+    core_rst_n = 0;
+    trc_rst_n = 0;
+    ready_seen = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ 32'(seed * 32'h0101_0101 + 1);
+    if (random_state == 0)
+      random_state = 1;
+    pll_a_period = 0.853333;
+    void'($value$plusargs("period_ns=%f", pll_a_period));
+    core_period = pll_a_period;
+    load_case();
+    $display("test %s seed %0d", test_name, seed);
+
+    // Power-up reset: both domains from time zero, then the sweep.
+    core_reset_active = 1;
+    core_reset_fall_cycle = 0;
+    for (int cycle = 0; cycle < 16; cycle++)
+      tick();
+    core_rst_n = 1;
+    trc_rst_n = 1;
+    core_reset_active = 0;
+    sweep_active = 1;
+    sweep_release_cycle = core_cycle;
+
+    item = 0;
+    forever begin
+      control = items[item][287:256];
+      op = int'(control[3:0]);
+      argument = int'(control[31:12]);
+      case (op)
+        OP_DESC: begin
+          if (argument > 0)
+            idle(argument);
+          offer(items[item][255:0], int'(control[7:4]), control[8]);
+        end
+        OP_CORE_RESET: core_reset(argument, 0);
+        OP_BOTH_RESET: begin
+          trace_reset_active = 0;
+          core_reset(argument, 1);
+        end
+        OP_TRACE_RESET: trace_reset(argument);
+        OP_RATE: switch_rate(argument != 0);
+        OP_DRAIN: drain(argument);
+        OP_SINK: sink_probability = argument;
+        OP_BLOCK: begin
+          block_armed = 1;
+          block_stall = 0;
+          sink_blocked = 1;
+        end
+        OP_MARK: begin
+          // Windows open once the previous descriptor's cost has passed, so its cycles are not charged to them.
+          while ((argument == 0 || argument == 2) && core_cycle + 1 < forbid_until)
+            idle(1);
+          if (argument == 0) begin
+            window_on = 1;
+            window_cost = 0;
+            window_valid = 0;
+          end else if (argument == 1) begin
+            window_on = 0;
+            if (core_cycle + 1 < forbid_until)
+              window_valid += forbid_until - core_cycle - 1;
+            $display("FIGURE throughput_pct %.2f", window_valid == 0 ? 0.0 : 100.0 * window_cost / window_valid);
+            $display("window cost %0d over %0d offered cycles", window_cost, window_valid);
+          end else if (argument == 2) begin
+            segment_on = 1;
+            segment_cost = 0;
+            segment_valid = 0;
+          end else begin
+            segment_on = 0;
+            if (core_cycle + 1 < forbid_until)
+              segment_valid += forbid_until - core_cycle - 1;
+            $display("FIGURE post_burst_pct %.2f", segment_valid == 0 ? 0.0 : 100.0 * segment_cost / segment_valid);
+          end
+        end
+        OP_IDLE: idle(argument);
+        OP_END: break;
+        default: fail($sformatf("unknown case operation %0d at item %0d", op, item));
+      endcase
+      item++;
+    end
+
+    drain(0);
+    idle(64);
+    if (core_boundary.size() > 0)
+      fail("records of a core reset's boundary still open at the end");
+    finish_run();
+  end
+
+endmodule
