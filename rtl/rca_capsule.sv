@@ -7,8 +7,10 @@ module rca_capsule
   input  logic                clk,
   input  logic                rst,
   // WAY CHOICE, STAGES 3 AND 4
+  /* verilator lint_off UNUSEDSIGNAL */
   input  pipe_t               s3,
   input  pipe_t               s4,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  interval_t           entry [WAYS],
   output logic [1:0]          way,
   output logic                indexed,
@@ -17,7 +19,9 @@ module rca_capsule
   input  logic [SET_BITS-1:0] invalidate_set,
   input  logic [1:0]          invalidate_way,
   // INSERTION, STAGE 9
+  /* verilator lint_off UNUSEDSIGNAL */
   input  pipe_t               s9,
+  /* verilator lint_on UNUSEDSIGNAL */
   // INTERVAL WRITE
   output logic                write_valid,
   output logic [SET_BITS-1:0] write_set,
@@ -38,8 +42,8 @@ module rca_capsule
   logic [WAYS-1:0]     free;
   logic                inserting;
   logic                insert;
-  logic [15:0]         cid;
-  logic [31:0]         key;
+  logic [CID_BITS-1:0] cid;
+  logic [23:0]         tag;
 
   // RESERVATIONS
   // A capsule holds its way from stage 4 until its insertion can be seen by a
@@ -81,8 +85,8 @@ module rca_capsule
   // FREE WAY
   // A way that holds this slot's own command is free, because the capsule
   // invalidates that command at stage 8, ahead of its own insertion.
-  assign cid = desc_cid(s4.desc);
-  assign slot = {s4.pair[QP_BITS-1:0], cid[CID_BITS-1:0]};
+  assign cid = CID_BITS'(desc_cid(s4.desc));
+  assign slot = {s4.pair[QP_BITS-1:0], cid};
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -104,7 +108,7 @@ module rca_capsule
   // INTERVAL WRITES
   // A capsule invalidates at stage 8 and inserts at stage 9. The cycle after
   // a capsule is empty, so the two never meet.
-  assign key = desc_sgl_key(s9.desc);
+  assign tag = 24'(desc_sgl_key(s9.desc) >> 8);
   assign insert = s9.valid && s9.cls_command && s9.wrote && s9.word.indexed;
 
   always_comb begin
@@ -112,7 +116,7 @@ module rca_capsule
     write_set = invalidate_valid ? invalidate_set : s9.word.set;
     write_way = invalidate_valid ? invalidate_way : s9.word.way;
     write_entry.valid = !invalidate_valid;
-    write_entry.tag = invalidate_valid ? '0 : key[31:8];
+    write_entry.tag = invalidate_valid ? '0 : tag;
     write_entry.address = invalidate_valid ? '0 : desc_sgl_address(s9.desc);
     write_entry.length = invalidate_valid ? '0 : desc_sgl_length(s9.desc);
     write_entry.slot = invalidate_valid ? '0 : s9.slot;

@@ -4,7 +4,9 @@ module rca_format
 (
   input  logic         clk,
   input  logic         rst,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  pipe_t        s9,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]   now,              // accept-cycle count, read by the latency assertion
   // FIFO WRITE
   input  logic         wr_hold,
@@ -125,6 +127,8 @@ module rca_format
         if (s9.evicted) begin
           record[27:26] = s9.evicted_cid == cid ? EVICTION_REUSE : EVICTION_ALIAS;
           record[25:10] = s9.evicted_cid;
+        end else begin
+          record[27:26] = EVICTION_NONE;
         end
         record[9:8] = s9.word.generation;
       end

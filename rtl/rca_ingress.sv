@@ -14,8 +14,10 @@ module rca_ingress
   input  logic [1:0]            records_written,
   input  logic [BANKS-1:0][3:0] bank_occupancy,
   input  logic [3:0]            queue_occupancy,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  pipe_t                 s8,
   input  pipe_t                 s9,
+  /* verilator lint_on UNUSEDSIGNAL */
   // PIPELINE
   output pipe_t                 s2,
   output logic [3:0]            now,

@@ -80,7 +80,9 @@ module rca_interval_table
     logic                     write;
     logic [SET_BITS-1:0]      addr;
     logic [127:0]             wdata;
-    logic [127:0]             rdata;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [127:0]             rdata;   // the entry fills 125 of 128 bits
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [INTERVAL_BITS-1:0] queued;
 
     assign drain_here = drain_valid && drain_addr[1:0] == 2'(w);

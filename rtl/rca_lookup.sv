@@ -18,7 +18,7 @@ module rca_lookup
   pipe_t                s5;
   logic                 looking;
   logic [63:0]          address;
-  logic [31:0]          key;
+  logic [23:0]          tag;
   logic [WAYS-1:0]      tag_match;
   logic [64:0]          offset_next [WAYS];
   logic [WAYS-1:0]      candidate;
@@ -36,11 +36,11 @@ module rca_lookup
   // to keep the carry chain off the SRAM output path.
   assign looking = s4.cls_write_first || s4.cls_write_only || s4.cls_read_request;
   assign address = desc_va(s4.desc);
-  assign key = desc_rkey(s4.desc);
+  assign tag = 24'(desc_rkey(s4.desc) >> 8);
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      tag_match[w] = entry[w].valid && entry[w].tag == key[31:8]
+      tag_match[w] = entry[w].valid && entry[w].tag == tag
                      && entry[w].slot[SLOT_BITS-1 -: QP_BITS] == s4.pair[QP_BITS-1:0];
       offset_next[w] = {1'b0, address} - {1'b0, entry[w].address};
     end

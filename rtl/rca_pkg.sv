@@ -2,7 +2,6 @@
 package rca_pkg;
 
   // SIZES
-  localparam int MAX_QP = 32;
   localparam int SLOT_BITS = 10;
   localparam int SET_BITS = 8;
   localparam int WAYS = 4;
@@ -94,6 +93,8 @@ package rca_pkg;
   typedef logic [127:0] record_t;
 
   // DESCRIPTOR FIELDS
+  // Each accessor reads only its own field of the descriptor.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [3:0] desc_kind(input descriptor_t d);
     return d[255:252];
   endfunction
@@ -157,6 +158,8 @@ package rca_pkg;
   function automatic logic [243:0] desc_config_data(input descriptor_t d);
     return d[243:0];
   endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [7:0] key_set(input logic [31:0] key);
     return key[7:0] ^ key[15:8] ^ key[23:16] ^ key[31:24];

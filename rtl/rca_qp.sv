@@ -36,7 +36,7 @@ module rca_qp
   logic [4:0]        match_pair;
   logic              tracked;
   logic              to_target;
-  logic [243:0]      config_data_2;
+  logic [53:0]       config_data_2;
   logic [4:0]        config_pair_2;
   logic              config_pair_ok_2;
   logic [31:0]       dma_length;
@@ -113,7 +113,7 @@ module rca_qp
   assign key = s2.op_send ? desc_sgl_key(s2.desc) : desc_rkey(s2.desc);
 
   // Configuration writes to the pair registers and the path MTU
-  assign config_data_2 = desc_config_data(s2.desc);
+  assign config_data_2 = s2.desc[53:0];
   assign config_pair_2 = config_data_2[4:0];
   assign config_pair_ok_2 = 32'(config_pair_2) < NUM_QP;
 
@@ -178,7 +178,8 @@ module rca_qp
   logic [23:0]       distance;
   logic              behind;
   logic [23:0]       following;
-  logic [243:0]      config_data_3;
+  logic [23:0]       config_host_psn;
+  logic [23:0]       config_target_psn;
   logic [7:0]        readback_index;
   logic              readback_pair;
   logic [4:0]        readback_slot;
@@ -204,7 +205,8 @@ module rca_qp
   assign following = psn_3 + s3.read_last_offset + 24'd1;
 
   // Configuration of a pair's sequence numbers
-  assign config_data_3 = desc_config_data(s3.desc);
+  assign config_host_psn = s3.desc[77:54];
+  assign config_target_psn = s3.desc[101:78];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_QP; i++) begin
@@ -212,8 +214,8 @@ module rca_qp
         host_psn[i] <= '0;
         target_psn[i] <= '0;
       end else if (s3.valid && s3.config_pair && s3.pair == 5'(i)) begin
-        host_psn[i] <= config_data_3[77:54];
-        target_psn[i] <= config_data_3[101:78];
+        host_psn[i] <= config_host_psn;
+        target_psn[i] <= config_target_psn;
       end else if (s3.valid && sequenced && !behind && select_3[i]) begin
         if (host_side) begin
           host_psn[i] <= following;
@@ -288,7 +290,7 @@ module rca_qp
   logic [NUM_QP-1:0]    select_6;
   logic [23:0]          psn_6;
   logic [23:0]          length_6;
-  logic [15:0]          cid_6;
+  logic [CID_BITS-1:0]  cid_6;
   logic [SLOT_BITS-1:0] command_slot;
   logic                 target_write;
 
@@ -340,8 +342,8 @@ module rca_qp
   assign select_6 = NUM_QP'(1) << s6.pair[QP_BITS-1:0];
   assign psn_6 = desc_psn(s6.desc);
   assign length_6 = 24'(desc_length(s6.desc));
-  assign cid_6 = desc_cid(s6.desc);
-  assign command_slot = {s6.pair[QP_BITS-1:0], cid_6[CID_BITS-1:0]};
+  assign cid_6 = CID_BITS'(desc_cid(s6.desc));
+  assign command_slot = {s6.pair[QP_BITS-1:0], cid_6};
   assign target_write = s6.cls_write_first || s6.cls_write_middle || s6.cls_write_last || s6.cls_write_only;
 
   // Context of the pair in stage 6
