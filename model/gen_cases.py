@@ -1276,25 +1276,42 @@ def resets_case():
         case.config_global(4)
         return links
 
+    # Dense traffic without lookups, so the pipeline and the FIFO are full when a reset arrives.
+    def burst(links):
+        for number in range(24):
+            link = links[number % len(links)]
+            if number % 3 == 0:
+                case.readback(number % 16)
+            elif number % 3 == 1:
+                link.write(m.WRITE_MIDDLE, 256)
+            else:
+                link.read_response(m.READ_RESPONSE_MIDDLE, case.rng.randrange(1 << 24), 256)
+
     links = fresh_links()
     traffic(links, 300)
+    burst(links)
     case.core_reset(24)
     links = fresh_links()
     traffic(links, 250)
+    burst(links)
     case.op(OP_TRACE_RESET, 40)
     traffic(links, 250)
     case.readback_counters()
     traffic(links, 100)
+    burst(links)
     case.op(OP_BOTH_RESET, 0)
     links = fresh_links()
     traffic(links, 250)
+    burst(links)
     case.op(OP_TRACE_RESET, 0)
     traffic(links, 250)
     case.readback_counters()
     traffic(links, 100)
+    burst(links)
     case.core_reset(0)
     links = fresh_links()
     traffic(links, 200)
+    burst(links)
     case.op(OP_BOTH_RESET, 16)
     links = fresh_links()
     traffic(links, 150)

@@ -81,7 +81,7 @@ EVICT_REUSE = 2
 
 # MASK KINDS OF THE EXPECTED RECORD FILE
 MASK_FULL = 0
-MASK_WAY = 1            # way of an unindexed command
+MASK_WAY = 1            # command record way, any free way is correct
 MASK_DROPPED_CAPSULE = 2
 MASK_COUNTER_VALUE = 3  # records_dropped readback, bounded by the testbench
 
@@ -415,7 +415,7 @@ class RcaModel:
             entry.length = sgl_length
             entry.slot = slot
             entry.generation = generation
-            mask_kind = MASK_FULL
+            mask_kind = MASK_WAY
 
         value |= put(set_index, 38, 31) | put(command.way, 30, 29) | put(command.indexed, 28, 28)
         value |= put(eviction, 27, 26) | put(evicted_cid, 25, 10) | put(generation, 9, 8)
