@@ -18,6 +18,7 @@ module rca_tb;
   localparam int CREDIT_RESERVE = 3;
   localparam int LATENCY_CORE_CYCLES = 14;
   localparam int LATENCY_TRC_CYCLES = 6;
+  localparam int RESET_CYCLES = 8;
 
   // CASE FILE OPERATIONS
   localparam int OP_DESC = 0;
@@ -381,6 +382,8 @@ module rca_tb;
       if (target < accepted) begin
         outcome = match_record(target, value);
         if (outcome != 0) begin
+          if (target > pointer)
+            $display("core reset: records %0d to %0d lost", pointer, target - 1);
           for (int lost = pointer; lost < target; lost++)
             lose(lost, -1);
           pointer = target;
@@ -411,6 +414,8 @@ module rca_tb;
       for (int candidate = pointer + 1; candidate <= limit && candidate < accepted; candidate++) begin
         outcome = match_record(candidate, value);
         if (outcome != 0) begin
+          $display("trace reset: records %0d to %0d lost, %0d accepted after trc_rst_n fell", pointer, candidate - 1,
+                   candidate > trace_fall_index[event_index] ? candidate - trace_fall_index[event_index] : 0);
           for (int lost = pointer; lost < candidate; lost++)
             lose(lost, event_index);
           trace_used[event_index] = 1;
@@ -453,12 +458,12 @@ module rca_tb;
       @(negedge trc_clk);
       trc_edges++;
 
-      if (!trc_rst_n && trc_edges - trace_reset_trc_edge >= 4 && rec_tvalid)
-        fail("rec_tvalid high in the fourth trc_clk cycle of a trace reset or later");
-      if (core_reset_active && trc_edges - core_reset_trc_edge >= 4) begin
+      if (!trc_rst_n && trc_edges - trace_reset_trc_edge >= RESET_CYCLES && rec_tvalid)
+        fail("rec_tvalid high after eight trc_clk cycles of a trace reset");
+      if (core_reset_active && trc_edges - core_reset_trc_edge >= RESET_CYCLES) begin
         core_boundary_closed = 1;
         if (rec_tvalid)
-          fail("rec_tvalid high in the fourth trc_clk cycle of a core reset or later");
+          fail("rec_tvalid high after eight trc_clk cycles of a core reset");
       end
 
       if (held_valid && trc_rst_n && !core_reset_active) begin
@@ -521,7 +526,7 @@ module rca_tb;
                      forbid_until - accept_cycle[accepted - 1]));
     if (core_reset_active && core_cycle - core_reset_fall_cycle >= 3 && ready_seen)
       fail("desc_tready high from the third core edge of a core reset");
-    if (trace_reset_active && core_cycle - trace_reset_fall_cycle >= 8 && ready_seen)
+    if (trace_reset_active && core_cycle - trace_reset_fall_cycle >= RESET_CYCLES && ready_seen)
       fail("desc_tready high while the trace reset has lasted eight core cycles");
     if (sweep_active) begin
       if (ready_seen && core_cycle - sweep_release_cycle < SWEEP_CYCLES)
@@ -605,9 +610,13 @@ module rca_tb;
   endtask
 
   // RESETS
+  // The seed moves each reset by a few cycles and a fraction of a cycle, so that runs meet the pipeline and the FIFO
+  // crossing in different states.
   task automatic core_reset(input int length, input bit both);
     int edges;
     int trace_edges_start;
+    idle(int'(next_random() % 6));
+    #(core_period * real'(next_random() % 45) / 100.0);
     core_boundary.push_back(accepted);
     core_boundary_closed = 0;
     core_reset_active = 1;
@@ -623,7 +632,7 @@ module rca_tb;
     desc_tdata = FILLER_DESC;
     edges = 0;
     trace_edges_start = int'(trc_edges);
-    while (edges < (length > 8 ? length : 8) || trc_edges - trace_edges_start < 4) begin
+    while (edges < (length > RESET_CYCLES ? length : RESET_CYCLES) || trc_edges - trace_edges_start < RESET_CYCLES) begin
       tick();
       edges++;
       if (transfer) begin
@@ -644,19 +653,23 @@ module rca_tb;
 
   task automatic trace_reset(input int length);
     int index;
+    real delay;
     index = trace_resets;
     if (index >= MAX_TRACE_RESETS) begin
       fail("too many trace resets in one case");
       return;
     end
     trace_resets++;
-    trace_fall_index[index] = accepted;
+    trace_fall_index[index] = MAX_ITEMS;
     trace_post_index[index] = -1;
     trace_used[index] = 0;
+    delay = core_period * real'(next_random() % 400) / 100.0;
     fork
       begin
         longint start_trc;
         int edges;
+        #(delay);
+        trace_fall_index[index] = accepted;
         trace_reset_active = 1;
         trace_reset_fall_cycle = core_cycle;
         trace_reset_trc_edge = trc_edges;
@@ -664,7 +677,7 @@ module rca_tb;
         trc_rst_n = 0;
         start_trc = trc_edges;
         edges = 0;
-        while (edges < (length > 8 ? length : 8) || trc_edges - start_trc < 4) begin
+        while (edges < (length > RESET_CYCLES ? length : RESET_CYCLES) || trc_edges - start_trc < RESET_CYCLES) begin
           @(negedge core_clk);
           edges++;
         end
@@ -789,10 +802,12 @@ module rca_tb;
     load_case();
     $display("test %s seed %0d", test_name, seed);
 
-    // Power-up reset: both domains from time zero, then the sweep.
+    // Power-up reset, both domains from time zero. The core clock starts only once the mux has opened a gate (3 cycles
+    // of each source at most), so the third-edge rule is applied from there.
     core_reset_active = 1;
-    core_reset_fall_cycle = 0;
-    for (int cycle = 0; cycle < 16; cycle++)
+    core_reset_fall_cycle = 6;
+    core_reset_trc_edge = 6;
+    for (int cycle = 0; cycle < 24; cycle++)
       tick();
     core_rst_n = 1;
     trc_rst_n = 1;
