@@ -118,6 +118,7 @@ module rca
     .records_written (records_written),
     .bank_occupancy  (bank_occupancy),
     .queue_occupancy (queue_occupancy),
+    .s3              (s3),
     .s8              (s8),
     .s9              (s9),
     .s2              (s2),

@@ -15,6 +15,7 @@ module rca_ingress
   input  logic [BANKS-1:0][3:0] bank_occupancy,
   input  logic [3:0]            queue_occupancy,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  pipe_t                 s3,
   input  pipe_t                 s8,
   input  pipe_t                 s9,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -40,6 +41,7 @@ module rca_ingress
   logic [4:0]  in_flight;
   logic [3:0]  posting_count;
   logic [4:0]  weight_count;
+  logic [1:0]  weight_arriving;
   logic [1:0]  weight_leaving;
   logic        credit_ok;
   logic        buffer_ok;
@@ -193,16 +195,21 @@ module rca_ingress
   end
 
   // INTERVAL WRITE QUEUE
-  // A command capsule queues its invalidation at stage 8 and its insertion at
-  // stage 9, so its second unit is released one stage later.
-  assign weight_leaving = 2'(s8.valid && s8.interval_weight != '0)
+  // Writes still to be queued, less the drain cycle that each capsule's empty
+  // second cycle and each response gives before its own writes arrive: a
+  // command capsule weighs 1 in stages 1 to 3, 2 in stages 4 to 8 and 1 in
+  // stage 9, a response capsule 1 in stages 3 to 8.
+  assign weight_arriving = 2'(accept && interval_weight == 2'd2)
+                           + 2'(s2.valid && s2.interval_weight == 2'd1)
+                           + 2'(s3.valid && s3.interval_weight == 2'd2);
+  assign weight_leaving = 2'(s8.valid && s8.interval_weight != 2'd0)
                           + 2'(s9.valid && s9.interval_weight == 2'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       weight_count <= '0;
     end else begin
-      weight_count <= weight_count + 5'(accept ? interval_weight : 2'd0) - 5'(weight_leaving);
+      weight_count <= weight_count + 5'(weight_arriving) - 5'(weight_leaving);
     end
   end
 

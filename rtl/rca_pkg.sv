@@ -15,7 +15,7 @@ package rca_pkg;
 
   // STALL THRESHOLDS
   localparam int BANK_STALL_LEVEL = 11;
-  localparam int QUEUE_STALL_LEVEL = 7;
+  localparam int QUEUE_STALL_LEVEL = 10;
   localparam int CREDIT_MARGIN = 3;
 
   // DESCRIPTOR KINDS
