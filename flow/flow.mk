@@ -1,0 +1,47 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_CORES ?= 6
+FLOW_VARIANT ?= base
+FLOW_ARGS ?=
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/rca/$(FLOW_VARIANT)
+FLOW_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/rca/$(FLOW_VARIANT)
+# The Python steps edit the database that an ORFS step wrote. They run again
+# only after that step has run again, and always from its own output, so that
+# a failed edit is never edited twice.
+define flow_edit
+	@odb=$(FLOW_RESULTS)/$(1).odb; log=$(FLOW_LOGS)/$(1).log; \
+	if [ ! -e $$odb.edited ] || [ $$log -nt $$odb.edited ]; then \
+	  if [ ! -e $$odb.orfs ] || [ $$log -nt $$odb.orfs ]; then cp $$odb $$odb.orfs; fi; \
+	  cp $$odb.orfs $$odb; \
+	  for script in $(2); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$$script RUN_LOG_NAME_STEM=$(1)_$${script%.py} FLOW_ODB=$$odb \
+	      SCAN_STEP=$(3) || exit 1; \
+	  done; \
+	  touch $$odb.edited; \
+	fi
+endef
+
+.PHONY: synth floorplan place ci-place
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) 2_1_floorplan
+	$(call flow_edit,2_1_floorplan,floorplan.py scan.py,swap)
+	$(ORFS) floorplan
+
+ci-place: floorplan
+	$(ORFS) 3_3_place_gp
+	$(call flow_edit,3_3_place_gp,scan.py,stitch)
+
+place: ci-place
+	$(ORFS) place

@@ -1,0 +1,281 @@
+import os
+import re
+import sys
+
+import odb
+
+SCAN_TWIN = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}   # both have QN only, so chains invert
+LOCKUP_LATCH = "DLLx1_ASAP7_75t_{vt}"
+CORE_CHAINS = 15
+TRACE_CLOCK = "trc_clk"
+
+
+def fail(message):
+    print(f"[ERROR SCAN] {message}")
+    sys.exit(1)
+
+
+def instance_paths(module):
+    path = os.path.join(os.environ["RESULTS_DIR"], "1_1_yosys_canonicalize.rtlil")
+    pattern = re.compile(rf"^module \\{module}\$\w+\.(\S+)$")
+    with open(path) as rtlil:
+        return [m.group(1) for m in map(pattern.match, rtlil) if m]
+
+
+def port_net(name):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        fail(f"port {name} is missing")
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet.create(block, name)
+        bterm.connect(net)
+    return net
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    return None
+
+
+def output_net(iterm, name):
+    net = iterm.getNet()
+    if net is None:
+        net = odb.dbNet.create(block, name)
+        iterm.connect(net)
+    return net
+
+
+def drop_if_unused(net):
+    # A tie cell left without loads goes with its net.
+    loads = [i for i in net.getITerms() if i.isInputSignal()]
+    if loads or net.getBTerms():
+        return
+    source = driver(net)
+    if isinstance(source, odb.dbITerm) and source.getInst().getMaster().getName().startswith("TIE"):
+        odb.dbInst.destroy(source.getInst())
+    odb.dbNet.destroy(net)
+
+
+def is_tied(net):
+    if net is None:
+        return True
+    source = driver(net)
+    return isinstance(source, odb.dbITerm) and source.getInst().getMaster().getName().startswith("TIELO")
+
+
+def scan_flops():
+    return [inst for inst in block.getInsts() if re.match(r"SDF[HL]x\d", inst.getMaster().getName())]
+
+
+# SWAP
+def swap():
+    scan_en = port_net("scan_en")
+
+    gates = 0
+    for inst in list(block.getInsts()):
+        if not inst.getMaster().getName().startswith("ICG"):
+            continue
+        enable = inst.findITerm("SE")
+        old = enable.getNet()
+        if is_tied(old):
+            enable.disconnect()
+            enable.connect(scan_en)
+            if old is not None:
+                drop_if_unused(old)
+            gates += 1
+
+    swapped, kept = 0, []
+    for inst in list(block.getInsts()):
+        name = inst.getMaster().getName()
+        match = re.match(r"(DFFHQN|DFFLQN)(x\d)_ASAP7_75t_(\w+)$", name)
+        if not match:
+            if re.match(r"DFF|DHL|DLL", name):
+                kept.append(inst.getName())
+            continue
+        twin = db.findMaster(f"{SCAN_TWIN[match.group(1)]}{match.group(2)}_ASAP7_75t_{match.group(3)}")
+        if twin is None:
+            fail(f"no scan twin for {name}")
+        pins = {term.getMTerm().getName(): term.getNet() for term in inst.getITerms() if term.getNet()}
+        inst_name = inst.getName()
+        odb.dbInst.destroy(inst)
+        flop = odb.dbInst.create(block, twin, inst_name)
+        for pin, net in pins.items():
+            flop.findITerm(pin).connect(net)
+        flop.findITerm("SE").connect(scan_en)
+        swapped += 1
+
+    print(f"scan: {gates} clock gates on scan_en, {swapped} flops swapped, {len(kept)} sequential cells kept")
+    for name in kept:
+        print(f"scan: not scanned {name}")
+
+
+# STITCH
+def clock_sources(net, seen):
+    # Ports that reach a flop's clock pin, through buffers, gates and test muxes.
+    if net is None or net.getId() in seen:
+        return set()
+    seen.add(net.getId())
+    source = driver(net)
+    if source is None:
+        return set()
+    if isinstance(source, odb.dbBTerm):
+        return {source.getName()}
+    inst = source.getInst()
+    master = inst.getMaster().getName()
+    if master.startswith(("DFF", "SDF", "DLL", "DHL")):
+        return set()
+    if master.startswith("ICG"):
+        inputs = [inst.findITerm("CLK")]
+    else:
+        inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+    found = set()
+    for term in inputs:
+        found |= clock_sources(term.getNet(), seen)
+    return found
+
+
+def hilbert(x, y, order=10):
+    index = 0
+    side = 1 << order
+    step = side >> 1
+    while step:
+        rx = 1 if x & step else 0
+        ry = 1 if y & step else 0
+        index += step * step * ((3 * rx) ^ ry)
+        if ry == 0:
+            if rx == 1:
+                x, y = side - 1 - x, side - 1 - y
+            x, y = y, x
+        step >>= 1
+    return index
+
+
+def curve_order(insts):
+    die = block.getDieArea()
+    scale = 1023 / max(die.dx(), die.dy())
+
+    def key(inst):
+        box = inst.getBBox()
+        return hilbert(int((box.xMin() - die.xMin()) * scale), int((box.yMin() - die.yMin()) * scale))
+    return sorted(insts, key=key)
+
+
+def sync_pairs(flops):
+    # First stage before second stage, so that no chain ends on a first stage.
+    # A second stage takes its D from another synchronizer flop through
+    # buffers or inverters only; the cross-coupling passes a logic gate.
+    names = {f.getName(): f for f in flops}
+    first_of = {}
+    for flop in flops:
+        net = flop.findITerm("D").getNet()
+        for _ in range(4):
+            source = driver(net) if net else None
+            if not isinstance(source, odb.dbITerm):
+                break
+            inst = source.getInst()
+            if inst.getName() in names:
+                first_of[flop.getName()] = inst.getName()
+                break
+            inputs = [t for t in inst.getITerms() if t.isInputSignal()]
+            if len(inputs) != 1:
+                break
+            net = inputs[0].getNet()
+    ordered = []
+    for second, first in sorted(first_of.items()):
+        if first not in first_of:
+            ordered += [names[first], names[second]]
+    rest = [f for f in flops if f not in ordered]
+    if rest:
+        fail(f"synchronizer flops without a pair: {' '.join(f.getName() for f in rest)}")
+    return ordered
+
+
+def link(previous, flop):
+    net = output_net(previous.findITerm("QN"), f"scan_link_{previous.getName()}")
+    flop.findITerm("SI").connect(net)
+
+
+def stitch():
+    flops = scan_flops()
+    for flop in flops:
+        if flop.findITerm("SI").getNet() is not None:
+            fail(f"{flop.getName()} is already stitched")
+
+    clock_paths = instance_paths("rca_clock")
+    sync = [f for f in flops if any(f.getName().startswith(p + ".") for p in clock_paths)]
+    trace, core = [], []
+    for flop in flops:
+        if flop in sync:
+            continue
+        sources = clock_sources(flop.findITerm("CLK").getNet(), set())
+        (trace if TRACE_CLOCK in sources else core).append(flop)
+    if len(sync) != 4:
+        fail(f"expected four synchronizer flops in the clock mux, found {len(sync)}")
+
+    core = curve_order(core)
+    chains = []
+    for index in range(CORE_CHAINS):
+        chains.append(core[index * len(core) // CORE_CHAINS:(index + 1) * len(core) // CORE_CHAINS])
+    chains.append(curve_order(trace))
+
+    # The mux flops shift on their own branch of scan_clk, so a lockup latch on
+    # the core clock holds the last core bit for half a cycle.
+    notch = block.findBTerm("pll_a").getBBox()
+    tail = min(range(CORE_CHAINS), key=lambda c: abs(chains[c][-1].getBBox().xMin() - notch.xMin())
+               + abs(chains[c][-1].getBBox().yMin() - notch.yMin()))
+    last = chains[tail][-1]
+    vt = last.getMaster().getName().rsplit("_", 1)[1]
+    latch = odb.dbInst.create(block, db.findMaster(LOCKUP_LATCH.format(vt=vt)), "scan_lockup")
+    latch.findITerm("CLK").connect(last.findITerm("CLK").getNet())
+    latch.findITerm("D").connect(output_net(last.findITerm("QN"), f"scan_link_{last.getName()}"))
+    box = last.getBBox()
+    latch.setLocation(box.xMin(), box.yMin())
+    latch.setPlacementStatus("PLACED")
+    lockup = output_net(latch.findITerm("Q"), "scan_lockup_q")
+    pairs = sync_pairs(sync)
+    pairs[0].findITerm("SI").connect(lockup)
+    for previous, flop in zip(pairs, pairs[1:]):
+        link(previous, flop)
+
+    for index, chain in enumerate(chains):
+        chain[0].findITerm("SI").connect(port_net(f"scan_in[{index}]"))
+        for previous, flop in zip(chain, chain[1:]):
+            link(previous, flop)
+        end = pairs[-1] if index == tail else chain[-1]
+        scan_out = block.findBTerm(f"scan_out[{index}]")
+        old = scan_out.getNet()
+        scan_out.disconnect()
+        scan_out.connect(output_net(end.findITerm("QN"), f"scan_link_{end.getName()}"))
+        if old is not None:
+            drop_if_unused(old)
+
+    report = os.path.join(os.environ["REPORTS_DIR"], "scan_chains.txt")
+    with open(report, "w") as out:
+        for index, chain in enumerate(chains):
+            length = len(chain) + (len(pairs) + 1 if index == tail else 0)
+            domain = "trace" if index == CORE_CHAINS else "core"
+            line = f"chain {index} {domain} {length} flops from {chain[0].getName()} to {'scan_out'}"
+            print(line)
+            out.write(line + "\n")
+    print(f"scan: {len(core)} core, {len(trace)} trace, {len(sync)} mux flops behind the lockup latch on chain {tail}")
+
+
+db = odb.dbDatabase.create()
+odb.read_db(db, os.environ["FLOW_ODB"])
+block = db.getChip().getBlock()
+
+step = os.environ.get("SCAN_STEP")
+if step == "swap":
+    swap()
+elif step == "stitch":
+    stitch()
+else:
+    fail(f"unknown SCAN_STEP {step}")
+
+odb.write_db(db, os.environ["FLOW_ODB"])
