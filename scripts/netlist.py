@@ -1,0 +1,167 @@
+"""Reading of flat gate-level netlists and their preparation for Icarus."""
+import os
+import re
+import sys
+
+KIT_MODELS = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
+MACROS = ("fakeram_256x128", "fakeregfile_64x64")
+SEQUENTIAL = re.compile(r"(DFF|SDF|DLL|DHL)\w*_ASAP7_75t_\w+$")
+OUTPUT_PINS = {"Q", "QN", "GCLK", "Y", "CON", "SN", "rd_out", "rdata_out"}
+CLOCK_TO_OUTPUT_NS = 0.02
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
+PIN = re.compile(r"\.([A-Za-z_]\w*)\s*\(\s*((?:\\\S+\s*(?:\[\d+\])?)|[^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(.*?)\s*=\s*(.*?)\s*;", re.M)
+
+
+def fail(message):
+    print(f"netlist: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def kit_models():
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        fail("FLOW_HOME is not set")
+    folder = os.path.join(home, "platforms", "asap7", "verilog", "stdcell")
+    paths = [os.path.join(folder, name) for name in KIT_MODELS]
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing:
+        fail(f"cell models missing: {' '.join(missing)}")
+    return paths
+
+
+def macro_models(root):
+    paths = [os.path.join(root, "rtl", "macros", name + ".sv") for name in MACROS]
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing:
+        fail(f"macro models missing: {' '.join(missing)}")
+    return paths
+
+
+def normal(net):
+    """One spelling for a net: escaped names lose the backslash and the closing space."""
+    net = net.strip()
+    match = re.match(r"^\\(\S+)\s*(\[\d+\])?$", net)
+    if match:
+        return match.group(1) + (match.group(2) or "")
+    return re.sub(r"\s+", "", net)
+
+
+class Netlist:
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            fail(f"no netlist at {path}")
+        with open(path) as handle:
+            text = handle.read()
+        self.text = re.sub(r"\(\*.*?\*\)", "", re.sub(r"/\*.*?\*/", "", text, flags=re.S), flags=re.S)
+        self.text = re.sub(r"//[^\n]*", "", self.text)
+        modules = re.findall(r"^\s*module\s+(\S+?)\s*\(", self.text, re.M)
+        if len(modules) != 1:
+            fail(f"{path} holds {len(modules)} modules, a flat netlist has one")
+        self.top = modules[0]
+        self.instances = {}
+        for cell, name, body in INSTANCE.findall(self.text):
+            if cell in ("module", "input", "output", "wire", "assign", "inout", "reg"):
+                continue
+            pins = {pin: normal(net) for pin, net in PIN.findall(body)}
+            self.instances[normal(name)] = (cell, pins)
+        if not self.instances:
+            fail(f"no cell instances found in {path}")
+        self.aliases = {normal(left): normal(right) for left, right in ASSIGN.findall(self.text)}
+
+    def drivers(self):
+        """Net to (instance, pin) for every cell output."""
+        found = {}
+        for name, (cell, pins) in self.instances.items():
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS and net:
+                    found[net] = (name, pin)
+        return found
+
+    def resolve(self, net):
+        seen = set()
+        while net in self.aliases and net not in seen:
+            seen.add(net)
+            net = self.aliases[net]
+        return net
+
+
+def escaped(name):
+    return name if re.match(r"^[A-Za-z_][\w$]*$", name) else "\\" + name + " "
+
+
+def prepare(source, target, output_delays=None):
+    """Writes a copy of the netlist that Icarus runs with the kit's RVT models.
+
+    Every flop, latch and macro output passes through a continuous assignment
+    with a delay, because the clock reaches flops through different numbers of
+    zero-delay cells and a capture behind an extra cell would see the new data.
+    output_delays maps an instance to {pin: (rise, fall)} in ns and replaces the
+    unit delay where given, and adds delays to other cells' outputs.
+    """
+    netlist = Netlist(source)
+    with open(source) as handle:
+        text = handle.read()
+    output_delays = output_delays or {}
+    added = []
+    declared = []
+    count = 0
+
+    def rewrite(match):
+        nonlocal count
+        cell, name, body = match.group(1), match.group(2), match.group(3)
+        plain = normal(name)
+        if cell in ("module", "input", "output", "wire", "assign", "inout", "reg"):
+            return match.group(0)
+        delays = output_delays.get(plain, {})
+        sequential = SEQUENTIAL.match(cell) or cell in MACROS
+        if not sequential and not delays:
+            return re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", match.group(0), count=1)
+
+        def pin(pin_match):
+            nonlocal count
+            pin_name, net = pin_match.group(1), pin_match.group(2).strip()
+            if not net or pin_name not in OUTPUT_PINS:
+                return pin_match.group(0)
+            if pin_name in delays:
+                rise, fall = delays[pin_name]
+            elif sequential:
+                rise = fall = CLOCK_TO_OUTPUT_NS
+            else:
+                return pin_match.group(0)
+            count += 1
+            width = ""
+            if cell in MACROS:
+                width = "[127:0] " if cell == "fakeram_256x128" else "[63:0] "
+            local = f"cq_{count}"
+            declared.append(f"  wire {width}{local};\n")
+            added.append(f"  assign #({rise:.4f}, {fall:.4f}) {net} = {local};\n")
+            return f".{pin_name}({local})"
+
+        body = PIN.sub(pin, body)
+        head = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", cell)
+        return f"  {head} {name.strip()} {' ' if name.startswith(chr(92)) else ''}({body});"
+
+    body = INSTANCE.sub(rewrite, text)
+    end = body.rfind("endmodule")
+    if end < 0:
+        fail(f"{source} has no endmodule")
+    header = re.search(r"^\s*module\s+\S+?\s*\(.*?\)\s*;\n", body, re.S | re.M)
+    if header is None:
+        fail(f"{source} has no module header")
+    body = ("`timescale 1ns/1ps\n" + body[:header.end()] + "".join(declared) + body[header.end():end]
+            + "".join(added) + body[end:])
+    with open(target, "w") as handle:
+        handle.write(body)
+    return netlist, count
+
+
+def root_pin(netlist):
+    """Hierarchical name of the core clock root's output pin, below the top."""
+    names = [name for name in netlist.instances if re.search(r"u_clock[./]u_root$", name)]
+    if len(names) != 1:
+        fail(f"expected one core clock root cell u_clock.u_root, found {len(names)}")
+    return escaped(names[0]) + ".Y"
