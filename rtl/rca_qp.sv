@@ -39,6 +39,7 @@ module rca_qp
   logic [53:0]       config_data_2;
   logic [4:0]        config_pair_2;
   logic              config_pair_ok_2;
+  logic [4:0]        readback_pair_2;
   logic [31:0]       dma_length;
   logic [23:0]       quotient;
   logic              remainder;
@@ -116,6 +117,7 @@ module rca_qp
   assign config_data_2 = s2.desc[53:0];
   assign config_pair_2 = config_data_2[4:0];
   assign config_pair_ok_2 = 32'(config_pair_2) < NUM_QP;
+  assign readback_pair_2 = s2.desc[248:244];     // low bits of the readback index
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_QP; i++) begin
@@ -144,7 +146,13 @@ module rca_qp
       s3 <= s2;
       s3.tracked <= s2.kind_packet && tracked;
       s3.to_target <= to_target;
-      s3.pair <= s2.config_pair ? config_pair_2 : match_pair;
+      if (s2.config_pair) begin
+        s3.pair <= config_pair_2;
+      end else if (s2.kind_readback) begin
+        s3.pair <= readback_pair_2;
+      end else begin
+        s3.pair <= match_pair;
+      end
       s3.cls_command <= s2.kind_packet && tracked && s2.op_send && s2.capsule_command && to_target;
       s3.cls_response <= s2.kind_packet && tracked && s2.op_send && s2.capsule_response && !to_target;
       s3.cls_write_first <= s2.kind_packet && tracked && s2.op_write_first && !to_target;
@@ -174,6 +182,11 @@ module rca_qp
   logic              sequenced;
   logic              host_side;
   logic [23:0]       psn_3;
+  logic              chosen_valid;
+  logic [23:0]       chosen_host_qpn;
+  logic [23:0]       chosen_target_qpn;
+  logic [23:0]       chosen_host_psn;
+  logic [23:0]       chosen_target_psn;
   logic [23:0]       expected;
   logic [23:0]       distance;
   logic              behind;
@@ -182,8 +195,6 @@ module rca_qp
   logic [23:0]       config_target_psn;
   logic [7:0]        readback_index;
   logic              readback_pair;
-  logic [4:0]        readback_slot;
-  logic [115:0]      readback_value;
 
   assign select_3 = NUM_QP'(1) << s3.pair[QP_BITS-1:0];
   assign sequenced = s3.cls_command || s3.cls_response || s3.cls_write_first || s3.cls_write_middle
@@ -191,14 +202,25 @@ module rca_qp
   assign host_side = s3.cls_command;
   assign psn_3 = desc_psn(s3.desc);
 
+  // One read of the pair serves the sequence check and the pair readback.
   always_comb begin
-    expected = '0;
+    chosen_valid = 1'b0;
+    chosen_host_qpn = '0;
+    chosen_target_qpn = '0;
+    chosen_host_psn = '0;
+    chosen_target_psn = '0;
     for (int i = 0; i < NUM_QP; i++) begin
       if (select_3[i]) begin
-        expected = expected | (host_side ? host_psn[i] : target_psn[i]);
+        chosen_valid = chosen_valid | pair_valid[i];
+        chosen_host_qpn = chosen_host_qpn | host_qpn[i];
+        chosen_target_qpn = chosen_target_qpn | target_qpn[i];
+        chosen_host_psn = chosen_host_psn | host_psn[i];
+        chosen_target_psn = chosen_target_psn | target_psn[i];
       end
     end
   end
+
+  assign expected = host_side ? chosen_host_psn : chosen_target_psn;
 
   assign distance = psn_3 - expected;
   assign behind = sequenced && distance[23];
@@ -230,16 +252,6 @@ module rca_qp
   // in the request's unused descriptor bits to the record.
   assign readback_index = desc_opcode(s3.desc);
   assign readback_pair = readback_index[7] && 32'(readback_index[6:0]) < NUM_QP;
-  assign readback_slot = readback_index[4:0];
-
-  always_comb begin
-    readback_value = '0;
-    for (int i = 0; i < NUM_QP; i++) begin
-      if (readback_slot == 5'(i)) begin
-        readback_value = {pair_valid[i], 19'b0, host_qpn[i], target_qpn[i], host_psn[i], target_psn[i]};
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (s3.valid) begin
@@ -247,7 +259,10 @@ module rca_qp
       s4.behind <= behind;
       s4.gap <= sequenced && !distance[23] && distance != '0;
       if (s3.kind_readback) begin
-        s4.desc[115:0] <= readback_pair ? readback_value : '0;
+        s4.desc[115:0] <= '0;
+        if (readback_pair) begin
+          s4.desc[115:0] <= {chosen_valid, 19'b0, chosen_host_qpn, chosen_target_qpn, chosen_host_psn, chosen_target_psn};
+        end
       end
     end
     s4.valid <= !rst && s3.valid;
