@@ -119,7 +119,8 @@ Address Register     Data fields
 0x02    CLEAR        clears every counter
 ======= ============ =====================================================================================
 
-Writes to other addresses change nothing and are echoed like any other write. A PAIR write sets the pair's two QPNs and the
+Writes to other addresses, and PAIR writes with an index of NUM_QP or more, change nothing and are echoed like any other
+write. A PAIR write sets the pair's two QPNs and the
 expected PSN of each request sequence, and it clears the pair's message state and its outstanding reads. It does not touch
 the command table. After reset every pair is invalid and the path MTU code is 4.
 
@@ -153,9 +154,10 @@ Index Counter            Counts
 0x0A  untracked          packets whose destination QPN matches no valid pair
 0x0B  psn_gap            packets accepted ahead of the expected PSN
 0x0C  unmatched          response capsules that found no live command with their CID
-0x0D  records_dropped    records that reached the FIFO while its write side was held
+0x0D  records_dropped    records that reached the FIFO while its write side was held (counted at the FIFO write,
+                         so a readback may not yet include the one or two records just ahead of it)
 0x0E  other              descriptors recorded as *other*
-0x0F  configuration      configuration writes
+0x0F  configuration      configuration writes other than CLEAR
 ===== ================== ==========================================================================
 
 Pair readback value: 95:72 host QPN, 71:48 target QPN, 47:24 expected host request PSN, 23:0 expected target request
@@ -164,7 +166,7 @@ PSN, and the valid bit in the record's flag.
 Queue pairs and sequence numbers
 --------------------------------
 
-The block tracks ``NUM_QP`` pairs (32). A packet belongs to pair i when its destination QPN equals pair i's target QPN
+The block tracks ``NUM_QP`` = 16 pairs, numbered 0 to 15. A packet belongs to pair i when its destination QPN equals pair i's target QPN
 (direction *to target*) or host QPN (direction *to host*). When several pairs match, the lowest index wins. A packet that
 matches no valid pair is recorded as *other* with the untracked flag.
 
@@ -183,8 +185,8 @@ The PSN check of a pair is exact in accept order: consecutive packets of one pai
 Commands
 --------
 
-The command table has 1,024 slots. A command's slot is ``{pair, cid[4:0]}`` with 32 pairs (in general the low
-10 - log2(NUM_QP) CID bits). A slot holds valid, the full CID, the NVMe opcode, the expected bytes (sgl_length), the seen
+The command table has 1,024 slots. A command's slot is ``{pair, cid[5:0]}`` with 16 pairs (in general the low
+10 - log2(NUM_QP) CID bits), so one pair can have 64 commands outstanding without an alias. A slot holds valid, the full CID, the NVMe opcode, the expected bytes (sgl_length), the seen
 bytes, the capsule timestamp, a retry count, the interval set and way of its key, an indexed flag and a two-bit generation.
 
 Command capsule (SEND ONLY, capsule 1, to target, in order or ahead):
@@ -193,7 +195,8 @@ Command capsule (SEND ONLY, capsule 1, to target, in order or ahead):
 2. If the slot was live, the old command is evicted: its interval entry is invalidated, evicted counts it, and the record
    gives the old CID and flags alias (different CID) or reuse (same CID). Later data bound to the old command is late.
 3. The key is inserted into a free way of its interval set. If the set has no free way, the command is still entered but
-   unindexed, unindexed counts it, and no RDMA request can be attributed to it by key.
+   unindexed, unindexed counts it, and no RDMA request can be attributed to it by key. A way that still holds the
+   evicted command of the capsule's own slot counts as free.
 
 Response capsule (SEND ONLY, capsule 2, to host, in order or ahead): if the slot is live with the same CID, the command
 retires, its interval entry is invalidated and a completion record gives its figures (outcome *completed*). If the slot is
@@ -294,6 +297,9 @@ Command record (type 1):
 7       retransmitted (the capsule was dropped; nothing else changed)
 ======= ================================================================
 
+A retransmitted capsule's record carries the timestamp, pair, CID, NVMe opcode, expected bytes and bit 7, and zero
+elsewhere. An unindexed command's record gives its set and way 0.
+
 Completion record (type 2). Bits 123:92 hold the latency, response timestamp minus capsule timestamp mod 2^32.
 
 ======= ================================================================
@@ -339,10 +345,12 @@ desc_tready is a register. It is low in a cycle when any of these holds in the c
 - the FIFO credit would run out: free FIFO entries as the write side sees them, less the descriptors accepted and not yet
   written, is below 3;
 - a command-table write buffer could overflow: for some bank, its occupancy plus the posting descriptors in stages 1 to 8
-  is 11 or more (each buffer has 12 entries; posting descriptors are RDMA WRITE LAST and ONLY, READ RESPONSE LAST and ONLY,
-  and both capsules, counted by opcode);
-- the interval write queue could overflow: its occupancy plus two for each command capsule and one for each response
-  capsule in stages 1 to 8 is 7 or more (the queue has 8 entries).
+  is 11 or more (each buffer has 12 entries; posting descriptors are RDMA WRITE LAST and ONLY, all four READ RESPONSE
+  opcodes, since any response can close its read, and both capsules, counted by opcode);
+- the interval write queue could overflow: its occupancy plus the weight of the capsules in flight is 10 or more (the
+  queue has 8 entries). A command capsule weighs 1 in stages 1 to 3, 2 in stages 4 to 8 and 1 in stage 9, and a response
+  capsule weighs 1 in stages 3 to 8. The weights follow the stages where each capsule's writes can still be added, and an
+  exhaustive search over the stage patterns bounds the occupancy at 8.
 
 With the trace writer always ready, a mix whose posts spread over the banks runs at one cost unit a cycle. Posts that
 all go to one bank and all read it stall at about half rate, because a single-port bank cannot read and write in one
