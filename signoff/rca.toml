@@ -65,15 +65,9 @@ reason = "each reset port enters each clock domain through its own two-flop sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.rd_count[6]"]
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.wr_count[6]", "u_fifo.rd_count[6]"]
 to = ["u_fifo.u_wr_gray_sync.stage", "u_fifo.u_rd_gray_sync.stage"]
-reason = "Gray pointers of the record FIFO; synthesis merges the read pointer's top Gray bit with its binary count"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.wr_hold_q", "u_fifo.rd_hold_q"]
-to = ["u_fifo.u_wr_hold_sync.stage", "u_fifo.u_rd_hold_sync.stage"]
-reason = "each side's hold, registered, tells the other side when both pointers may clear"
+reason = "Gray pointers of the record FIFO; synthesis may merge a pointer's top Gray bit with the same bit of its binary count"
 
 [[crossing]]
 scheme = "static"
