@@ -42,6 +42,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched on the placed database, and the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch that holds the last core bit for half a cycle ahead of the clock mux's own synchronizer flops"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
