@@ -30,7 +30,7 @@ OP_END = 15
 MARK_WINDOW_START = 0
 MARK_WINDOW_END = 1
 MARK_SEGMENT_START = 2
-MARK_SEGMENT_END = 3
+MARK_SEGMENT_END_FULL_RATE = 4
 
 VISIBILITY_CYCLES = 8
 NVME_WRITE = 0x01
@@ -482,10 +482,6 @@ class Workload:
     def io_length(self):
         return self.rng.choice((512, 4096, 4096, 4096, 8192, 8192, 16384, 32768, 65536 - 4096))
 
-    def maybe_repeat(self, emit):
-        if self.rng.random() < self.retransmit:
-            emit()
-
     def read_flow(self, link, command):
         yield ("emit", lambda: link.capsule(command))
         if self.rng.random() < self.retransmit:
@@ -523,7 +519,7 @@ class Workload:
         yield ("emit", lambda: self.finish(link, command))
 
     def request(self, link, command, offset, size):
-        first, count = link.read_request(command.address + offset, command.key, size)
+        first, _ = link.read_request(command.address + offset, command.key, size)
         link.reads.append([command, first, size, 0])
         command.reads_pending += 1
 
@@ -705,12 +701,13 @@ def review_case():
     extra = links[5].new_command(NVME_WRITE, 1024)
     links[5].capsule(extra)
     extra_first, _ = links[5].read_request(extra.address, extra.key, 1024)
+    # Consecutive posts rotate over the four banks (slot[1:0] ^ slot[6:5]), so they must run at full rate.
     case.op(OP_MARK, MARK_SEGMENT_START)
     for n in range(16):
         for row in burst:
             command = row[n]
             command.link.read_response(m.READ_RESPONSE_ONLY, firsts[id(command)], 2048)
-    case.op(OP_MARK, MARK_SEGMENT_END)
+    case.op(OP_MARK, MARK_SEGMENT_END_FULL_RATE)
     links[5].read_response(m.READ_RESPONSE_ONLY, extra_first, 1024)
     links[5].response(extra.cid)
     for n in range(16):
@@ -731,6 +728,39 @@ def review_case():
         for command in commands:
             command.link.write(m.WRITE_LAST, 4096)
         for command in commands:
+            command.link.response(command.cid)
+
+    # R1 POSTING BURSTS TO ONE BANK, EACH BANK IN TURN
+    for bank in range(4):
+        commands = []
+        for number in range(8):
+            for link in links[:8]:
+                base = (link.next_cid & ~31) & m.MASK16
+                cid = base | number << 2 | ((link.index & 3) ^ bank)
+                commands.append(link.new_command(NVME_WRITE, 4096, cid=cid))
+        for link in links[:8]:
+            link.next_cid = ((link.next_cid & ~31) + 32) & m.MASK16
+        for command in commands:
+            command.link.capsule(command)
+        firsts = [command.link.read_request(command.address, command.key, 1024)[0] for command in commands]
+        for command, first in zip(commands, firsts):
+            command.link.read_response(m.READ_RESPONSE_ONLY, first, 1024)
+        for command in commands:
+            command.link.write(m.WRITE_ONLY, 512, command.address + 2048, command.key, 512)
+        for command in commands:
+            command.link.response(command.cid)
+        messages = []
+        for link in links:
+            cid = ((link.next_cid & ~31) | 16 | ((link.index & 3) ^ bank)) & m.MASK16
+            link.next_cid = ((link.next_cid & ~31) + 32) & m.MASK16
+            messages.append(link.new_command(NVME_READ, 8192, cid=cid))
+        for command in messages:
+            command.link.capsule(command)
+        for command in messages:
+            command.link.write(m.WRITE_FIRST, 4096, command.address, command.key, 8192)
+        for command in messages:
+            command.link.write(m.WRITE_LAST, 4096)
+        for command in messages:
             command.link.response(command.cid)
 
     # R1 CAPSULE BURST AND RESPONSE BURST ON ONE PAIR
@@ -860,6 +890,25 @@ def review_case():
     link.write(m.WRITE_ONLY, 4096, one.address, one.key, 4096)
     link.response(one.cid)
     link.response(two.cid)
+
+    # FIVE CAPSULES BACK TO BACK INTO ONE EMPTY SET, THEN THREE INTO TWO FREE WAYS
+    set_index = (set_index + 77) & 0xFF
+    link = links[26]
+    racing = [link.new_command(NVME_READ, 4096, set_index=set_index) for _ in range(5)]
+    for number, command in enumerate(racing):
+        link.capsule(command, near=number > 0)
+    for command in racing:
+        link.write(m.WRITE_ONLY, 1024, command.address, command.key, 1024)
+    for command in racing[1:3]:
+        link.response(command.cid)
+    case.idle(VISIBILITY_CYCLES)
+    late_racers = [link.new_command(NVME_READ, 4096, set_index=set_index) for _ in range(3)]
+    for number, command in enumerate(late_racers):
+        link.capsule(command, near=number > 0)
+    for command in late_racers:
+        link.write(m.WRITE_ONLY, 1024, command.address, command.key, 1024)
+    for command in racing[:1] + racing[3:] + late_racers:
+        link.response(command.cid)
 
     # FULL-RATE LOOKUPS WHILE INTERVAL WRITES ARE PENDING
     link = links[20]
@@ -1033,7 +1082,7 @@ def recovery_case():
     link.response(command.cid)
     command = link.new_command(NVME_WRITE, 8192)
     link.capsule(command)
-    first, count = link.read_request(command.address, command.key, 8192)
+    first, _ = link.read_request(command.address, command.key, 8192)
     link.read_request(command.address, command.key, 8192, psn=first)
     link.read_response(m.READ_RESPONSE_FIRST, first, 4096)
     link.read_response(m.READ_RESPONSE_FIRST, first, 4096)
@@ -1121,6 +1170,29 @@ def recovery_case():
     for command in commands[:2] + commands[3:] + [late_comer]:
         command.link.response(command.cid)
 
+    # WRONG TAG IN THE RIGHT SET, ADDRESS BOUNDS, READS THAT MISS THE TABLE
+    link = links[6]
+    command = link.new_command(NVME_WRITE, 16384)
+    stranger = key_in_set(rng, m.interval_set(command.key))
+    while stranger >> 8 == command.key >> 8:
+        stranger = key_in_set(rng, m.interval_set(command.key))
+    link.capsule(command)
+    link.write(m.WRITE_ONLY, 512, command.address + 100, stranger, 512)
+    link.write(m.WRITE_ONLY, 512, command.address - 1, command.key, 512)
+    link.write(m.WRITE_ONLY, 512, command.address + 16384, command.key, 512)
+    link.write(m.WRITE_ONLY, 512, command.address + 16383, command.key, 512)
+    case.config_global(2)
+    unbound_first, _ = link.read_request(command.address, stranger, 1024)
+    bound_first, _ = link.read_request(command.address, command.key, 2048)
+    wide_first, _ = link.read_request(command.address + 4096, case.new_key(), 3072)
+    second_bound, _ = link.read_request(command.address + 8192, command.key, 1024)
+    link.read_response(m.READ_RESPONSE_ONLY, unbound_first, 1024)
+    link.read_responses(bound_first, 2048)
+    link.read_responses(wide_first, 3072)
+    link.read_response(m.READ_RESPONSE_ONLY, second_bound, 1024)
+    case.config_global(4)
+    link.response(command.cid)
+
     # READ RESPONSES WITHOUT A READ, AND A WRITE WITHOUT A MESSAGE
     links[5].read_response(m.READ_RESPONSE_ONLY, 0x123456, 100)
     links[5].write(m.WRITE_MIDDLE, 100)
@@ -1161,11 +1233,22 @@ def config_case():
         link.capsule(command)
         first, count = link.read_request(command.address, command.key, 5000)
         link.read_request(command.address, command.key, 0)
-        mtu = m.MTU_BYTES[code]
         link.read_responses(first, 5000)
         link.read_response(m.READ_RESPONSE_ONLY, (first + count) & m.MASK24, 0)
         link.response(command.cid)
     case.config_global(4)
+
+    # NOTHING STALLS READBACKS OR A LONE CONFIGURATION WRITE
+    case.drain()
+    case.op(OP_MARK, MARK_SEGMENT_START)
+    for index in range(40):
+        case.readback(index % 16)
+    case.config_global(4)
+    for index in range(12):
+        case.readback(0x80 + index)
+    case.config_global(4)
+    case.readback(m.CONFIGURATION)
+    case.op(OP_MARK, MARK_SEGMENT_END_FULL_RATE)
 
     # PAIR WRITE DURING TRAFFIC
     link = links[1]

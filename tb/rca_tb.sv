@@ -104,7 +104,6 @@ module rca_tb;
   real accept_time [MAX_ITEMS];
   longint accept_cycle [MAX_ITEMS];
   real accept_bound [MAX_ITEMS];
-  int fillers_accepted;
 
   // CORE-SIDE STATE
   longint core_cycle;
@@ -212,8 +211,17 @@ module rca_tb;
     pll_a_period = 0.853333;
     if ($value$plusargs("period_ns=%f", pll_a_period))
       $display("pll_a period %.6f ns", pll_a_period);
+    // The pll_a half period is not a whole number of picoseconds, so edges are placed from a running sum.
     fork
-      forever #(pll_a_period / 2.0) pll_a = ~pll_a;
+      begin
+        real next_edge;
+        next_edge = 0.0;
+        forever begin
+          next_edge = next_edge + pll_a_period / 2.0;
+          #(next_edge - $realtime);
+          pll_a = ~pll_a;
+        end
+      end
       forever #(PLL_B_PERIOD / 2.0) pll_b = ~pll_b;
       begin
         #(TRC_PHASE);
@@ -641,7 +649,6 @@ module rca_tb;
       if (transfer) begin
         if (edges > 3)
           fail("descriptor accepted after the third core edge of a core reset");
-        fillers_accepted++;
       end
     end
     core_rst_n = 1;
@@ -744,7 +751,6 @@ module rca_tb;
     pointer = 0;
     core_cycle = 0;
     forbid_until = 0;
-    fillers_accepted = 0;
     records_received = 0;
     latency_max = 0.0;
     last_reset_time = 0.0;
@@ -857,7 +863,10 @@ module rca_tb;
             segment_on = 0;
             if (core_cycle + 1 < forbid_until)
               segment_valid += forbid_until - core_cycle - 1;
-            $display("FIGURE post_burst_pct %.2f", segment_valid == 0 ? 0.0 : 100.0 * segment_cost / segment_valid);
+            $display("segment of cost %0d over %0d offered cycles", segment_cost, segment_valid);
+            if (argument == 4 && segment_cost != segment_valid)
+              fail($sformatf("a segment that no stall rule can hold ran at %.2f%% of full rate",
+                             100.0 * segment_cost / segment_valid));
           end
         end
         OP_IDLE: idle(argument);
