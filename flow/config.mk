@@ -31,11 +31,12 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 
 # FLOORPLAN
-export FLOORPLAN_SIDE = 220.32
+export FLOORPLAN_SIDE = 270.0
 export DIE_AREA = 0 0 $(FLOORPLAN_SIDE) $(FLOORPLAN_SIDE)
 # Two rows of margin keep the outer rails and their vias inside the die.
-export CORE_AREA = 0.54 0.54 219.78 219.78
+export CORE_AREA = 0.54 0.54 269.46 269.46
 export UTILIZATION_TARGET = 53
+export UTILIZATION_TOLERANCE = 1
 export MACRO_HALO = 2
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)

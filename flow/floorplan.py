@@ -7,7 +7,7 @@ import odb
 
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
-CHANNEL = 14.0           # between the two SRAMs of a pin-facing pair
+CHANNEL = 18.0           # between the two SRAMs of a pin-facing pair
 FIFO_CHANNEL = 8.0
 FIFO_Y = 8.64            # record pins and the egress flops run below the FIFO
 PIN_LENGTH = 0.192

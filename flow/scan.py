@@ -260,7 +260,8 @@ def stitch():
         for index, chain in enumerate(chains):
             length = len(chain) + (len(pairs) + 1 if index == tail else 0)
             domain = "trace" if index == CORE_CHAINS else "core"
-            line = f"chain {index} {domain} {length} flops from {chain[0].getName()} to {'scan_out'}"
+            end = pairs[-1] if index == tail else chain[-1]
+            line = f"chain {index} {domain} {length} flops, {chain[0].getName()} to {end.getName()}"
             print(line)
             out.write(line + "\n")
     print(f"scan: {len(core)} core, {len(trace)} trace, {len(sync)} mux flops behind the lockup latch on chain {tail}")
