@@ -8,7 +8,7 @@ KIT_MODELS = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 MACROS = ("fakeram_256x128", "fakeregfile_64x64")
 SEQUENTIAL = re.compile(r"(DFF|SDF|DLL|DHL)\w*_ASAP7_75t_\w+$")
-OUTPUT_PINS = {"Q", "QN", "GCLK", "Y", "CON", "SN", "rd_out", "rdata_out"}
+OUTPUT_PINS = {"Q", "QN", "GCLK", "Y", "CON", "SN", "H", "L", "rd_out", "rdata_out"}
 CLOCK_TO_OUTPUT_NS = 0.02
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
@@ -79,6 +79,26 @@ class Netlist:
             for pin, net in pins.items():
                 if pin in OUTPUT_PINS and net:
                     found[net] = (name, pin)
+        return found
+
+    def clock_ports(self, net, drivers, seen=None):
+        """Top ports that reach a net through buffers, clock gates and muxes, stopping at flops."""
+        seen = set() if seen is None else seen
+        net = self.resolve(net)
+        if net in seen:
+            return set()
+        seen.add(net)
+        if net not in drivers:
+            return {re.sub(r"\[\d+\]$", "", net)}
+        name, _ = drivers[net]
+        cell, pins = self.instances[name]
+        if SEQUENTIAL.match(cell) or cell in MACROS:
+            return set()
+        inputs = [pins["CLK"]] if cell.startswith("ICG") else \
+            [value for key, value in pins.items() if key not in OUTPUT_PINS]
+        found = set()
+        for value in inputs:
+            found |= self.clock_ports(value, drivers, seen)
         return found
 
     def resolve(self, net):
