@@ -43,6 +43,7 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 export PIN_ORDER_WEST = $(RCA_ROOT)/flow/pins/desc_order.txt
 export PIN_ORDER_SOUTH = $(RCA_ROOT)/flow/pins/rec_order.txt
 export PDN_TCL = $(RCA_ROOT)/flow/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(RCA_ROOT)/flow/layer_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

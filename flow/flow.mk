@@ -45,3 +45,11 @@ ci-place: floorplan
 
 place: ci-place
 	$(ORFS) place
+
+# Setup timing at the slow corner on the global and detailed placements.
+.PHONY: place-timing
+place-timing:
+	for stage in 3_3_place_gp 3_place; do \
+	  $(ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=$${stage}_timing \
+	    FLOW_ODB=$(FLOW_RESULTS)/$$stage.odb run || exit 1; \
+	done
