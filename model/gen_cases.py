@@ -1177,6 +1177,7 @@ def recovery_case():
     while stranger >> 8 == command.key >> 8:
         stranger = key_in_set(rng, m.interval_set(command.key))
     link.capsule(command)
+    case.idle(40)
     link.write(m.WRITE_ONLY, 512, command.address + 100, stranger, 512)
     link.write(m.WRITE_ONLY, 512, command.address - 1, command.key, 512)
     link.write(m.WRITE_ONLY, 512, command.address + 16384, command.key, 512)
@@ -1190,6 +1191,11 @@ def recovery_case():
     link.read_responses(bound_first, 2048)
     link.read_responses(wide_first, 3072)
     link.read_response(m.READ_RESPONSE_ONLY, second_bound, 1024)
+    bound_first, _ = link.read_request(command.address, command.key, 1024)
+    unbound_first, _ = link.read_request(command.address, stranger, 2048)
+    link.read_response(m.READ_RESPONSE_ONLY, bound_first, 1024)
+    case.idle(20)
+    link.read_responses(unbound_first, 2048)
     case.config_global(4)
     link.response(command.cid)
 
