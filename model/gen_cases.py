@@ -33,6 +33,8 @@ MARK_SEGMENT_START = 2
 MARK_SEGMENT_END_FULL_RATE = 4
 
 VISIBILITY_CYCLES = 8
+CID_BLOCK = 1 << m.CID_BITS
+CID_BLOCK_MASK = CID_BLOCK - 1
 NVME_WRITE = 0x01
 NVME_READ = 0x02
 
@@ -175,7 +177,7 @@ class Case:
     def model_pass(self, choices=None):
         """Runs the model over the items; an ambiguous item set in choices looks up the table before its window."""
         choices = choices or {}
-        model = m.RcaModel(choices.get("clear_descriptor", False), choices.get("clear_configuration", False))
+        model = m.RcaModel(choices.get("clear_descriptor", False))
         watched = set()
         for number, item in enumerate(self.items):
             if item.op == OP_DESC and item.ambiguous:
@@ -247,7 +249,7 @@ class Case:
         ambiguous = [number for number, item in enumerate(self.items) if item.op == OP_DESC and item.ambiguous]
         has_clear = any(item.op == OP_DESC and m.field(item.data, 255, 244) == (m.KIND_CONFIG << 8 | m.REG_CLEAR)
                         for item in self.items)
-        bits = list(ambiguous) + (["clear_descriptor", "clear_configuration"] if has_clear else [])
+        bits = list(ambiguous) + (["clear_descriptor"] if has_clear else [])
         if len(bits) > 15:
             raise ValueError(f"{self.name}: too many ambiguous choices")
         runs = {}
@@ -304,8 +306,6 @@ def record_mask(mask_kind):
     full = (1 << 128) - 1
     if mask_kind == m.MASK_WAY:
         return full & ~put(3, 30, 29)
-    if mask_kind == m.MASK_DROPPED_CAPSULE:
-        return full & ~put((1 << 31) - 1, 38, 8)
     if mask_kind == m.MASK_COUNTER_VALUE:
         return full & ~m.MASK32
     return full
@@ -332,7 +332,7 @@ class Link:
         self.target_qpn = 0x200000 | index << 12 | rng.randrange(1 << 12)
         self.host_psn = rng.randrange(1 << 24) if host_psn is None else host_psn
         self.target_psn = rng.randrange(1 << 24) if target_psn is None else target_psn
-        self.next_cid = rng.randrange(1 << 16) & ~31
+        self.next_cid = rng.randrange(1 << 16) & ~CID_BLOCK_MASK
         self.reads = []
         self.write_owner = None
         self.live = 0
@@ -585,13 +585,13 @@ class Workload:
 # TESTS
 def workload_case():
     case = Case("workload", 101)
-    links = make_links(case, 32)
+    links = make_links(case, m.NUM_QP)
     case.op(OP_MARK, MARK_WINDOW_START)
     case.config_global(4)
     Workload(case, links).run(4000)
     case.op(OP_MARK, MARK_WINDOW_END)
     case.readback_counters()
-    case.readback_pairs(range(32))
+    case.readback_pairs(range(m.NUM_QP))
     return case
 
 
@@ -676,7 +676,7 @@ def lifecycle_case():
 
 def review_case():
     case = Case("review", 303)
-    links = make_links(case, 32)
+    links = make_links(case, m.NUM_QP)
     case.config_global(4)
     rng = case.rng
 
@@ -714,11 +714,11 @@ def review_case():
         for row in burst:
             row[n].link.response(row[n].cid)
 
-    # R1 WRITE LAST ON 32 PAIRS BACK TO BACK
-    for pattern in (lambda p: 5, lambda p: p, lambda p: (p * 7) & 31):
+    # R1 WRITE LAST ON EVERY PAIR BACK TO BACK
+    for pattern in (lambda p: 5, lambda p: p, lambda p: (p * 7) & 63):
         commands = []
         for link in links:
-            cid = (link.next_cid & ~31) + 32 + pattern(link.index)
+            cid = (link.next_cid & ~CID_BLOCK_MASK) + CID_BLOCK + pattern(link.index)
             link.next_cid = (cid + 1) & m.MASK16
             commands.append(link.new_command(NVME_READ, 8192, cid=cid & m.MASK16))
         for command in commands:
@@ -735,11 +735,11 @@ def review_case():
         commands = []
         for number in range(8):
             for link in links[:8]:
-                base = (link.next_cid & ~31) & m.MASK16
+                base = (link.next_cid & ~CID_BLOCK_MASK) & m.MASK16
                 cid = base | number << 2 | ((link.index & 3) ^ bank)
                 commands.append(link.new_command(NVME_WRITE, 4096, cid=cid))
         for link in links[:8]:
-            link.next_cid = ((link.next_cid & ~31) + 32) & m.MASK16
+            link.next_cid = ((link.next_cid & ~CID_BLOCK_MASK) + CID_BLOCK) & m.MASK16
         for command in commands:
             command.link.capsule(command)
         firsts = [command.link.read_request(command.address, command.key, 1024)[0] for command in commands]
@@ -751,8 +751,8 @@ def review_case():
             command.link.response(command.cid)
         messages = []
         for link in links:
-            cid = ((link.next_cid & ~31) | 16 | ((link.index & 3) ^ bank)) & m.MASK16
-            link.next_cid = ((link.next_cid & ~31) + 32) & m.MASK16
+            cid = ((link.next_cid & ~CID_BLOCK_MASK) | 16 | ((link.index & 3) ^ bank)) & m.MASK16
+            link.next_cid = ((link.next_cid & ~CID_BLOCK_MASK) + CID_BLOCK) & m.MASK16
             messages.append(link.new_command(NVME_READ, 8192, cid=cid))
         for command in messages:
             command.link.capsule(command)
@@ -868,19 +868,19 @@ def review_case():
     # EQUAL KEYS AND ADDRESSES ON TWO PAIRS
     key = case.new_key()
     address = case.new_address()
-    one = links[16].new_command(NVME_READ, 4096, key=key, address=address)
-    two = links[17].new_command(NVME_READ, 4096, key=key, address=address)
-    links[16].capsule(one)
-    links[17].capsule(two)
-    links[17].write(m.WRITE_ONLY, 1024, address, key, 1024)
-    links[16].write(m.WRITE_ONLY, 2048, address + 1024, key, 2048)
-    links[18].write(m.WRITE_ONLY, 512, address, key, 512)
-    links[16].response(one.cid)
-    links[17].write(m.WRITE_ONLY, 512, address + 2048, key, 512)
-    links[17].response(two.cid)
+    one = links[0].new_command(NVME_READ, 4096, key=key, address=address)
+    two = links[1].new_command(NVME_READ, 4096, key=key, address=address)
+    links[0].capsule(one)
+    links[1].capsule(two)
+    links[1].write(m.WRITE_ONLY, 1024, address, key, 1024)
+    links[0].write(m.WRITE_ONLY, 2048, address + 1024, key, 2048)
+    links[2].write(m.WRITE_ONLY, 512, address, key, 512)
+    links[0].response(one.cid)
+    links[1].write(m.WRITE_ONLY, 512, address + 2048, key, 512)
+    links[1].response(two.cid)
 
     # TWO CAPSULES IN ONE SET TWO CYCLES APART
-    link = links[19]
+    link = links[3]
     set_index = rng.randrange(256)
     one = link.new_command(NVME_READ, 4096, set_index=set_index)
     two = link.new_command(NVME_READ, 4096, set_index=set_index)
@@ -893,7 +893,7 @@ def review_case():
 
     # FIVE CAPSULES BACK TO BACK INTO ONE EMPTY SET, THEN THREE INTO TWO FREE WAYS
     set_index = (set_index + 77) & 0xFF
-    link = links[26]
+    link = links[4]
     racing = [link.new_command(NVME_READ, 4096, set_index=set_index) for _ in range(5)]
     for number, command in enumerate(racing):
         link.capsule(command, near=number > 0)
@@ -911,22 +911,22 @@ def review_case():
         link.response(command.cid)
 
     # FULL-RATE LOOKUPS WHILE INTERVAL WRITES ARE PENDING
-    link = links[20]
+    link = links[5]
     old = [link.new_command(NVME_WRITE, 65536 - 4096, set_index=n) for n in range(8)]
     for command in old:
         link.capsule(command)
-    fresh = [links[21].new_command(NVME_READ, 4096, set_index=100 + n) for n in range(8)]
+    fresh = [links[6].new_command(NVME_READ, 4096, set_index=100 + n) for n in range(8)]
     requests = []
     for number, command in enumerate(fresh):
-        links[21].capsule(command)
+        links[6].capsule(command)
         for offset in (0, 1):
             target = old[(2 * number + offset) % 8]
             requests.append(link.read_request(target.address + 4096 * number, target.key, 2048)[0])
     for first in requests:
         link.read_response(m.READ_RESPONSE_ONLY, first, 2048)
     for command in fresh:
-        links[21].write(m.WRITE_ONLY, 4096, command.address, command.key, 4096)
-        links[21].response(command.cid)
+        links[6].write(m.WRITE_ONLY, 4096, command.address, command.key, 4096)
+        links[6].response(command.cid)
     for command in old:
         link.response(command.cid)
 
@@ -934,12 +934,12 @@ def review_case():
     case.drain()
     case.readback(m.DESCRIPTORS)
     case.idle(200)
-    links[22].write(m.WRITE_MIDDLE, 100)
+    links[7].write(m.WRITE_MIDDLE, 100)
     case.idle(200)
     case.drain()
 
     # VISIBILITY WINDOW: INSERT, RETIREMENT AND EVICTION SEEN BY A LOOKUP 1 TO 7 CYCLES LATER
-    link = links[23]
+    link = links[8]
     command = link.new_command(NVME_READ, 4096)
     link.capsule(command)
     link.write(m.WRITE_ONLY, 2048, command.address, command.key, 2048, ambiguous=True)
@@ -948,7 +948,7 @@ def review_case():
     case.readback(m.UNATTRIBUTED)
     case.clear()
 
-    link = links[24]
+    link = links[9]
     command = link.new_command(NVME_READ, 4096)
     link.capsule(command)
     link.write(m.WRITE_ONLY, 1024, command.address, command.key, 1024)
@@ -959,11 +959,11 @@ def review_case():
     case.readback(m.ATTRIBUTED)
     case.clear()
 
-    link = links[25]
+    link = links[10]
     command = link.new_command(NVME_READ, 4096)
     link.capsule(command)
     case.idle(12)
-    replacement = link.new_command(NVME_READ, 4096, cid=command.cid ^ 0x20)
+    replacement = link.new_command(NVME_READ, 4096, cid=command.cid ^ CID_BLOCK)
     link.capsule(replacement)
     link.write(m.WRITE_ONLY, 1024, command.address, command.key, 1024, ambiguous=True)
     link.response(replacement.cid)
@@ -972,24 +972,24 @@ def review_case():
     case.clear()
 
     # PENDING WORK ON THE REMAINING PAIRS
-    for link in links[26:32]:
+    for link in links[10:]:
         link.nvme_write(link.new_command(NVME_WRITE, 8192))
         link.nvme_read(link.new_command(NVME_READ, 8192))
     case.readback_counters()
-    case.readback_pairs(range(32))
+    case.readback_pairs(range(m.NUM_QP))
     return case
 
 
 def churn_case():
     case = Case("churn", 404)
-    links = make_links(case, 32)
+    links = make_links(case, m.NUM_QP)
     case.config_global(4)
     rng = case.rng
 
-    # 5,000 COMMANDS OVER 32 PAIRS, EACH SLOT REUSED FOUR TIMES OR MORE
+    # 5,000 COMMANDS OVER EVERY PAIR, EACH SLOT REUSED FOUR TIMES OR MORE
     commands = []
     for number in range(5000):
-        link = links[number % 32]
+        link = links[number % m.NUM_QP]
         nvme_opcode = NVME_READ if rng.random() < 0.5 else NVME_WRITE
         commands.append(link.new_command(nvme_opcode, rng.randrange(1, 17) * 256))
     for step in range(len(commands) + 6):
@@ -1014,7 +1014,7 @@ def churn_case():
     link.capsule(old)
     link.write(m.WRITE_FIRST, 4096, old.address, old.key, 8192)
     link.response(old.cid)
-    new = link.new_command(NVME_READ, 8192, cid=(old.cid + 32) & m.MASK16)
+    new = link.new_command(NVME_READ, 8192, cid=(old.cid + CID_BLOCK) & m.MASK16)
     link.capsule(new)
     link.write(m.WRITE_LAST, 4096)
     link.write_message(new, 0, 8192)
@@ -1043,7 +1043,7 @@ def churn_case():
     case.readback(m.UNINDEXED)
 
     # A KEY REUSED FOR A NEW BUFFER
-    link = links[20]
+    link = links[12]
     first_buffer = link.new_command(NVME_READ, 8192)
     link.nvme_read(first_buffer)
     second_buffer = link.new_command(NVME_READ, 8192, key=first_buffer.key)
@@ -1142,7 +1142,7 @@ def recovery_case():
     command = link.new_command(NVME_READ, 8192)
     link.capsule(command)
     link.write(m.WRITE_FIRST, 4096, command.address, command.key, 8192)
-    alias = link.new_command(NVME_READ, 4096, cid=(command.cid + 0x40) & m.MASK16)
+    alias = link.new_command(NVME_READ, 4096, cid=(command.cid + CID_BLOCK) & m.MASK16)
     link.capsule(alias)
     link.write(m.WRITE_LAST, 4096)
     link.write(m.WRITE_ONLY, 1024, command.address, command.key, 1024)
@@ -1229,6 +1229,8 @@ def config_case():
     case.add(config_desc(0xFF, rng.randrange(1 << 244)))
     for index in (0x10, 0x3F, 0x7F, 0xA0, 0xC5, 0xFF):
         case.readback(index)
+    for index in (m.NUM_QP, m.NUM_QP + 4, 31):
+        case.add(config_desc(m.REG_PAIR, pair_data(index, 1, 0x3A0000 | index, 0x3B0000 | index, 5, 6)))
     case.readback_pairs(range(32))
 
     # READ COUNT BY PATH MTU

@@ -1,6 +1,7 @@
 import copy
 
-NUM_QP = 32
+NUM_QP = 16
+CID_BITS = 6           # 10 - log2(NUM_QP)
 SLOTS = 1024
 SETS = 256
 WAYS = 4
@@ -82,7 +83,6 @@ EVICT_REUSE = 2
 # MASK KINDS OF THE EXPECTED RECORD FILE
 MASK_FULL = 0
 MASK_WAY = 1            # command record way, any free way is correct
-MASK_DROPPED_CAPSULE = 2
 MASK_COUNTER_VALUE = 3  # records_dropped readback, bounded by the testbench
 
 MTU_BYTES = (256, 512, 1024, 2048, 4096, 4096, 4096, 4096)
@@ -172,10 +172,9 @@ class Interval:
 class RcaModel:
     """Transaction-level model of the block: one record per accepted descriptor, in accept order."""
 
-    def __init__(self, clear_counts_descriptor=False, clear_counts_configuration=False):
-        # A CLEAR write may or may not count itself in the counters that it clears.
+    def __init__(self, clear_counts_descriptor=False):
+        # A CLEAR write may or may not count itself among the descriptors that it clears.
         self.clear_counts_descriptor = clear_counts_descriptor
-        self.clear_counts_configuration = clear_counts_configuration
         self.reset()
 
     def reset(self):
@@ -215,7 +214,7 @@ class RcaModel:
         hits = []
         for way in range(WAYS):
             entry = table[set_index][way]
-            if not entry.valid or entry.tag != key >> 8 or entry.slot >> 5 != pair:
+            if not entry.valid or entry.tag != key >> 8 or entry.slot >> CID_BITS != pair:
                 continue
             if entry.address <= address < entry.address + entry.length:
                 hits.append(entry)
@@ -288,10 +287,11 @@ class RcaModel:
     def configure(self, desc):
         address = field(desc, 251, 244)
         data = field(desc, 243, 0)
-        self.count(CONFIGURATION)
+        if address != REG_CLEAR:
+            self.count(CONFIGURATION)
         if address == REG_GLOBAL:
             self.mtu_code = field(data, 2, 0)
-        elif address == REG_PAIR:
+        elif address == REG_PAIR and field(data, 4, 0) < NUM_QP:
             pair = self.pairs[field(data, 4, 0)]
             pair.valid = field(data, 5, 5)
             pair.host_qpn = field(data, 29, 6)
@@ -303,8 +303,6 @@ class RcaModel:
             self.counters = [0] * 16
             if self.clear_counts_descriptor:
                 self.count(DESCRIPTORS)
-            if self.clear_counts_configuration:
-                self.count(CONFIGURATION)
         return Record(put(REC_CONFIG, 127, 124) | put(address, 123, 116) | put(data, 115, 0))
 
     def readback(self, index):
@@ -369,9 +367,9 @@ class RcaModel:
         value = self.common(REC_COMMAND, timestamp, pair_index)
         value |= put(cid, 86, 71) | put(nvme_opcode, 70, 63) | put(sgl_length, 62, 39)
         if self.sequence(pair, True, field(desc, 219, 196), 1) == "behind":
-            return Record(value | put(1, 7, 7), MASK_DROPPED_CAPSULE)
+            return Record(value | put(1, 7, 7))
 
-        slot = pair_index * 32 + (cid & 31)
+        slot = pair_index << CID_BITS | (cid & ((1 << CID_BITS) - 1))
         command = self.commands[slot]
         eviction = EVICT_NONE
         evicted_cid = 0
@@ -404,7 +402,7 @@ class RcaModel:
             command.indexed = 0
             command.way = 0
             self.count(UNINDEXED)
-            mask_kind = MASK_WAY
+            mask_kind = MASK_FULL
         else:
             command.indexed = 1
             command.way = way
@@ -428,7 +426,7 @@ class RcaModel:
         if self.sequence(pair, False, field(desc, 219, 196), 1) == "behind":
             return Record(value | put(COMPLETION_RETRANSMITTED, 10, 9))
 
-        slot = pair_index * 32 + (cid & 31)
+        slot = pair_index << CID_BITS | (cid & ((1 << CID_BITS) - 1))
         command = self.commands[slot]
         if not command.valid:
             self.count(UNMATCHED)

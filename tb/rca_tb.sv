@@ -35,7 +35,6 @@ module rca_tb;
 
   localparam int MASK_FULL = 0;
   localparam int MASK_WAY = 1;
-  localparam int MASK_DROPPED_CAPSULE = 2;
   localparam int MASK_COUNTER_VALUE = 3;
 
   localparam logic [255:0] FILLER_DESC = {4'h2, 8'h70, 244'b0};
@@ -237,7 +236,6 @@ module rca_tb;
     mask = '1;
     case (kind)
       MASK_WAY: mask[30:29] = 2'b0;
-      MASK_DROPPED_CAPSULE: mask[38:8] = '0;
       MASK_COUNTER_VALUE: mask[31:0] = '0;
       default: ;
     endcase
@@ -294,7 +292,7 @@ module rca_tb;
     int slot;
     logic [7:0] set;
     logic [1:0] way;
-    slot = int'(value[91:87]) * 32 + int'(value[75:71]);
+    slot = int'(value[90:87]) * 64 + int'(value[76:71]);
     if (value[127:124] == 4'd1 && !value[7]) begin
       if (value[27:26] != 2'd0)
         free_slot(slot);
