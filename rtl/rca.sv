@@ -2,7 +2,7 @@
 module rca
   import rca_pkg::*;
 #(
-  parameter int NUM_QP = 32
+  parameter int NUM_QP = 16
 ) (
   // CLOCKS AND RESETS
   input  logic         pll_a,
