@@ -24,18 +24,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pll_a", "period_ns": 0.853333, "target_ns": 0.853333},
-    {"port": "pll_b", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "trc_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "pll_a",
+      "period_ns": 0.853333,
+      "target_ns": 0.853333
+    },
+    {
+      "port": "pll_b",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "trc_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trc_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rca_tb",
-    "files": ["tb/rca_tb.sv"],
+    "files": [
+      "tb/rca_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -47,14 +77,30 @@
       "+test=config",
       "+test=backpressure",
       "+test=resets",
-      "+test=rate"
+      "+test=rate",
+      "+test=backpressure +seed=2",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rca_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rca_flow.sdc"]},
-  "goal": {"figure": "bench_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rca_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
