@@ -116,7 +116,7 @@ Address Register     Data fields
 0x00    GLOBAL       2:0 path MTU code (0: 256, 1: 512, 2: 1024, 3: 2048, 4: 4096 bytes; 5 to 7 read as 4)
 0x01    PAIR         4:0 pair index, 5 valid, 29:6 host QPN, 53:30 target QPN, 77:54 host request PSN,
                      101:78 target request PSN
-0x02    CLEAR        clears every counter
+0x02    CLEAR        clears every counter, its own count included
 ======= ============ =====================================================================================
 
 Writes to other addresses, and PAIR writes with an index of NUM_QP or more, change nothing and are echoed like any other
@@ -194,7 +194,7 @@ Command capsule (SEND ONLY, capsule 1, to target, in order or ahead):
 1. The slot always takes the new command, with seen bytes 0, retry 0 and the generation one above the old one.
 2. If the slot was live, the old command is evicted: its interval entry is invalidated, evicted counts it, and the record
    gives the old CID and flags alias (different CID) or reuse (same CID). Later data bound to the old command is late.
-3. The key is inserted into a free way of its interval set. If the set has no free way, the command is still entered but
+3. The key is inserted into the lowest free way of its interval set. If the set has no free way, the command is still entered but
    unindexed, unindexed counts it, and no RDMA request can be attributed to it by key. A way that still holds the
    evicted command of the capsule's own slot counts as free.
 
@@ -224,7 +224,7 @@ RDMA WRITE (to host, target's sequence):
   far. MIDDLE adds its length. LAST adds its length and posts the message total to the slot. ONLY looks up and posts at
   once.
 - MIDDLE or LAST with no open message, or after a FIRST that missed, gives outcome *unattributed*. A FIRST while a message
-  is open abandons the old message without posting it.
+  is open abandons the old message without posting it. An ONLY while a message is open leaves that message as it is.
 - A retransmitted packet adds nothing. If the pair's message is open, the message's retry count rises by one and is added
   to the slot's retry count when the message posts (saturating at 15).
 
@@ -237,7 +237,8 @@ still takes an entry, so that its responses are recognised, and they are recorde
 RDMA READ RESPONSE (to target) follows the pair's oldest outstanding read. With e the next expected response PSN of that
 read (its first PSN, then one past the last accepted response) and d = (psn - e) mod 2^24:
 
-- d >= 2^23: retransmission, dropped, and the read's retry count rises.
+- d >= 2^23: retransmission, dropped, and the read's retry count rises. It is added to the slot's retry count when the
+  read posts, as for a write message.
 - psn inside the read's range [first, first + n): accepted, its length is added; psn_gap counts it if d > 0. A response
   that is LAST or ONLY, or whose psn is first + n - 1, closes the read, posts its total and frees the entry.
 - otherwise, or with no outstanding read: outcome *unattributed*.
