@@ -1,4 +1,3 @@
-
 const
   STAGES: 10;
   PAIRS: 2;

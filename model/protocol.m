@@ -1,4 +1,3 @@
-
 const
   PAIRS: 2;
   SLOTS_PER_PAIR: 2;            -- slot is {pair, cid[0]}
