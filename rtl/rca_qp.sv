@@ -270,26 +270,28 @@ module rca_qp
 
   // STAGE 6 WRITE MESSAGES AND OUTSTANDING READS
 
-  // Write message of each pair
-  logic                 message_open [NUM_QP];
-  logic                 message_bound [NUM_QP];
-  logic [SLOT_BITS-1:0] message_slot [NUM_QP];
-  logic [1:0]           message_generation [NUM_QP];
-  logic [23:0]          message_bytes [NUM_QP];
-  logic [3:0]           message_retry [NUM_QP];
+  // Write message and oldest read of a pair, with the list of its later reads in the pool
+  typedef struct packed {
+    logic                 message_open;
+    logic                 message_bound;
+    logic [SLOT_BITS-1:0] message_slot;
+    logic [1:0]           message_generation;
+    logic [23:0]          message_bytes;
+    logic [3:0]           message_retry;
+    logic [4:0]           read_count;
+    logic [23:0]          head_first;
+    logic [23:0]          head_last_offset;
+    logic [23:0]          head_expected;
+    logic [23:0]          head_bytes;
+    logic [3:0]           head_retry;
+    logic                 head_bound;
+    logic [SLOT_BITS-1:0] head_slot;
+    logic [1:0]           head_generation;
+    logic [POOL_BITS-1:0] queue_head;
+    logic [POOL_BITS-1:0] queue_tail;
+  } context_t;
 
-  // Oldest read of each pair, and the list of its later reads in the pool
-  logic [4:0]           read_count [NUM_QP];
-  logic [23:0]          head_first [NUM_QP];
-  logic [23:0]          head_last_offset [NUM_QP];
-  logic [23:0]          head_expected [NUM_QP];
-  logic [23:0]          head_bytes [NUM_QP];
-  logic [3:0]           head_retry [NUM_QP];
-  logic                 head_bound [NUM_QP];
-  logic [SLOT_BITS-1:0] head_slot [NUM_QP];
-  logic [1:0]           head_generation [NUM_QP];
-  logic [POOL_BITS-1:0] queue_head [NUM_QP];
-  logic [POOL_BITS-1:0] queue_tail [NUM_QP];
+  context_t             pair_context [NUM_QP];
 
   // Shared pool of later reads
   logic [POOL-1:0]      pool_valid;
@@ -302,30 +304,19 @@ module rca_qp
   logic [1:0]           pool_generation [POOL];
   logic [6:0]           reads_total;
 
+  logic                 valid_5;
+  logic [QP_BITS-1:0]   pair_5;
+  context_t             read_5;
+  logic                 forward_5;
+  context_t             current;
+  context_t             updated;
+
   logic [NUM_QP-1:0]    select_6;
   logic [23:0]          psn_6;
   logic [23:0]          length_6;
   logic [CID_BITS-1:0]  cid_6;
   logic [SLOT_BITS-1:0] command_slot;
   logic                 target_write;
-
-  logic                 m_open;
-  logic                 m_bound;
-  logic [SLOT_BITS-1:0] m_slot;
-  logic [1:0]           m_generation;
-  logic [23:0]          m_bytes;
-  logic [3:0]           m_retry;
-  logic [4:0]           r_count;
-  logic [23:0]          h_first;
-  logic [23:0]          h_last_offset;
-  logic [23:0]          h_expected;
-  logic [23:0]          h_bytes;
-  logic [3:0]           h_retry;
-  logic                 h_bound;
-  logic [SLOT_BITS-1:0] h_slot;
-  logic [1:0]           h_generation;
-  logic [POOL_BITS-1:0] q_head;
-  logic [POOL_BITS-1:0] q_tail;
 
   logic [24:0]          message_sum;
   logic [23:0]          message_total;
@@ -354,6 +345,26 @@ module rca_qp
   logic                 pop_read;
   logic                 clear_pair;
 
+  // STAGE 5 CONTEXT READ
+  // The context is read a stage early to keep the pair select off the stage 6
+  // compare. The descriptor in stage 6 writes its pair at the end of the same
+  // cycle, so its new context is forwarded when the pairs are equal.
+  always_ff @(posedge clk) begin
+    if (s4.valid) begin
+      pair_5 <= s4.pair[QP_BITS-1:0];
+    end
+    valid_5 <= !rst && s4.valid;
+  end
+
+  assign read_5 = pair_context[pair_5];
+  assign forward_5 = s6.valid && s6.pair[QP_BITS-1:0] == pair_5;
+
+  always_ff @(posedge clk) begin
+    if (valid_5) begin
+      current <= forward_5 ? updated : read_5;
+    end
+  end
+
   assign select_6 = NUM_QP'(1) << s6.pair[QP_BITS-1:0];
   assign psn_6 = desc_psn(s6.desc);
   assign length_6 = 24'(desc_length(s6.desc));
@@ -361,66 +372,24 @@ module rca_qp
   assign command_slot = {s6.pair[QP_BITS-1:0], cid_6};
   assign target_write = s6.cls_write_first || s6.cls_write_middle || s6.cls_write_last || s6.cls_write_only;
 
-  // Context of the pair in stage 6
-  always_comb begin
-    m_open = 1'b0;
-    m_bound = 1'b0;
-    m_slot = '0;
-    m_generation = '0;
-    m_bytes = '0;
-    m_retry = '0;
-    r_count = '0;
-    h_first = '0;
-    h_last_offset = '0;
-    h_expected = '0;
-    h_bytes = '0;
-    h_retry = '0;
-    h_bound = 1'b0;
-    h_slot = '0;
-    h_generation = '0;
-    q_head = '0;
-    q_tail = '0;
-    for (int i = 0; i < NUM_QP; i++) begin
-      if (select_6[i]) begin
-        m_open = m_open | message_open[i];
-        m_bound = m_bound | message_bound[i];
-        m_slot = m_slot | message_slot[i];
-        m_generation = m_generation | message_generation[i];
-        m_bytes = m_bytes | message_bytes[i];
-        m_retry = m_retry | message_retry[i];
-        r_count = r_count | read_count[i];
-        h_first = h_first | head_first[i];
-        h_last_offset = h_last_offset | head_last_offset[i];
-        h_expected = h_expected | head_expected[i];
-        h_bytes = h_bytes | head_bytes[i];
-        h_retry = h_retry | head_retry[i];
-        h_bound = h_bound | head_bound[i];
-        h_slot = h_slot | head_slot[i];
-        h_generation = h_generation | head_generation[i];
-        q_head = q_head | queue_head[i];
-        q_tail = q_tail | queue_tail[i];
-      end
-    end
-  end
-
   // Byte and retry sums saturate, as the slot's own fields do
-  assign message_sum = {1'b0, m_bytes} + {1'b0, length_6};
+  assign message_sum = {1'b0, current.message_bytes} + {1'b0, length_6};
   assign message_total = message_sum[24] ? '1 : message_sum[23:0];
-  assign message_retry_up = m_retry == '1 ? m_retry : m_retry + 4'd1;
+  assign message_retry_up = current.message_retry == '1 ? current.message_retry : current.message_retry + 4'd1;
 
   // Read response against the pair's oldest read
-  assign response_distance = psn_6 - h_expected;
-  assign response_offset = psn_6 - h_first;
+  assign response_distance = psn_6 - current.head_expected;
+  assign response_offset = psn_6 - current.head_first;
   assign response_behind = response_distance[23];
-  assign response_in_range = response_offset <= h_last_offset;
-  assign response_accept = r_count != '0 && !response_behind && response_in_range;
-  assign response_closing = s6.op_response_closing || response_offset == h_last_offset;
-  assign response_sum = {1'b0, h_bytes} + {1'b0, length_6};
+  assign response_in_range = response_offset <= current.head_last_offset;
+  assign response_accept = current.read_count != '0 && !response_behind && response_in_range;
+  assign response_closing = s6.op_response_closing || response_offset == current.head_last_offset;
+  assign response_sum = {1'b0, current.head_bytes} + {1'b0, length_6};
   assign response_total = response_sum[24] ? '1 : response_sum[23:0];
-  assign head_retry_up = h_retry == '1 ? h_retry : h_retry + 4'd1;
+  assign head_retry_up = current.head_retry == '1 ? current.head_retry : current.head_retry + 4'd1;
 
   // Read request against the per-pair and pool limits
-  assign request_full = r_count == 5'(READS_PER_PAIR) || reads_total == 7'(READ_POOL);
+  assign request_full = current.read_count == 5'(READS_PER_PAIR) || reads_total == 7'(READ_POOL);
 
   always_comb begin
     logic seen;
@@ -445,7 +414,7 @@ module rca_qp
     next_generation = '0;
     next_next = '0;
     for (int e = 0; e < POOL; e++) begin
-      next_select[e] = q_head == POOL_BITS'(e);
+      next_select[e] = current.queue_head == POOL_BITS'(e);
       if (next_select[e]) begin
         next_first = next_first | pool_first[e];
         next_last_offset = next_last_offset | pool_last_offset[e];
@@ -471,79 +440,102 @@ module rca_qp
         table_read_valid = 1'b1;
       end
       if (s6.cls_write_last) begin
-        table_read_valid = m_open && m_bound;
-        table_read_slot = m_slot;
+        table_read_valid = current.message_open && current.message_bound;
+        table_read_slot = current.message_slot;
       end
       if (s6.cls_write_only) begin
         table_read_valid = s6.hit;
         table_read_slot = s6.hit_slot;
       end
       if (s6.cls_read_response) begin
-        table_read_valid = r_count != '0 && h_bound;
-        table_read_slot = h_slot;
+        table_read_valid = current.read_count != '0 && current.head_bound;
+        table_read_slot = current.head_slot;
       end
     end
   end
 
-  // Message state updates
+  // CONTEXT UPDATE
+  always_comb begin
+    updated = current;
+
+    // Write message
+    if (clear_pair) begin
+      updated.message_open = 1'b0;
+    end else if (!s6.behind && s6.cls_write_first) begin
+      updated.message_open = 1'b1;
+    end else if (!s6.behind && s6.cls_write_last) begin
+      updated.message_open = 1'b0;
+    end
+
+    if (!s6.behind && s6.cls_write_first) begin
+      updated.message_bound = s6.hit;
+      updated.message_slot = s6.hit_slot;
+      updated.message_generation = s6.hit_generation;
+      updated.message_bytes = length_6;
+      updated.message_retry = '0;
+    end else if (!s6.behind && s6.cls_write_middle && current.message_open && current.message_bound) begin
+      updated.message_bytes = message_total;
+    end else if (s6.behind && target_write && current.message_open) begin
+      updated.message_retry = message_retry_up;
+    end
+
+    // Read list
+    if (clear_pair) begin
+      updated.read_count = '0;
+    end else if (take_read) begin
+      updated.read_count = current.read_count + 5'd1;
+    end else if (pop_read) begin
+      updated.read_count = current.read_count - 5'd1;
+    end
+
+    // Oldest read: set by a request into an empty list, or loaded from the
+    // pool when the oldest closes
+    if (take_read && current.read_count == '0) begin
+      updated.head_first = psn_6;
+      updated.head_last_offset = s6.read_last_offset;
+      updated.head_bound = s6.hit;
+      updated.head_slot = s6.hit_slot;
+      updated.head_generation = s6.hit_generation;
+      updated.head_expected = psn_6;
+      updated.head_bytes = '0;
+      updated.head_retry = '0;
+    end else if (pop_read) begin
+      updated.head_first = next_first;
+      updated.head_last_offset = next_last_offset;
+      updated.head_bound = next_bound;
+      updated.head_slot = next_slot;
+      updated.head_generation = next_generation;
+      updated.head_expected = next_first;
+      updated.head_bytes = '0;
+      updated.head_retry = '0;
+    end else if (s6.cls_read_response && current.read_count != '0) begin
+      if (response_behind) begin
+        updated.head_retry = head_retry_up;
+      end else if (response_in_range) begin
+        updated.head_expected = psn_6 + 24'd1;
+        updated.head_bytes = response_total;
+      end
+    end
+
+    if (take_read && current.read_count != '0) begin
+      updated.queue_tail = allocate_index;
+      if (current.read_count == 5'd1) begin
+        updated.queue_head = allocate_index;
+      end
+    end else if (pop_read) begin
+      updated.queue_head = next_next;
+    end
+  end
+
+  // The pair of the descriptor in stage 6 takes its updated context every
+  // cycle, changed or not.
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_QP; i++) begin
       if (rst) begin
-        message_open[i] <= 1'b0;
-      end else if (clear_pair && select_6[i]) begin
-        message_open[i] <= 1'b0;
-      end else if (s6.valid && select_6[i] && !s6.behind) begin
-        if (s6.cls_write_first) begin
-          message_open[i] <= 1'b1;
-        end
-        if (s6.cls_write_last) begin
-          message_open[i] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_QP; i++) begin
-      if (s6.valid && select_6[i] && s6.cls_write_first && !s6.behind) begin
-        message_bound[i] <= s6.hit;
-        message_slot[i] <= s6.hit_slot;
-        message_generation[i] <= s6.hit_generation;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_QP; i++) begin
-      if (s6.valid && select_6[i] && !s6.behind && s6.cls_write_first) begin
-        message_bytes[i] <= length_6;
-      end else if (s6.valid && select_6[i] && !s6.behind && s6.cls_write_middle && m_open && m_bound) begin
-        message_bytes[i] <= message_total;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_QP; i++) begin
-      if (s6.valid && select_6[i] && !s6.behind && s6.cls_write_first) begin
-        message_retry[i] <= '0;
-      end else if (s6.valid && select_6[i] && s6.behind && target_write && m_open) begin
-        message_retry[i] <= message_retry_up;
-      end
-    end
-  end
-
-  // Read list updates
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_QP; i++) begin
-      if (rst) begin
-        read_count[i] <= '0;
-      end else if (clear_pair && select_6[i]) begin
-        read_count[i] <= '0;
-      end else if (take_read && select_6[i]) begin
-        read_count[i] <= read_count[i] + 5'd1;
-      end else if (pop_read && select_6[i]) begin
-        read_count[i] <= read_count[i] - 5'd1;
+        pair_context[i].message_open <= 1'b0;
+        pair_context[i].read_count <= '0;
+      end else if (s6.valid && select_6[i]) begin
+        pair_context[i] <= updated;
       end
     end
   end
@@ -552,66 +544,11 @@ module rca_qp
     if (rst) begin
       reads_total <= '0;
     end else if (clear_pair) begin
-      reads_total <= reads_total - 7'(r_count);
+      reads_total <= reads_total - 7'(current.read_count);
     end else if (take_read) begin
       reads_total <= reads_total + 7'd1;
     end else if (pop_read) begin
       reads_total <= reads_total - 7'd1;
-    end
-  end
-
-  // Static fields of the oldest read: set by a request into an empty list, or
-  // loaded from the pool when the oldest closes.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_QP; i++) begin
-      if (take_read && select_6[i] && r_count == '0) begin
-        head_first[i] <= psn_6;
-        head_last_offset[i] <= s6.read_last_offset;
-        head_bound[i] <= s6.hit;
-        head_slot[i] <= s6.hit_slot;
-        head_generation[i] <= s6.hit_generation;
-      end else if (pop_read && select_6[i]) begin
-        head_first[i] <= next_first;
-        head_last_offset[i] <= next_last_offset;
-        head_bound[i] <= next_bound;
-        head_slot[i] <= next_slot;
-        head_generation[i] <= next_generation;
-      end
-    end
-  end
-
-  // Progress of the oldest read
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_QP; i++) begin
-      if (take_read && select_6[i] && r_count == '0) begin
-        head_expected[i] <= psn_6;
-        head_bytes[i] <= '0;
-        head_retry[i] <= '0;
-      end else if (pop_read && select_6[i]) begin
-        head_expected[i] <= next_first;
-        head_bytes[i] <= '0;
-        head_retry[i] <= '0;
-      end else if (s6.valid && s6.cls_read_response && select_6[i] && r_count != '0) begin
-        if (response_behind) begin
-          head_retry[i] <= head_retry_up;
-        end else if (response_in_range) begin
-          head_expected[i] <= psn_6 + 24'd1;
-          head_bytes[i] <= response_total;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_QP; i++) begin
-      if (take_read && select_6[i] && r_count != '0) begin
-        queue_tail[i] <= allocate_index;
-        if (r_count == 5'd1) begin
-          queue_head[i] <= allocate_index;
-        end
-      end else if (pop_read && select_6[i]) begin
-        queue_head[i] <= next_next;
-      end
     end
   end
 
@@ -622,9 +559,9 @@ module rca_qp
         pool_valid[e] <= 1'b0;
       end else if (clear_pair && pool_pair[e] == s6.pair) begin
         pool_valid[e] <= 1'b0;
-      end else if (take_read && r_count != '0 && allocate_select[e]) begin
+      end else if (take_read && current.read_count != '0 && allocate_select[e]) begin
         pool_valid[e] <= 1'b1;
-      end else if (pop_read && r_count > 5'd1 && next_select[e]) begin
+      end else if (pop_read && current.read_count > 5'd1 && next_select[e]) begin
         pool_valid[e] <= 1'b0;
       end
     end
@@ -632,7 +569,7 @@ module rca_qp
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < POOL; e++) begin
-      if (take_read && r_count != '0 && allocate_select[e]) begin
+      if (take_read && current.read_count != '0 && allocate_select[e]) begin
         pool_pair[e] <= s6.pair;
         pool_first[e] <= psn_6;
         pool_last_offset[e] <= s6.read_last_offset;
@@ -645,7 +582,7 @@ module rca_qp
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < POOL; e++) begin
-      if (take_read && r_count > 5'd1 && q_tail == POOL_BITS'(e)) begin
+      if (take_read && current.read_count > 5'd1 && current.queue_tail == POOL_BITS'(e)) begin
         pool_next[e] <= allocate_index;
       end
     end
@@ -674,18 +611,18 @@ module rca_qp
           s7.outcome <= OUTCOME_COUNTED;
         end
       end else if (s6.cls_write_middle) begin
-        if (m_open && m_bound) begin
-          s7.slot <= m_slot;
+        if (current.message_open && current.message_bound) begin
+          s7.slot <= current.message_slot;
           s7.bound <= 1'b1;
           s7.outcome <= OUTCOME_COUNTED;
         end
       end else if (s6.cls_write_last) begin
-        if (m_open && m_bound) begin
+        if (current.message_open && current.message_bound) begin
           s7.post <= 1'b1;
-          s7.slot <= m_slot;
-          s7.generation <= m_generation;
+          s7.slot <= current.message_slot;
+          s7.generation <= current.message_generation;
           s7.total <= message_total;
-          s7.retry <= m_retry;
+          s7.retry <= current.message_retry;
           s7.bound <= 1'b1;
           s7.outcome <= OUTCOME_COUNTED;
         end
@@ -706,18 +643,18 @@ module rca_qp
           s7.bound <= 1'b1;
           s7.outcome <= OUTCOME_COUNTED;
         end
-      end else if (s6.cls_read_response && r_count != '0) begin
+      end else if (s6.cls_read_response && current.read_count != '0) begin
         if (response_behind) begin
           s7.behind <= 1'b1;
           s7.outcome <= OUTCOME_RETRANSMITTED;
         end else if (response_in_range) begin
           s7.gap <= response_distance != '0;
-          if (h_bound) begin
+          if (current.head_bound) begin
             s7.post <= response_closing;
-            s7.slot <= h_slot;
-            s7.generation <= h_generation;
+            s7.slot <= current.head_slot;
+            s7.generation <= current.head_generation;
             s7.total <= response_total;
-            s7.retry <= h_retry;
+            s7.retry <= current.head_retry;
             s7.bound <= 1'b1;
             s7.outcome <= OUTCOME_COUNTED;
           end
