@@ -14,7 +14,7 @@ module rca_command_table
   input  logic [SLOT_BITS-1:0]  read_slot,
   // READ DATA, STAGE 7
   output command_t              read_word,
-  // WRITE, STAGE 8
+  // WRITE, STAGE 8, AND ITS WORD A CYCLE LATER
   input  logic                  write_valid,
   input  logic [SLOT_BITS-1:0]  write_slot,
   input  command_t              write_word,
@@ -31,6 +31,10 @@ module rca_command_table
   logic [7:0]       write_addr;
   logic [1:0]       held_bank;
   logic [7:0]       held_addr;
+  logic             late_valid;
+  logic [1:0]       late_bank;
+  logic [7:0]       late_addr;
+  logic             late_hit;
   logic [127:0]     sram_rdata [BANKS];
   command_t         bank_word [BANKS];
 
@@ -89,7 +93,8 @@ module rca_command_table
     rca_write_queue #(
       .DEPTH     (DEPTH),
       .ADDR_BITS (8),
-      .DATA_BITS (COMMAND_BITS)
+      .DATA_BITS (COMMAND_BITS),
+      .LATE_DATA (1'b1)
     ) u_buffer (
       .clk         (clk),
       .rst         (rst),
@@ -140,12 +145,24 @@ module rca_command_table
   end
 
   // STAGE 7 DATA
+  // The last write's entry is filled only at the end of this cycle, so a read
+  // of its slot takes the word from the write input.
+  always_ff @(posedge clk) begin
+    late_valid <= !rst && write_valid;
+    late_bank <= write_bank;
+    late_addr <= write_addr;
+  end
+
+  assign late_hit = late_valid && late_bank == held_bank && late_addr == held_addr;
+
   // Only the addressed bank's word is used; the others are don't-care.
   always_comb begin
-    read_word = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (held_bank == 2'(b)) begin
-        read_word = bank_word[b];
+    read_word = write_word;
+    if (!late_hit) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (held_bank == 2'(b)) begin
+          read_word = bank_word[b];
+        end
       end
     end
   end

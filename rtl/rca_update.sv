@@ -7,7 +7,7 @@ module rca_update
   // STAGE 7
   input  pipe_t                s7,
   input  command_t             table_word,
-  // STAGE 8
+  // STAGE 8, WORD IN STAGE 9
   output pipe_t                s8,
   output pipe_t                s9,
   output logic                 write_valid,
@@ -23,11 +23,21 @@ module rca_update
   command_t    base;
   logic        data_post;
   logic        live;
-  logic [24:0] seen_sum;
-  logic [4:0]  retry_sum;
+  logic [24:0] read_seen_sum;
+  logic [24:0] bypass_seen_sum;
+  logic [4:0]  read_retry_sum;
+  logic [4:0]  bypass_retry_sum;
+  logic [23:0] read_seen;
+  logic [23:0] bypass_seen;
+  logic [3:0]  read_retry;
+  logic [3:0]  bypass_retry;
   logic [15:0] cid;
+  logic        read_completed;
+  logic        bypass_completed;
   logic        completed;
+  logic        table_write;
   command_t    entered;
+  command_t    written;
   command_t    updated;
   command_t    retired;
 
@@ -51,15 +61,25 @@ module rca_update
   assign base = bypass ? s9.word : s8.word;
 
   // ACCUMULATE
+  // Both candidate words are summed and compared in parallel, and the bypass
+  // selects among the results, to keep its select off the carry chain.
   assign data_post = s8.post && !s8.cls_command && !s8.cls_response;
   assign live = base.valid && base.generation == s8.generation;
-  assign seen_sum = {1'b0, base.seen} + {1'b0, s8.total};
-  assign retry_sum = {1'b0, base.retry} + {1'b0, s8.retry};
+
+  assign read_seen_sum = {1'b0, s8.word.seen} + {1'b0, s8.total};
+  assign bypass_seen_sum = {1'b0, s9.word.seen} + {1'b0, s8.total};
+  assign read_retry_sum = {1'b0, s8.word.retry} + {1'b0, s8.retry};
+  assign bypass_retry_sum = {1'b0, s9.word.retry} + {1'b0, s8.retry};
+
+  assign read_seen = read_seen_sum[24] ? '1 : read_seen_sum[23:0];
+  assign bypass_seen = bypass_seen_sum[24] ? '1 : bypass_seen_sum[23:0];
+  assign read_retry = read_retry_sum[4] ? '1 : read_retry_sum[3:0];
+  assign bypass_retry = bypass_retry_sum[4] ? '1 : bypass_retry_sum[3:0];
 
   always_comb begin
     updated = base;
-    updated.seen = seen_sum[24] ? '1 : seen_sum[23:0];
-    updated.retry = retry_sum[4] ? '1 : retry_sum[3:0];
+    updated.seen = bypass ? bypass_seen : read_seen;
+    updated.retry = bypass ? bypass_retry : read_retry;
   end
 
   // COMMAND ENTRY
@@ -79,7 +99,9 @@ module rca_update
 
   // RETIREMENT
   assign cid = desc_cid(s8.desc);
-  assign completed = base.valid && base.cid == cid;
+  assign read_completed = s8.word.valid && s8.word.cid == cid;
+  assign bypass_completed = s9.word.valid && s9.word.cid == cid;
+  assign completed = bypass ? bypass_completed : read_completed;
 
   always_comb begin
     retired = base;
@@ -87,34 +109,38 @@ module rca_update
   end
 
   // TABLE AND INTERVAL WRITES
+  // The bank buffers take the word a cycle after the write, from the stage 9
+  // register, to keep the fanout into every buffer entry off the accumulate.
   always_comb begin
-    write_valid = 1'b0;
-    write_word = updated;
+    table_write = 1'b0;
+    written = updated;
     if (s8.valid && s8.post) begin
       if (s8.cls_command) begin
-        write_valid = 1'b1;
-        write_word = entered;
+        table_write = 1'b1;
+        written = entered;
       end else if (s8.cls_response) begin
-        write_valid = completed;
-        write_word = retired;
+        table_write = completed;
+        written = retired;
       end else begin
-        write_valid = live;
+        table_write = live;
       end
     end
   end
 
+  assign write_valid = table_write;
   assign write_slot = s8.slot;
+  assign write_word = s9.word;
 
   assign invalidate_valid = s8.valid && s8.post && base.valid && base.indexed
-                            && (s8.cls_command || (s8.cls_response && base.cid == cid));
+                            && (s8.cls_command || (s8.cls_response && completed));
   assign invalidate_set = base.set;
   assign invalidate_way = base.way;
 
   always_ff @(posedge clk) begin
     if (s8.valid) begin
       s9 <= s8;
-      s9.word <= write_valid ? write_word : base;
-      s9.wrote <= write_valid;
+      s9.word <= table_write ? written : base;
+      s9.wrote <= table_write;
       s9.late <= data_post && !live;
       s9.evicted <= s8.cls_command && s8.post && base.valid;
       s9.evicted_cid <= base.cid;

@@ -3,6 +3,7 @@ module rca_write_queue #(
   parameter int DEPTH = 12,
   parameter int ADDR_BITS = 8,
   parameter int DATA_BITS = 122,
+  parameter bit LATE_DATA = 1'b0,        // write_data follows its write by one cycle
   parameter int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                  clk,
@@ -30,6 +31,8 @@ module rca_write_queue #(
   logic             merge;
   logic             allocate;
   logic             merge_head;
+  logic [DEPTH-1:0] written;
+  logic [DEPTH-1:0] pending;             // entries that take write_data this cycle
 
   // SEARCH
   always_comb begin
@@ -55,6 +58,9 @@ module rca_write_queue #(
         drain_addr = drain_addr | entry_addr[i];
         drain_data = drain_data | entry_data[i];
       end
+    end
+    if (LATE_DATA && (pending & head) != '0) begin
+      drain_data = write_data;
     end
   end
 
@@ -96,9 +102,26 @@ module rca_write_queue #(
     end
   end
 
+  // DATA
+  // With late data an entry is claimed in its write cycle and filled in the
+  // next, so the drain takes the word from write_data while it is pending.
+  assign written = (allocate ? tail : '0) | (merge ? write_hit : '0);
+
+  if (LATE_DATA) begin : g_late
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pending <= '0;
+      end else begin
+        pending <= written;
+      end
+    end
+  end else begin : g_direct
+    assign pending = written;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if ((allocate && tail[i]) || (merge && write_hit[i])) begin
+      if (pending[i]) begin
         entry_data[i] <= write_data;
       end
     end
