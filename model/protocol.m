@@ -246,9 +246,10 @@ begin
       endif;
       expected := (packet.psn + advance) % PSN_RANGE;
 
-      -- Any other packet starts a new message, and a gap may hide the end of
-      -- the open one and the start of the next, so either closes it.
-      if (gap | (packet.kind != WRITE_MIDDLE & packet.kind != WRITE_LAST)) & context[p].message.open then
+      -- A gap may hide the end of the open message and the start of the next,
+      -- so it closes the message, as do a new message and a capsule or read.
+      if context[p].message.open & (gap | packet.kind = WRITE_FIRST | packet.kind = RESPONSE_CAPSULE
+                                    | packet.kind = READ_REQUEST) then
         CloseMessage(p);
       endif;
     endif;
