@@ -225,13 +225,18 @@ RDMA WRITE (to host, target's sequence):
   once.
 - MIDDLE or LAST with no open message, or after a FIRST that missed, gives outcome *unattributed*. A FIRST while a message
   is open abandons the old message without posting it. An ONLY while a message is open leaves that message as it is.
+- A packet of the target's request sequence that is accepted ahead of the expected PSN (a gap), and an accepted response
+  capsule or RDMA READ REQUEST, close the open message without posting it. A MIDDLE or LAST taken with a gap therefore
+  finds no open message and is unattributed. Without this rule, two packets lost before the capture point let the next
+  command's MIDDLE and LAST add their bytes to the previous command's message.
 - A retransmitted packet adds nothing. If the pair's message is open, the message's retry count rises by one and is added
   to the slot's retry count when the message posts (saturating at 15).
 
 RDMA READ REQUEST (to host) looks up its key and, when in order or ahead, takes a read entry with the slot, generation,
 first response PSN (its own PSN), response count n and a byte count of zero. Each pair may have up to 16 reads
 outstanding, from a pool of 64 entries shared by all pairs. A request that finds the pool full, or its pair at 16, gives
-outcome *read overflow* and counts read_overflow, and its responses are unattributed. A request that misses the table
+outcome *read overflow* and counts read_overflow. Its responses are unattributed, or dropped as retransmissions while a
+later read of the pair is outstanding, and no bytes are counted either way. A request that misses the table
 still takes an entry, so that its responses are recognised, and they are recorded as unattributed.
 
 RDMA READ RESPONSE (to target) follows the pair's oldest outstanding read. With e the next expected response PSN of that

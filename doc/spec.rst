@@ -13,12 +13,14 @@ document covers the structure, clocking, floorplan and the sizes and margins beh
 Function
 --------
 
-We track ``NUM_QP`` = 32 queue pairs in flops. A pair holds both endpoint QPNs, an expected PSN for the host's and for the
+We track ``NUM_QP`` = 16 queue pairs in flops. The statement of work accepts 16 to 32, and 16 comes nearest the
+planned 50,000 cells (the first synthesis at 32 pairs had 88,000). A pair holds both endpoint QPNs, an expected PSN for the host's and for the
 target's request sequence, the state of the target's current RDMA WRITE message (slot, generation, bytes, retries), and
 the head and tail of its list of outstanding RDMA READs in a shared pool of 64 read entries.
 
-Commands live in a 1,024-slot command table of four 256x128 single-port SRAM banks. The slot is ``{pair, cid[4:0]}``
-(in general k = 10 - log2(NUM_QP) CID bits), so every slot is used at 16 and at 32 pairs. The bank is slot[1:0] ^
+Commands live in a 1,024-slot command table of four 256x128 single-port SRAM banks. The slot is ``{pair, cid[5:0]}``
+(in general k = 10 - log2(NUM_QP) CID bits), so every slot is used at 16 and at 32 pairs, and one pair can hold 64
+commands without an alias. The bank is slot[1:0] ^
 slot[k+1:k] and the bank address slot[9:2], so one pair's commands spread over all four banks.
 
 Keyed SGL descriptors live in a 4-way interval table of four 256x128 SRAMs, one way each, 256 sets hashed on the remote
@@ -216,5 +218,53 @@ Verification
 ------------
 
 The reference model (``model/rca_model.py``) follows the interface specification at transaction level and generates the
-bench's cases. The self-checking bench compares every record with the model's, in order. Two Murphi models run under
-``make model``, outside CI: one of the protocol's messages and one of the pipeline, cycle by cycle.
+bench's cases. The self-checking bench compares every record with the model's, in order.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models check the attribution rules before the RTL of the tables is relied on.
+``make model`` builds them with rumur and runs them. It is not part of CI, and it fails on any
+error or on a run longer than five minutes.
+
+The protocol model treats the host, the target and the link as processes. The link can lose a
+packet before or after the capture point, and the sender then goes back to the receiver's
+expected PSN. The block's attribution state follows this document in accept order. The model
+has two pairs with two slots each, one interval set of two ways, and reads limited to two per
+pair and three in all. Four scenarios cover capsules, writes, reads, retransmissions, responses
+and late packets on both pairs and both PSN sequences, two outstanding reads on one pair, a read
+beyond the pair's limit, two commands that share a slot, a key reused after completion, two
+keys in one set, and equal keys on two pairs, with up to three link faults in each run. It checks
+that bytes land only on the command they belong to, that seen bytes never exceed the bytes sent
+and equal them at completion when the block skipped none of them, that a replayed packet is
+never counted twice, and that the link can always finish and leaves no open message or read.
+
+We took the following rules from it:
+
+- A packet of the target's request sequence that is accepted ahead of the expected PSN closes the
+  open write message without posting it. Without this rule two losses in one burst let a MIDDLE
+  or LAST of the next command add its bytes to the previous command's message.
+- A response capsule or an RDMA READ REQUEST of the target's sequence also closes an open write
+  message without posting it.
+- The responses of a refused read are unattributed, or dropped as retransmissions while a later
+  read of the pair is outstanding. No bytes are counted either way.
+
+The pipeline model runs the ten stages cycle by cycle with the context in stage 6, two
+single-port banks (three slots in one, one in the other) with their write buffers, the same-slot
+bypass, one interval set of two ways with its write queue, the way reservation for capsules in
+flight, and the desc_tready rule. It tries every order of four descriptors (command and response
+capsules, RDMA WRITE FIRST, LAST and ONLY) with any idle cycles between them, with the buffer and
+queue both two deep or both four deep and their stall thresholds at depth minus one. It checks
+that every command-table write equals the slot after the same descriptors applied in accept
+order, that no buffer or queue overflows, that no two capsules hold one way, that every record
+reaches the FIFO within 14 cycles, and that desc_tready never stays low with the trace writer
+ready.
+
+The models leave out record contents, counters, retry counts, timestamps, configuration writes,
+resets, path MTU arithmetic, 64-bit address compares, set hashing and generation wrap-around. The
+pipeline model has no RDMA WRITE MIDDLE, no read traffic and no FIFO back-pressure. At its size
+neither the write buffer nor the interval queue can overflow even without the stall rules, so the
+thresholds rest on counting: desc_tready is computed before the two most recently accepted
+descriptors are counted, so depth minus one leaves room for exactly those two. The pipeline
+model uses the interval queue rule of two writes per command capsule and one per response
+capsule, both entering the queue at stage 8.
