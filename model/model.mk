@@ -9,6 +9,7 @@ MODEL_TIME_LIMIT := 300
 model: $(MODELS:%=model-%)
 
 $(MODEL_BUILD)/%.c: model/%.m
+	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	mkdir -p $(MODEL_BUILD)
 	rumur --threads 2 --deadlock-detection stuck --output $@ $<
 
