@@ -31,6 +31,10 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 
 # FLOORPLAN
+# Timing repair on the unplaced netlist ran over ten minutes without moving the
+# worst slack, so the floorplan only strips the mapper's buffers.
+export REMOVE_ABC_BUFFERS = 1
+
 export FLOORPLAN_SIDE = 270.0
 export DIE_AREA = 0 0 $(FLOORPLAN_SIDE) $(FLOORPLAN_SIDE)
 # Two rows of margin keep the outer rails and their vias inside the die.
@@ -47,6 +51,10 @@ export PRE_FINAL_REPORT_TCL = $(RCA_ROOT)/flow/layer_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Timing-driven global placement reruns repair_design on the whole netlist at
+# each of its iterations, which CI cannot afford at 90,000 cells. The resizer
+# step after it repairs slew and capacitance once.
+export GPL_TIMING_DRIVEN = 0
 export SCAN_CHAINS = 16
 
 # ROUTING

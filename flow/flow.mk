@@ -40,7 +40,7 @@ floorplan: synth
 	$(ORFS) floorplan
 
 ci-place: floorplan
-	$(ORFS) 3_3_place_gp
+	$(ORFS) SKIP_REPORT_METRICS=1 3_3_place_gp
 	$(call flow_edit,3_3_place_gp,scan.py,stitch)
 
 place: ci-place

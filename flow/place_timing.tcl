@@ -8,6 +8,14 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 puts "setup endpoints failing: [sta::endpoint_violation_count max]"
 
+# WORST PATH OF EACH CLOCK
+# Before the tree every core register sees pll_a and pll_b, so the bound
+# between them covers the whole core as well.
+foreach clock {pll_a pll_b trc_clk scan_clk} {
+  puts "clock $clock to $clock"
+  report_checks -path_delay max -from [get_clocks $clock] -to [get_clocks $clock] -format end -digits 1
+}
+
 # WORST PATHS
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1

@@ -201,7 +201,7 @@ for index in range(CORE_CHAINS + 1):
     lengths.append(length)
 core_lengths = lengths[:CORE_CHAINS]
 spread = (max(core_lengths) - min(core_lengths)) / max(1, min(core_lengths))
-check(spread <= CHAIN_BALANCE, f"core chains {min(core_lengths)} to {max(core_lengths)} flops, within {100 * spread:.1f}%")
+check(min(core_lengths) > 0 and spread <= CHAIN_BALANCE, f"core chains {min(core_lengths)} to {max(core_lengths)} flops, within {100 * spread:.1f}%")
 check(latches == 1, f"{latches} lockup latch in the chains")
 flops = sum(1 for inst in cells if re.match(r"(SDF|DFF)", inst.getMaster().getName()))
 check(sum(lengths) == flops, f"{sum(lengths)} of {flops} flops on a chain")
