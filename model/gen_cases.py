@@ -167,6 +167,16 @@ class Case:
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
 
+    def model_state(self):
+        """Runs the model over the items so far, in order, and gives it for checks on the case itself."""
+        model = m.RcaModel()
+        for item in self.items:
+            if item.op in (OP_CORE_RESET, OP_BOTH_RESET):
+                model.reset()
+            elif item.op == OP_DESC:
+                model.step(item.data)
+        return model
+
     # OUTPUT
     def build(self, directory):
         self.fix_visibility()
@@ -580,6 +590,132 @@ class Workload:
             else:
                 self.respond(responders[choice - len(eligible)])
             self.step += 1
+
+
+# DIRECTED SECTIONS
+def extend_links(case, links, count):
+    """Adds and configures pairs up to count, so that a section can reach every pair."""
+    for index in range(len(links), count):
+        link = Link(case, index)
+        link.configure()
+        links.append(link)
+    return links
+
+
+def tag_neighbour(key, bit):
+    """The key whose tag differs from key's in one bit, with rkey[7:0] flipped to stay in the same set."""
+    return key ^ (1 << (8 + bit)) ^ (1 << (bit % 8))
+
+
+def wrong_tag_every_way(case, link):
+    model = case.model_state()
+    free_sets = [index for index in range(m.SETS) if not any(entry.valid for entry in model.intervals[index])]
+    set_index = case.rng.choice(free_sets)
+    commands = [link.new_command(NVME_WRITE, 1 << 20, set_index=set_index) for _ in range(m.WAYS)]
+    for command in commands:
+        link.capsule(command)
+    tags = {command.key >> 8 for command in commands}
+
+    # The compare is unrolled per way, so every way gets a probe on every tag bit.
+    for bit in range(24):
+        for way, command in enumerate(commands):
+            key = tag_neighbour(command.key, bit)
+            assert m.interval_set(key) == set_index and key >> 8 not in tags
+            address = command.address + 4096 * (bit + 1)
+            kind = (bit + way) % 3
+            if kind == 0:
+                link.write(m.WRITE_ONLY, 512, address, key, 512)
+            elif kind == 1:
+                link.write(m.WRITE_FIRST, 512, address, key, 1024)
+                link.write(m.WRITE_LAST, 512)
+            else:
+                first, _ = link.read_request(address, key, 512)
+                link.read_response(m.READ_RESPONSE_ONLY, first, 512)
+
+    for way, command in enumerate(commands):
+        link.write(m.WRITE_ONLY, 256 * (way + 1), command.address + 100, command.key, 256 * (way + 1))
+    for command in commands:
+        link.response(command.cid)
+
+
+def read_pool_promotion(case, links):
+    """Fills the 64-entry read pool from four pairs so that every reachable pool entry is promoted to a head, bound
+    or unbound by turns."""
+    assert case.model_state().reads_outstanding() == 0
+    for round_number, group in enumerate((links[0:4], links[4:8], links[8:12], links[12:16], links[0:4])):
+        commands = {}
+        for link in group:
+            commands[link.index] = link.new_command(NVME_WRITE, 1 << 20)
+            link.capsule(commands[link.index])
+        reads = {link.index: [] for link in group}
+        for link in group:
+            command = commands[link.index]
+            for number in range(m.READS_PER_PAIR):
+                bound = (number + round_number) % 2 == 1
+                size = 8192 if number % 5 == 3 else 1024
+                key = command.key if bound else case.new_key()
+                first, _ = link.read_request(command.address + 8192 * number, key, size)
+                reads[link.index].append((first, size))
+        for number in range(m.READS_PER_PAIR):
+            for link in group:
+                first, size = reads[link.index][number]
+                link.read_responses(first, size)
+        for link in group:
+            link.response(commands[link.index].cid)
+
+
+def retransmitted_write_messages(case, links):
+    """A replayed FIRST and MIDDLE inside an open message on every pair: no bytes, no new binding, two retries."""
+    commands = [link.new_command(NVME_READ, 16384) for link in links]
+    others = [link.new_command(NVME_READ, 8192) for link in links]
+    for command, other in zip(commands, others):
+        command.link.capsule(command)
+        other.link.capsule(other)
+    starts = {}
+    for command in commands:
+        starts[command.link.index] = command.link.target_psn
+        command.link.write(m.WRITE_FIRST, 4096, command.address, command.key, 16384)
+    for command in commands:
+        command.link.write(m.WRITE_MIDDLE, 2048)
+    for command, other in zip(commands, others):
+        start = starts[command.link.index]
+        command.link.write(m.WRITE_FIRST, 1024 + 64 * command.link.index, other.address, other.key, 8192, psn=start)
+    for command in commands:
+        start = starts[command.link.index]
+        command.link.write(m.WRITE_MIDDLE, 3000, psn=(start + 1) & m.MASK24)
+    for command in commands:
+        command.link.write(m.WRITE_LAST, 1000 + command.link.index)
+    for other in others:
+        other.link.write(m.WRITE_ONLY, 512, other.address, other.key, 512)
+    for command, other in zip(commands, others):
+        command.link.response(command.cid)
+        other.link.response(other.cid)
+
+
+def retransmitted_read_responses(case, links):
+    """Go-back-N replays of three responses and a replay ahead of the second read, on every pair."""
+    mtu = case.mtu()
+    plans = []
+    for link in links:
+        one = link.new_command(NVME_WRITE, 4 * mtu)
+        two = link.new_command(NVME_WRITE, 2 * mtu)
+        link.capsule(one)
+        link.capsule(two)
+        plans.append((link, one, two))
+    firsts = {}
+    for link, one, two in plans:
+        firsts[link.index] = (link.read_request(one.address, one.key, 4 * mtu)[0],
+                              link.read_request(two.address, two.key, 2 * mtu)[0])
+    steps = [(m.READ_RESPONSE_FIRST, 0, 0), (m.READ_RESPONSE_MIDDLE, 0, 1), (m.READ_RESPONSE_MIDDLE, 0, 2),
+             (m.READ_RESPONSE_FIRST, 0, 0), (m.READ_RESPONSE_MIDDLE, 0, 1), (m.READ_RESPONSE_MIDDLE, 0, 2),
+             (m.READ_RESPONSE_LAST, 0, 3), (m.READ_RESPONSE_LAST, 0, 3), (m.READ_RESPONSE_FIRST, 1, 0),
+             (m.READ_RESPONSE_FIRST, 1, 0), (m.READ_RESPONSE_LAST, 1, 1)]
+    for opcode, read, offset in steps:
+        for link, _, _ in plans:
+            link.read_response(opcode, (firsts[link.index][read] + offset) & m.MASK24, mtu)
+    for link, one, two in plans:
+        link.response(one.cid)
+        link.response(two.cid)
 
 
 # TESTS
@@ -1213,6 +1349,16 @@ def recovery_case():
     workload.run(1500, active=12)
     case.readback_counters()
     case.readback_pairs(range(8))
+
+    # EVERY WAY, EVERY PAIR, EVERY POOL ENTRY
+    links = extend_links(case, links, m.NUM_QP)
+    wrong_tag_every_way(case, links[6])
+    wrong_tag_every_way(case, links[13])
+    read_pool_promotion(case, links)
+    retransmitted_write_messages(case, links)
+    retransmitted_read_responses(case, links)
+    case.readback_counters()
+    case.readback_pairs(range(m.NUM_QP))
     return case
 
 
