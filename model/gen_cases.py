@@ -378,11 +378,11 @@ class Link:
         return self.case.packet(m.SEND_ONLY, self.host_qpn, psn, 16, m.CAPSULE_RESPONSE, response_fields(cid, status),
                                 **options)
 
-    def write(self, opcode, length, address=0, key=0, dma_length=0, psn=None, **options):
+    def write(self, opcode, length, address=0, key=0, dma_length=0, psn=None, ignored=0, **options):
         if psn is None:
             psn = self.target_psn
             self.target_psn = (self.target_psn + 1) & m.MASK24
-        extra = reth_fields(address, key, dma_length) if opcode in (m.WRITE_FIRST, m.WRITE_ONLY) else 0
+        extra = reth_fields(address, key, dma_length) if opcode in (m.WRITE_FIRST, m.WRITE_ONLY) else ignored
         return self.case.packet(opcode, self.host_qpn, psn, length, 0, extra, **options)
 
     def read_request(self, address, key, dma_length, psn=None, **options):
@@ -716,6 +716,59 @@ def retransmitted_read_responses(case, links):
     for link, one, two in plans:
         link.response(one.cid)
         link.response(two.cid)
+
+
+def pair_write_closes(case, links):
+    """A PAIR write closes its own pair's write message and reads, and leaves every other pair's alone."""
+    for parity in (0, 1):
+        messages = [link.new_command(NVME_READ, 8192) for link in links]
+        transfers = [link.new_command(NVME_WRITE, 8192) for link in links]
+        for message, transfer in zip(messages, transfers):
+            message.link.capsule(message)
+            transfer.link.capsule(transfer)
+        firsts = {}
+        for message, transfer in zip(messages, transfers):
+            link = message.link
+            link.write(m.WRITE_FIRST, 2048, message.address, message.key, 8192)
+            firsts[link.index] = link.read_request(transfer.address, transfer.key, 2 * case.mtu())[0]
+        for message in messages:
+            message.link.read_response(m.READ_RESPONSE_FIRST, firsts[message.link.index], case.mtu())
+        for link in links:
+            if link.index % 2 == parity:
+                link.configure()
+        for message in messages:
+            message.link.write(m.WRITE_MIDDLE, 1024)
+        for message in messages:
+            link = message.link
+            link.read_response(m.READ_RESPONSE_LAST, firsts[link.index] + 1, case.mtu())
+            link.write(m.WRITE_LAST, 1024)
+        for message, transfer in zip(messages, transfers):
+            message.link.response(message.cid)
+            transfer.link.response(transfer.cid)
+    case.readback_pairs(range(len(links)))
+
+
+def ignored_bits_keep_pairs(case, links):
+    """Descriptors that carry a pair index and QPN-like values in bits their format ignores change no pair."""
+    rng = case.rng
+    assert not any(pair.message_open or pair.reads for pair in case.model_state().pairs)
+    for index in range(32):
+        low = put(index, 4, 0) | put(rng.randrange(2), 5, 5)
+        link = links[index % len(links)]
+        ignored = (rng.randrange(1 << 244) & ~((1 << 6) - 1)) | low
+        case.add(readback_desc(rng.randrange(16)) | ignored)
+        link.write(m.WRITE_MIDDLE, 64, ignored=(rng.randrange(1 << 146) & ~((1 << 6) - 1)) | low)
+        link.read_response(m.READ_RESPONSE_MIDDLE, rng.randrange(1 << 24), 64,
+                           extra=(rng.randrange(1 << 146) & ~((1 << 6) - 1)) | low)
+        case.packet(m.SEND_ONLY, link.host_qpn, link.target_psn, 16, m.CAPSULE_RESPONSE,
+                    response_fields(rng.randrange(1 << 16)) | (rng.randrange(1 << 106) & ~((1 << 6) - 1)) | low)
+        link.target_psn = (link.target_psn + 1) & m.MASK24
+        case.add(put(3 + index % 13, 255, 252) | (rng.randrange(1 << 252) & ~((1 << 6) - 1)) | low)
+    case.readback_pairs(range(len(links)))
+    for link in links:
+        link.write(m.WRITE_MIDDLE, 32)
+        link.read_response(m.READ_RESPONSE_MIDDLE, rng.randrange(1 << 24), 32)
+        link.nvme_read(link.new_command(NVME_READ, 1024))
 
 
 # TESTS
@@ -1482,6 +1535,12 @@ def config_case():
     workload.run(600, active=8)
     case.readback_counters()
     case.readback_pairs(range(6))
+
+    # PAIR WRITES AND IGNORED BITS ON EVERY PAIR
+    links = extend_links(case, links, m.NUM_QP)
+    pair_write_closes(case, links)
+    ignored_bits_keep_pairs(case, links)
+    case.readback_counters()
     return case
 
 
