@@ -10,6 +10,9 @@ all: ci
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
+
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # BENCH AND FRONT-END SIGN-OFF
 bench:
@@ -23,7 +26,7 @@ early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 floorplan-check: ci-place
-	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_ODB)
+	openroad -python -exit scripts/check_floorplan.py $(PLACED_ODB)
 
 # CI ENTRY POINT
 ci:
