@@ -718,6 +718,65 @@ def retransmitted_read_responses(case, links):
         link.response(two.cid)
 
 
+def eviction_merges(case, links):
+    """Capsules that evict their own slot's command and reuse its way, so that the invalidation and the insert meet
+    in the interval write queue. Three queue writes per round walk the merge over every queue position."""
+    model = case.model_state()
+    free_sets = [index for index in range(m.SETS) if not any(entry.valid for entry in model.intervals[index])]
+    for number in range(24):
+        link = links[number % len(links)]
+        set_index = free_sets[number]
+        old = link.new_command(NVME_READ, 8192, set_index=set_index)
+        new = link.new_command(NVME_READ, 8192, set_index=set_index, cid=(old.cid + CID_BLOCK) & m.MASK16)
+        link.capsule(old)
+        case.idle(VISIBILITY_CYCLES)
+        link.capsule(new)
+        for _ in range(number % 4):
+            links[(number + 1) % len(links)].write(m.WRITE_FIRST, 64, case.new_address(), case.new_key(), 64)
+        link.write(m.WRITE_ONLY, 1024, new.address + 512, new.key, 1024)
+        link.write(m.WRITE_ONLY, 1024, old.address + 512, old.key, 1024)
+        link.response(new.cid)
+
+
+def stale_read_tails(case, links):
+    """A pair whose read list emptied keeps its old tail entry; a new request must not link that entry while another
+    pair's list holds it."""
+    assert case.model_state().reads_outstanding() == 0
+    for entry in range(56):
+        fillers = links[:-(-entry // 15)] if entry else []
+        owner, other = links[-1], links[-2]
+        command = {link.index: link.new_command(NVME_WRITE, 1 << 20) for link in fillers + [owner, other]}
+        for link in fillers + [owner, other]:
+            link.capsule(command[link.index])
+        pending = {link.index: [] for link in fillers + [owner, other]}
+
+        def request(link, count):
+            for _ in range(count):
+                offset = 1024 * len(pending[link.index])
+                pending[link.index].append(link.read_request(command[link.index].address + offset,
+                                                             command[link.index].key, 1024)[0])
+
+        def respond(link):
+            for first in pending[link.index]:
+                link.read_response(m.READ_RESPONSE_ONLY, first, 1024)
+            pending[link.index] = []
+
+        left = entry
+        for link in fillers:
+            request(link, 1 + min(15, left))
+            left -= min(15, left)
+        request(owner, 2)
+        respond(owner)
+        request(other, 3)
+        request(owner, 2)
+        respond(other)
+        respond(owner)
+        for link in fillers:
+            respond(link)
+        for link in fillers + [owner, other]:
+            link.response(command[link.index].cid)
+
+
 def pair_write_closes(case, links):
     """A PAIR write closes its own pair's write message and reads, and leaves every other pair's alone."""
     for parity in (0, 1):
@@ -1410,6 +1469,8 @@ def recovery_case():
     read_pool_promotion(case, links)
     retransmitted_write_messages(case, links)
     retransmitted_read_responses(case, links)
+    stale_read_tails(case, links)
+    eviction_merges(case, links)
     case.readback_counters()
     case.readback_pairs(range(m.NUM_QP))
     return case

@@ -1,5 +1,0 @@
-# The platform leaves M8 and M9 without resistance, which stops the grid's
-# drop analysis (PSM-0021) now that the mesh runs on them. Values are the
-# extraction rules' per-square resistances.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
