@@ -786,10 +786,11 @@ def pair_write_closes(case, links):
             message.link.capsule(message)
             transfer.link.capsule(transfer)
         firsts = {}
+        # The request goes first because an accepted READ REQUEST closes the open message.
         for message, transfer in zip(messages, transfers):
             link = message.link
-            link.write(m.WRITE_FIRST, 2048, message.address, message.key, 8192)
             firsts[link.index] = link.read_request(transfer.address, transfer.key, 2 * case.mtu())[0]
+            link.write(m.WRITE_FIRST, 2048, message.address, message.key, 8192)
         for message in messages:
             message.link.read_response(m.READ_RESPONSE_FIRST, firsts[message.link.index], case.mtu())
         for link in links:
