@@ -19,7 +19,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 signoff-fast:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # PLACED-DESIGN CHECKS
 early: ci-place
