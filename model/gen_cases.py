@@ -187,7 +187,7 @@ class Case:
     def model_pass(self, choices=None):
         """Runs the model over the items; an ambiguous item set in choices looks up the table before its window."""
         choices = choices or {}
-        model = m.RcaModel(choices.get("clear_descriptor", False))
+        model = m.RcaModel()
         watched = set()
         for number, item in enumerate(self.items):
             if item.op == OP_DESC and item.ambiguous:
@@ -256,10 +256,7 @@ class Case:
                 changes[set_index] = position
 
     def expected_records(self):
-        ambiguous = [number for number, item in enumerate(self.items) if item.op == OP_DESC and item.ambiguous]
-        has_clear = any(item.op == OP_DESC and m.field(item.data, 255, 244) == (m.KIND_CONFIG << 8 | m.REG_CLEAR)
-                        for item in self.items)
-        bits = list(ambiguous) + (["clear_descriptor"] if has_clear else [])
+        bits = [number for number, item in enumerate(self.items) if item.op == OP_DESC and item.ambiguous]
         if len(bits) > 15:
             raise ValueError(f"{self.name}: too many ambiguous choices")
         runs = {}
@@ -425,6 +422,9 @@ class Link:
 
     def nvme_write(self, command):
         self.capsule(command)
+        self.nvme_write_data(command)
+
+    def nvme_write_data(self, command):
         first, _ = self.read_request(command.address, command.key, command.length)
         self.read_responses(first, command.length)
         self.response(command.cid)
@@ -453,7 +453,9 @@ class Flow:
             return link.write_owner is None or link.write_owner is self
         if kind == "read_room":
             link, pool = self.action[1], self.action[2]
-            return len(link.reads) < 4 and pool() < 48
+            return len(link.reads) < 4 and pool() < 48 and link.write_owner is None
+        if kind == "sequence_free":
+            return self.action[1].write_owner is None
         if kind == "reads_done":
             return self.action[1].reads_pending == 0
         return True
@@ -492,6 +494,8 @@ class Workload:
     def io_length(self):
         return self.rng.choice((512, 4096, 4096, 4096, 8192, 8192, 16384, 32768, 65536 - 4096))
 
+    # The target sends a write message without a break in its request sequence, so read requests and response
+    # capsules of the pair wait for the message to end; either would close it.
     def read_flow(self, link, command):
         yield ("emit", lambda: link.capsule(command))
         if self.rng.random() < self.retransmit:
@@ -514,6 +518,7 @@ class Workload:
                     psn=(link.target_psn - 1) & m.MASK24))
         yield ("write_unlock", link)
         yield ("after", self.step + self.rng.randrange(2, 30))
+        yield ("sequence_free", link)
         yield ("emit", lambda: self.finish(link, command))
 
     def write_flow(self, link, command):
@@ -526,6 +531,7 @@ class Workload:
             yield ("emit", lambda offset=offset, size=size: self.request(link, command, offset, size))
         yield ("reads_done", command)
         yield ("after", self.step + self.rng.randrange(2, 30))
+        yield ("sequence_free", link)
         yield ("emit", lambda: self.finish(link, command))
 
     def request(self, link, command, offset, size):
@@ -1257,7 +1263,8 @@ def churn_case():
             command.link.response(command.cid)
     case.readback_counters()
 
-    # LATE WRITE AFTER REUSE OF THE SLOT, AND AFTER RETIREMENT ALONE
+    # LATE DATA AFTER REUSE OF THE SLOT, AND AFTER RETIREMENT ALONE
+    # The response capsule closes the open message, so its LAST finds none.
     link = links[3]
     old = link.new_command(NVME_READ, 8192)
     link.capsule(old)
@@ -1268,6 +1275,22 @@ def churn_case():
     link.write(m.WRITE_LAST, 4096)
     link.write_message(new, 0, 8192)
     link.response(new.cid)
+    old = link.new_command(NVME_READ, 8192)
+    link.capsule(old)
+    link.write(m.WRITE_FIRST, 4096, old.address, old.key, 8192)
+    new = link.new_command(NVME_READ, 8192, cid=(old.cid + CID_BLOCK) & m.MASK16)
+    link.capsule(new)
+    link.write(m.WRITE_LAST, 4096)
+    link.write_message(new, 0, 8192)
+    link.response(new.cid)
+    old = link.new_command(NVME_WRITE, 4096)
+    link.capsule(old)
+    first, _ = link.read_request(old.address, old.key, 4096)
+    link.response(old.cid)
+    new = link.new_command(NVME_WRITE, 4096, cid=(old.cid + CID_BLOCK) & m.MASK16)
+    link.capsule(new)
+    link.read_response(m.READ_RESPONSE_ONLY, first, 4096)
+    link.nvme_write_data(new)
     old = link.new_command(NVME_WRITE, 4096)
     link.capsule(old)
     first, _ = link.read_request(old.address, old.key, 4096)

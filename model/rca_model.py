@@ -172,9 +172,7 @@ class Interval:
 class RcaModel:
     """Transaction-level model of the block: one record per accepted descriptor, in accept order."""
 
-    def __init__(self, clear_counts_descriptor=False):
-        # A CLEAR write may or may not count itself among the descriptors that it clears.
-        self.clear_counts_descriptor = clear_counts_descriptor
+    def __init__(self):
         self.reset()
 
     def reset(self):
@@ -301,8 +299,6 @@ class RcaModel:
             pair.clear_state()
         elif address == REG_CLEAR:
             self.counters = [0] * 16
-            if self.clear_counts_descriptor:
-                self.count(DESCRIPTORS)
         return Record(put(REC_CONFIG, 127, 124) | put(address, 123, 116) | put(data, 115, 0))
 
     def readback(self, index):
@@ -425,6 +421,7 @@ class RcaModel:
         value = put(REC_COMPLETION, 127, 124) | put(pair_index, 91, 87) | put(cid, 86, 71)
         if self.sequence(pair, False, field(desc, 219, 196), 1) == "behind":
             return Record(value | put(COMPLETION_RETRANSMITTED, 10, 9))
+        pair.message_open = False
 
         slot = pair_index << CID_BITS | (cid & ((1 << CID_BITS) - 1))
         command = self.commands[slot]
@@ -461,9 +458,14 @@ class RcaModel:
             return self.data_record(desc, pair_index, OUT_RETRANSMITTED)
         gap = 1 if state == "ahead" else 0
 
+        # A gap means lost packets of the target's sequence, so the open message may already have ended.
+        if gap or opcode == READ_REQUEST:
+            pair.message_open = False
+
         if opcode == READ_REQUEST:
             slot, generation = self.lookup(pair_index, key, address, table)
             if len(pair.reads) >= READS_PER_PAIR or self.reads_outstanding() >= READ_POOL:
+                # A refused read takes no entry, so its responses meet whichever read of the pair is oldest then.
                 self.count(READ_OVERFLOW)
                 return self.data_record(desc, pair_index, OUT_READ_OVERFLOW, gap=gap)
             pair.reads.append(Read(slot, generation, psn, advance))
