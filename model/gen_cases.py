@@ -837,6 +837,247 @@ def ignored_bits_keep_pairs(case, links):
         link.nvme_read(link.new_command(NVME_READ, 1024))
 
 
+def free_sets(case, count):
+    model = case.model_state()
+    sets = [index for index in range(m.SETS) if not any(entry.valid for entry in model.intervals[index])]
+    return case.rng.sample(sets, count)
+
+
+def gap_closes_message(case, link, host_psn, target_psn, cid):
+    """Two commands under one key and two packets lost before the capture point between them, so the second command's
+    MIDDLE and LAST arrive with a gap. They must land on neither command, and the go-back-N replay is dropped."""
+    unit = case.mtu()
+    link.host_psn = host_psn
+    link.target_psn = target_psn
+    link.configure()
+    key = case.new_key()
+    address = case.new_address()
+    first = link.new_command(NVME_READ, 2 * unit, cid=cid, key=key, address=address)
+    second = link.new_command(NVME_READ, 3 * unit, cid=cid + 1, key=key, address=address + 2 * unit)
+    link.capsule(first)
+    link.capsule(second)
+    start = link.target_psn
+    link.write(m.WRITE_FIRST, unit, first.address, key, 2 * unit)
+    link.target_psn = (start + 3) & m.MASK24
+    link.write(m.WRITE_MIDDLE, unit)
+    link.write(m.WRITE_LAST, unit)
+
+    link.write(m.WRITE_LAST, unit, psn=(start + 1) & m.MASK24)
+    link.write(m.WRITE_FIRST, unit, second.address, key, 3 * unit, psn=(start + 2) & m.MASK24)
+    link.write(m.WRITE_MIDDLE, unit, psn=(start + 3) & m.MASK24)
+    link.write(m.WRITE_LAST, unit, psn=(start + 4) & m.MASK24)
+    link.response(first.cid)
+    link.response(second.cid)
+
+
+def capsules_close_message(case, link):
+    """A response capsule, a READ REQUEST or any packet taken with a gap closes the open write message unposted; an
+    ONLY in order and a dropped replay leave it open."""
+    unit = case.mtu()
+    link.host_psn = 15
+    link.target_psn = 12
+    link.configure()
+
+    # RESPONSE CAPSULE WITH A GAP
+    command = link.new_command(NVME_READ, 2 * unit)
+    link.capsule(command)
+    link.write(m.WRITE_FIRST, unit, command.address, command.key, 2 * unit)
+    link.target_psn = (link.target_psn + 1) & m.MASK24
+    link.response(command.cid)
+    retired = command
+
+    # RESPONSE CAPSULE IN ORDER, WITHOUT A COMMAND
+    command = link.new_command(NVME_READ, 2 * unit)
+    link.capsule(command)
+    link.write(m.WRITE_FIRST, unit, command.address, command.key, 2 * unit)
+    link.response(retired.cid)
+    link.write(m.WRITE_LAST, unit)
+    link.response(command.cid)
+
+    # READ REQUEST IN ORDER
+    message = link.new_command(NVME_READ, 2 * unit)
+    transfer = link.new_command(NVME_WRITE, unit)
+    link.capsule(message)
+    link.capsule(transfer)
+    link.write(m.WRITE_FIRST, unit, message.address, message.key, 2 * unit)
+    first, _ = link.read_request(transfer.address, transfer.key, unit)
+    link.write(m.WRITE_LAST, unit)
+    link.read_response(m.READ_RESPONSE_ONLY, first, unit)
+    link.response(message.cid)
+    link.response(transfer.cid)
+
+    # ONLY IN ORDER KEEPS THE MESSAGE, ONLY WITH A GAP CLOSES IT
+    for gap in (0, 1):
+        message = link.new_command(NVME_READ, 2 * unit)
+        single = link.new_command(NVME_READ, unit)
+        link.capsule(message)
+        link.capsule(single)
+        link.write(m.WRITE_FIRST, unit, message.address, message.key, 2 * unit)
+        link.target_psn = (link.target_psn + gap) & m.MASK24
+        link.write(m.WRITE_ONLY, unit, single.address, single.key, unit)
+        link.write(m.WRITE_LAST, unit)
+        link.response(message.cid)
+        link.response(single.cid)
+
+    # FIRST WITH A GAP OPENS THE NEXT MESSAGE, LAST WITH A GAP FINDS NONE
+    lost = link.new_command(NVME_READ, 2 * unit)
+    message = link.new_command(NVME_READ, 3 * unit)
+    link.capsule(lost)
+    link.capsule(message)
+    link.write(m.WRITE_FIRST, unit, lost.address, lost.key, 2 * unit)
+    link.target_psn = (link.target_psn + 1) & m.MASK24
+    link.write(m.WRITE_FIRST, unit, message.address, message.key, 3 * unit)
+    link.write(m.WRITE_MIDDLE, unit)
+    link.target_psn = (link.target_psn + 1) & m.MASK24
+    link.write(m.WRITE_LAST, unit)
+    link.response(lost.cid)
+    link.response(message.cid)
+
+    # A DROPPED REPLAY OF A RESPONSE CAPSULE IS NOT ACCEPTED, SO THE MESSAGE STAYS OPEN
+    # The command is retired by an alias capsule, because whether the replay raises the message's retry count is not
+    # stated for a response capsule.
+    command = link.new_command(NVME_READ, 2 * unit)
+    link.capsule(command)
+    link.write(m.WRITE_FIRST, unit, command.address, command.key, 2 * unit)
+    link.response(command.cid, psn=(link.target_psn - 2) & m.MASK24)
+    link.write(m.WRITE_LAST, unit)
+    replacement = link.new_command(NVME_READ, unit, cid=(command.cid + CID_BLOCK) & m.MASK16)
+    link.nvme_read(replacement)
+
+
+def refused_read_responses(case, link):
+    """Responses of a read refused at the pair's limit of 16: dropped as retransmissions while a later read is the
+    oldest, unattributed beside an earlier one or with none outstanding, never counted."""
+    assert case.model_state().reads_outstanding() == 0
+    unit = case.mtu()
+    link.configure()
+
+    # A LATER READ OUTSTANDING
+    command = link.new_command(NVME_WRITE, 18 * unit)
+    link.capsule(command)
+    firsts = [link.read_request(command.address + n * unit, command.key, unit)[0] for n in range(m.READS_PER_PAIR)]
+    refused, _ = link.read_request(command.address + 16 * unit, command.key, 2 * unit)
+    link.read_response(m.READ_RESPONSE_ONLY, firsts[0], unit)
+    later, _ = link.read_request(command.address + 16 * unit, command.key, 2 * unit)
+    for first in firsts[1:]:
+        link.read_response(m.READ_RESPONSE_ONLY, first, unit)
+    link.read_responses(refused, 2 * unit)
+    link.read_responses(later, 2 * unit)
+    link.read_responses(refused, 2 * unit)
+    link.response(command.cid)
+
+    # AN EARLIER READ OUTSTANDING
+    command = link.new_command(NVME_WRITE, 16 * unit)
+    link.capsule(command)
+    firsts = [link.read_request(command.address + n * unit, command.key, unit)[0] for n in range(m.READS_PER_PAIR)]
+    refused, _ = link.read_request(command.address, command.key, unit)
+    for first in firsts[:-1]:
+        link.read_response(m.READ_RESPONSE_ONLY, first, unit)
+    link.read_response(m.READ_RESPONSE_ONLY, refused, unit)
+    link.read_response(m.READ_RESPONSE_ONLY, firsts[-1], unit)
+    link.response(command.cid)
+
+
+def retirement_one_cycle_ahead(case, link):
+    """Posts one to four cycles behind a retirement or an eviction of their own slot, and three posts to one slot back
+    to back."""
+    unit = case.mtu()
+    link.configure()
+
+    # A RESPONSE CAPSULE CLOSES THE MESSAGE ONE CYCLE AHEAD OF ITS LAST
+    command = link.new_command(NVME_READ, 2 * unit)
+    link.capsule(command)
+    case.idle(10)
+    link.write(m.WRITE_FIRST, unit, command.address, command.key, 2 * unit)
+    link.response(command.cid)
+    link.write(m.WRITE_LAST, unit)
+
+    # A READ STAYS OPEN, SO ITS POST MEETS THE RETIREMENT
+    for spacing in range(4):
+        command = link.new_command(NVME_WRITE, unit)
+        link.capsule(command)
+        case.idle(10)
+        first, _ = link.read_request(command.address, command.key, unit)
+        link.response(command.cid)
+        link.read_response(m.READ_RESPONSE_ONLY, first, unit, gap=spacing)
+
+    # EVICTION BY AN ALIAS CAPSULE TWO CYCLES AHEAD
+    command = link.new_command(NVME_WRITE, unit)
+    link.capsule(command)
+    case.idle(10)
+    first, _ = link.read_request(command.address, command.key, unit)
+    alias = link.new_command(NVME_WRITE, unit, cid=(command.cid + CID_BLOCK) & m.MASK16)
+    link.capsule(alias)
+    link.read_response(m.READ_RESPONSE_ONLY, first, unit)
+    link.nvme_write_data(alias)
+
+    # THREE POSTS TO ONE SLOT BACK TO BACK, THEN THE RETIREMENT
+    command = link.new_command(NVME_WRITE, 3 * unit)
+    link.capsule(command)
+    case.idle(10)
+    firsts = [link.read_request(command.address + n * unit, command.key, unit)[0] for n in range(3)]
+    for first in firsts:
+        link.read_response(m.READ_RESPONSE_ONLY, first, unit)
+    link.response(command.cid)
+
+
+def buffer_hit_at_stage_7(case, link):
+    """An ONLY posts to a slot, and two alias capsules follow it on that slot at full rate, so each reads a word that
+    is still in the bank's write buffer."""
+    unit = case.mtu()
+    link.configure()
+    sets = free_sets(case, 3)
+    command = link.new_command(NVME_READ, 8 * unit, set_index=sets[0])
+    link.capsule(command)
+    case.idle(10)
+    link.write(m.WRITE_FIRST, unit, command.address, command.key, 4 * unit)
+    link.write(m.WRITE_ONLY, unit, command.address + 4 * unit, command.key, unit, gap=4)
+    one = link.new_command(NVME_READ, 2 * unit, set_index=sets[1], cid=(command.cid + CID_BLOCK) & m.MASK16)
+    two = link.new_command(NVME_READ, 2 * unit, set_index=sets[2], cid=(command.cid + 2 * CID_BLOCK) & m.MASK16)
+    link.capsule(one)
+    link.capsule(two)
+    link.write(m.WRITE_MIDDLE, unit)
+    link.write(m.WRITE_LAST, unit)
+    link.write_message(two, 0, 2 * unit)
+    link.response(command.cid)
+    link.response(one.cid)
+    link.response(two.cid)
+
+
+def capsules_reserve_ways(case, links):
+    """Two FIRSTs keep stage 4 reading, then capsules one cycle apart into one set, so that each must pass over the
+    ways that capsules in stages 6 to 8 hold. The sets are filled so that every indexed flag is the same on either side
+    of the visibility window."""
+    unit = case.mtu()
+    pair, neighbour, others = links[0], links[1], links[2:5]
+    for link in links[:5]:
+        link.configure()
+    for same_slot in (True, False):
+        set_index = free_sets(case, 1)[0]
+        bound = neighbour.new_command(NVME_READ, 2 * unit, set_index=set_index)
+        target = pair.new_command(NVME_READ, 2 * unit, set_index=set_index)
+        fillers = [others[0].new_command(NVME_READ, unit, set_index=set_index)] if same_slot else []
+        for command in [bound, target] + fillers:
+            command.link.capsule(command)
+        case.idle(VISIBILITY_CYCLES)
+        neighbour.write(m.WRITE_FIRST, unit, bound.address, bound.key, 2 * unit)
+        pair.write(m.WRITE_FIRST, unit, target.address, target.key, 2 * unit)
+        racing = [pair.new_command(NVME_READ, unit, set_index=set_index, cid=(target.cid + CID_BLOCK) & m.MASK16)]
+        if same_slot:
+            racing.append(pair.new_command(NVME_READ, unit, set_index=set_index,
+                                           cid=(target.cid + 2 * CID_BLOCK) & m.MASK16))
+        else:
+            racing += [link.new_command(NVME_READ, unit, set_index=set_index) for link in others]
+        for number, command in enumerate(racing):
+            command.link.capsule(command, gap=3 if number == 0 else 0, near=number > 0)
+        neighbour.write(m.WRITE_LAST, unit)
+        pair.write(m.WRITE_LAST, unit)
+        for command in racing:
+            command.link.write(m.WRITE_ONLY, unit, command.address, command.key, unit)
+        for command in [bound, target] + fillers + racing:
+            command.link.response(command.cid)
+
+
 # TESTS
 def workload_case():
     case = Case("workload", 101)
@@ -1230,6 +1471,19 @@ def review_case():
     for link in links[10:]:
         link.nvme_write(link.new_command(NVME_WRITE, 8192))
         link.nvme_read(link.new_command(NVME_READ, 8192))
+
+    # PROTOCOL MODEL COUNTEREXAMPLES AT 1024-BYTE MTU
+    case.config_global(2)
+    gap_closes_message(case, links[11], 14, 13, 0x0000)
+    gap_closes_message(case, links[11], 0x7FFFF0, 0xFFFFFE, 0x0A40)
+    capsules_close_message(case, links[12])
+    refused_read_responses(case, links[13])
+
+    # PIPELINE MODEL TRACES
+    retirement_one_cycle_ahead(case, links[14])
+    buffer_hit_at_stage_7(case, links[15])
+    capsules_reserve_ways(case, links[11:16])
+    case.config_global(4)
     case.readback_counters()
     case.readback_pairs(range(m.NUM_QP))
     return case
