@@ -435,7 +435,9 @@ module rca_tb;
       end
     end
 
+    // The way tracking follows the expected record, so that one wrong record does not raise false way errors later.
     fail($sformatf("record %0d: expected %s, got %s", pointer, describe(expected[pointer][127:0]), describe(value)));
+    track(expected[pointer][127:0], 1);
     pointer++;
   endtask
 
