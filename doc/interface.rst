@@ -228,9 +228,11 @@ RDMA WRITE (to host, target's sequence):
 - A packet of the target's request sequence that is accepted ahead of the expected PSN (a gap), and an accepted response
   capsule or RDMA READ REQUEST, close the open message without posting it. A MIDDLE or LAST taken with a gap therefore
   finds no open message and is unattributed. Without this rule, two packets lost before the capture point let the next
-  command's MIDDLE and LAST add their bytes to the previous command's message.
-- A retransmitted packet adds nothing. If the pair's message is open, the message's retry count rises by one and is added
-  to the slot's retry count when the message posts (saturating at 15).
+  command's MIDDLE and LAST add their bytes to the previous command's message. Accepted means not dropped as a
+  retransmission, so a READ REQUEST refused for read overflow closes the message too.
+- A retransmitted RDMA WRITE packet adds nothing. If the pair's message is open, the message's retry count rises by one
+  and is added to the slot's retry count when the message posts (saturating at 15). Other retransmitted packets leave the
+  message and its retry count as they are.
 
 RDMA READ REQUEST (to host) looks up its key and, when in order or ahead, takes a read entry with the slot, generation,
 first response PSN (its own PSN), response count n and a byte count of zero. Each pair may have up to 16 reads
