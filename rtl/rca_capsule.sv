@@ -47,9 +47,9 @@ module rca_capsule
 
   // RESERVATIONS
   // A capsule holds its way from stage 4 until its insertion can be seen by a
-  // stage 3 read, which is one cycle after the insertion is queued at stage 9.
-  // Capsules are never adjacent, so the stage 4 capsule needs only stages 6 to 10,
-  // compared one cycle early against stages 5 to 9.
+  // stage 3 read, which is one cycle after the insertion is registered at
+  // stage 9. Capsules are never adjacent, so the stage 4 capsule needs only
+  // stages 6 to 10, compared one cycle early against stages 5 to 9.
   always_comb begin
     reserved_next = '0;
     for (int k = 0; k < HELD - 1; k++) begin
@@ -107,20 +107,31 @@ module rca_capsule
 
   // INTERVAL WRITES
   // A capsule invalidates at stage 8 and inserts at stage 9. The cycle after
-  // a capsule is empty, so the two never meet.
+  // a capsule is empty, so the two never meet. Both pass a register on the
+  // way to the queue, to keep the queue search and its drain off the stage 8
+  // and 9 logic. The table forwards the registered write to stage 3 reads.
   assign tag = 24'(desc_sgl_key(s9.desc) >> 8);
   assign insert = s9.valid && s9.cls_command && s9.wrote && s9.word.indexed;
 
-  always_comb begin
-    write_valid = invalidate_valid || insert;
-    write_set = invalidate_valid ? invalidate_set : s9.word.set;
-    write_way = invalidate_valid ? invalidate_way : s9.word.way;
-    write_entry.valid = !invalidate_valid;
-    write_entry.tag = invalidate_valid ? '0 : tag;
-    write_entry.address = invalidate_valid ? '0 : desc_sgl_address(s9.desc);
-    write_entry.length = invalidate_valid ? '0 : desc_sgl_length(s9.desc);
-    write_entry.slot = invalidate_valid ? '0 : s9.slot;
-    write_entry.generation = invalidate_valid ? '0 : s9.word.generation;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= invalidate_valid || insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (invalidate_valid || insert) begin
+      write_set <= invalidate_valid ? invalidate_set : s9.word.set;
+      write_way <= invalidate_valid ? invalidate_way : s9.word.way;
+      write_entry.valid <= !invalidate_valid;
+      write_entry.tag <= invalidate_valid ? '0 : tag;
+      write_entry.address <= invalidate_valid ? '0 : desc_sgl_address(s9.desc);
+      write_entry.length <= invalidate_valid ? '0 : desc_sgl_length(s9.desc);
+      write_entry.slot <= invalidate_valid ? '0 : s9.slot;
+      write_entry.generation <= invalidate_valid ? '0 : s9.word.generation;
+    end
   end
 
   // CHECKS

@@ -66,6 +66,9 @@ module rca_command_table
     logic [7:0]       entry_addr [DEPTH];
     logic [COMMAND_BITS-1:0] entry_data [DEPTH];
     logic [3:0]       count;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [DEPTH-1:0] write_place;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic             enable;
     logic             write;
     logic [7:0]       addr;
@@ -109,7 +112,8 @@ module rca_command_table
       .entry_valid (entry_valid),
       .entry_addr  (entry_addr),
       .entry_data  (entry_data),
-      .count       (count)
+      .count       (count),
+      .write_place (write_place)
     );
 
     assign occupancy[b] = count;

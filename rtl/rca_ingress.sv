@@ -38,11 +38,15 @@ module rca_ingress
   logic [1:0]  interval_weight;
   logic [3:0]  hold;
   logic [3:0]  hold_next;
+  logic        hold_ending;
+  logic        cost_hold;
   logic [4:0]  in_flight;
   logic [3:0]  posting_count;
+  logic [4:0]  posting_total;
   logic [4:0]  weight_count;
   logic [1:0]  weight_arriving;
   logic [1:0]  weight_leaving;
+  logic        command_10;
   logic        credit_ok;
   logic        buffer_ok;
   logic        queue_ok;
@@ -177,18 +181,22 @@ module rca_ingress
   assign credit_ok = {1'b0, fifo_free} >= 8'(in_flight) + 8'(CREDIT_MARGIN);
 
   // BANK WRITE BUFFERS
+  // The descriptor in stage 1 is added from its own register rather than
+  // counted at the port, to keep the decode of desc_tdata off the counters.
   always_ff @(posedge clk) begin
     if (rst) begin
       posting_count <= '0;
     end else begin
-      posting_count <= posting_count + 4'(accept && posting) - 4'(s8.valid && s8.posting);
+      posting_count <= posting_count + 4'(s1_valid && s1_posting) - 4'(s8.valid && s8.posting);
     end
   end
+
+  assign posting_total = 5'(posting_count) + 5'(s1_valid && s1_posting);
 
   always_comb begin
     buffer_ok = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
-      if (5'(bank_occupancy[b]) + 5'(posting_count) >= 5'(BANK_STALL_LEVEL)) begin
+      if (5'(bank_occupancy[b]) + posting_total >= 5'(BANK_STALL_LEVEL)) begin
         buffer_ok = 1'b0;
       end
     end
@@ -196,31 +204,40 @@ module rca_ingress
 
   // INTERVAL WRITE QUEUE
   // Writes still to be queued, less the drain cycle that each capsule's empty
-  // second cycle and each response gives before its own writes arrive: a
-  // command capsule weighs 1 in stages 1 to 3, 2 in stages 4 to 8 and 1 in
-  // stage 9, a response capsule 1 in stages 3 to 8.
-  assign weight_arriving = 2'(accept && interval_weight == 2'd2)
-                           + 2'(s2.valid && s2.interval_weight == 2'd1)
-                           + 2'(s3.valid && s3.interval_weight == 2'd2);
-  assign weight_leaving = 2'(s8.valid && s8.interval_weight != 2'd0)
-                          + 2'(s9.valid && s9.interval_weight == 2'd2);
+  // second cycle and each response gives before its own writes arrive. The
+  // writes reach the queue at the end of stages 9 and 10, so a command
+  // capsule weighs 1 in stages 1 to 3, 2 in stages 4 to 9 and 1 in stage 10,
+  // a response capsule 1 in stages 4 to 9. The stage 1 weight is added from
+  // the input register.
+  assign weight_arriving = 2'(s1_valid && s1_weight == 2'd2)
+                           + 2'(s3.valid && s3.interval_weight != 2'd0);
+  assign weight_leaving = 2'(s9.valid && s9.interval_weight != 2'd0)
+                          + 2'(command_10);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       weight_count <= '0;
+      command_10 <= 1'b0;
     end else begin
       weight_count <= weight_count + 5'(weight_arriving) - 5'(weight_leaving);
+      command_10 <= s9.valid && s9.interval_weight == 2'd2;
     end
   end
 
-  assign queue_ok = 5'(queue_occupancy) + weight_count < 5'(QUEUE_STALL_LEVEL);
+  assign queue_ok = 5'(queue_occupancy) + weight_count + 5'(s1_valid && s1_weight == 2'd2) < 5'(QUEUE_STALL_LEVEL);
 
   // READY
+  // The next hold is zero when no costly descriptor is accepted and the hold
+  // is in its last cycle or over. Writing it so keeps the port decode one
+  // gate from the ready register.
+  assign hold_ending = hold <= 4'd1;
+  assign cost_hold = accept && (configuration || double_cost);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_tready <= 1'b0;
     end else begin
-      desc_tready <= !sweep_valid && !wr_hold && hold_next == '0 && credit_ok && buffer_ok && queue_ok;
+      desc_tready <= !sweep_valid && !wr_hold && hold_ending && credit_ok && buffer_ok && queue_ok && !cost_hold;
     end
   end
 
@@ -239,7 +256,7 @@ module rca_ingress
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(desc_tready && sweep_valid));
-      assert (posting_count <= 4'd8);
+      assert (posting_total <= 5'd8);
     end
   end
 

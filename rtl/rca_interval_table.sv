@@ -30,6 +30,7 @@ module rca_interval_table
   logic [DEPTH-1:0]         entry_valid;
   logic [ADDR_BITS-1:0]     entry_addr [DEPTH];
   logic [INTERVAL_BITS-1:0] entry_data [DEPTH];
+  logic [DEPTH-1:0]         write_place;
   logic [DEPTH-1:0]         forward_next [WAYS];
   logic [DEPTH-1:0]         forward [WAYS];
 
@@ -53,16 +54,21 @@ module rca_interval_table
     .entry_valid (entry_valid),
     .entry_addr  (entry_addr),
     .entry_data  (entry_data),
-    .count       (occupancy)
+    .count       (occupancy),
+    .write_place (write_place)
   );
 
   // FORWARDING SELECT, STAGE 3
   // A queued entry keeps its place until it drains, and nothing drains in a
   // read cycle, so the select is registered and the data taken in stage 4.
+  // The write entering the queue in this cycle is selected at the entry it
+  // takes, so that a write is seen by the next stage 3 read after it leaves
+  // the capsule unit's register.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        forward_next[w][i] = entry_valid[i] && entry_addr[i] == {read_set, 2'(w)};
+        forward_next[w][i] = (entry_valid[i] && entry_addr[i] == {read_set, 2'(w)})
+                             || (write_place[i] && {write_set, write_way} == {read_set, 2'(w)});
       end
     end
   end

@@ -22,7 +22,8 @@ module rca_write_queue #(
   output logic [DEPTH-1:0]      entry_valid,
   output logic [ADDR_BITS-1:0]  entry_addr [DEPTH],
   output logic [DATA_BITS-1:0]  entry_data [DEPTH],
-  output logic [COUNT_BITS-1:0] count
+  output logic [COUNT_BITS-1:0] count,
+  output logic [DEPTH-1:0]      write_place    // entry that the write takes
 );
 
   logic [DEPTH-1:0] head;                // one-hot, oldest entry
@@ -106,6 +107,7 @@ module rca_write_queue #(
   // With late data an entry is claimed in its write cycle and filled in the
   // next, so the drain takes the word from write_data while it is pending.
   assign written = (allocate ? tail : '0) | (merge ? write_hit : '0);
+  assign write_place = written;
 
   if (LATE_DATA) begin : g_late
     always_ff @(posedge clk) begin
