@@ -40,6 +40,7 @@ module rca_update
   command_t    written;
   command_t    updated;
   command_t    retired;
+  command_t    table_data;
 
   // STAGE 7 TABLE WORD
   // The descriptor one ahead writes its slot at the end of this cycle, after
@@ -109,8 +110,10 @@ module rca_update
   end
 
   // TABLE AND INTERVAL WRITES
-  // The bank buffers take the word a cycle after the write, from the stage 9
-  // register, to keep the fanout into every buffer entry off the accumulate.
+  // The bank buffers take the word a cycle after the write from a register of
+  // their own. This keeps the fanout into every buffer entry off the
+  // accumulate and off the stage 9 word that the record and the interval
+  // insertion read.
   always_comb begin
     table_write = 1'b0;
     written = updated;
@@ -129,7 +132,13 @@ module rca_update
 
   assign write_valid = table_write;
   assign write_slot = s8.slot;
-  assign write_word = s9.word;
+  assign write_word = table_data;
+
+  always_ff @(posedge clk) begin
+    if (table_write) begin
+      table_data <= written;
+    end
+  end
 
   assign invalidate_valid = s8.valid && s8.post && base.valid && base.indexed
                             && (s8.cls_command || (s8.cls_response && completed));
