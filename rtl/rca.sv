@@ -184,6 +184,7 @@ module rca
   ) u_lookup (
     .clk            (core_clk),
     .rst            (core_rst),
+    .s3             (s3),
     .s4             (s4),
     .entry          (interval_entry),
     .choice_way     (choice_way),

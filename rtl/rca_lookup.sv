@@ -6,6 +6,9 @@ module rca_lookup
 ) (
   input  logic       clk,
   input  logic       rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  pipe_t      s3,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  pipe_t      s4,
   input  interval_t  entry [WAYS],
   input  logic [1:0] choice_way,
@@ -20,9 +23,22 @@ module rca_lookup
   logic [63:0]          address;
   logic [23:0]          tag;
   logic [WAYS-1:0]      tag_match;
-  logic [64:0]          offset_next [WAYS];
+  logic [39:0]          high_3;
+  logic [39:0]          high_below;       // address[63:24] less one
+  logic                 high_below_ok;    // address[63:24] is not zero
+  logic [12:0]          middle_below;     // address[23:12] less one
+  logic [12:0]          low_next [WAYS];
+  logic [12:0]          middle_next [WAYS];
+  logic [12:0]          middle_below_next [WAYS];
+  logic [WAYS-1:0]      high_equal_next;
+  logic [WAYS-1:0]      high_above_next;
   logic [WAYS-1:0]      candidate;
-  logic [64:0]          offset [WAYS];
+  logic [12:0]          low [WAYS];
+  logic [12:0]          middle [WAYS];
+  logic [12:0]          middle_below_low [WAYS];
+  logic [12:0]          difference [WAYS];
+  logic [WAYS-1:0]      high_equal;
+  logic [WAYS-1:0]      high_above;
   logic [23:0]          length [WAYS];
   logic [SLOT_BITS-1:0] slot [WAYS];
   logic [1:0]           generation [WAYS];
@@ -31,9 +47,25 @@ module rca_lookup
   logic [SLOT_BITS-1:0] hit_slot;
   logic [1:0]           hit_generation;
 
+  // STAGE 3 ADDRESS
+  // The address bits less one are formed a stage early, so that the 64-bit
+  // bound after the SRAM read becomes two 12-bit subtracts with a carry
+  // select and two equality compares of the upper 40 bits.
+  assign high_3 = 40'(desc_va(s3.desc) >> 24);
+
+  always_ff @(posedge clk) begin
+    if (s3.valid) begin
+      high_below <= high_3 - 40'd1;
+      high_below_ok <= high_3 != '0;
+      middle_below <= {1'b0, 12'(desc_va(s3.desc) >> 12)} - 13'd1;
+    end
+  end
+
   // STAGE 4 COMPARE
-  // The subtract is registered here and compared with the length in stage 5,
-  // to keep the carry chain off the SRAM output path.
+  // The subtracts are registered here and compared with the length in stage
+  // 5, to keep the carry chains off the SRAM output path. The address lies in
+  // the interval when its upper bits equal the entry's and the low 24 bits do
+  // not borrow, or exceed them by one and they do.
   assign looking = s4.cls_write_first || s4.cls_write_only || s4.cls_read_request;
   assign address = desc_va(s4.desc);
   assign tag = 24'(desc_rkey(s4.desc) >> 8);
@@ -42,7 +74,11 @@ module rca_lookup
     for (int w = 0; w < WAYS; w++) begin
       tag_match[w] = entry[w].valid && entry[w].tag == tag
                      && entry[w].slot[SLOT_BITS-1 -: QP_BITS] == s4.pair[QP_BITS-1:0];
-      offset_next[w] = {1'b0, address} - {1'b0, entry[w].address};
+      low_next[w] = {1'b0, address[11:0]} - {1'b0, entry[w].address[11:0]};
+      middle_next[w] = {1'b0, address[23:12]} - {1'b0, entry[w].address[23:12]};
+      middle_below_next[w] = middle_below - {1'b0, entry[w].address[23:12]};
+      high_equal_next[w] = entry[w].address[63:24] == address[63:24];
+      high_above_next[w] = high_below_ok && entry[w].address[63:24] == high_below;
     end
   end
 
@@ -57,7 +93,11 @@ module rca_lookup
   always_ff @(posedge clk) begin
     if (s4.valid && looking) begin
       for (int w = 0; w < WAYS; w++) begin
-        offset[w] <= offset_next[w];
+        low[w] <= low_next[w];
+        middle[w] <= middle_next[w];
+        middle_below_low[w] <= middle_below_next[w];
+        high_equal[w] <= high_equal_next[w];
+        high_above[w] <= high_above_next[w];
         length[w] <= entry[w].length;
         slot[w] <= entry[w].slot;
         generation[w] <= entry[w].generation;
@@ -75,9 +115,13 @@ module rca_lookup
   end
 
   // STAGE 5 SELECT
+  // The low half's borrow picks the middle difference, whose sign is the
+  // borrow of the low 24 bits.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      hit[w] = candidate[w] && !offset[w][64] && offset[w][63:24] == '0 && offset[w][23:0] < length[w];
+      difference[w] = low[w][12] ? middle_below_low[w] : middle[w];
+      hit[w] = candidate[w] && (difference[w][12] ? high_above[w] : high_equal[w])
+               && {difference[w][11:0], low[w][11:0]} < length[w];
     end
   end
 
