@@ -27,7 +27,10 @@ module rca_format
   logic [31:0]         counter_value;
   record_t             record;
   record_t             staged;
+  record_t             staged_record;
   logic                staged_valid;
+  logic                staged_counter;
+  logic [3:0]          staged_index;
   logic [3:0]          staged_stamp;
   record_t             held;
   logic                held_valid;
@@ -86,16 +89,6 @@ module rca_format
     end
   end
 
-  // A readback sees its own descriptor count.
-  always_comb begin
-    counter_value = '0;
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (index == 8'(i)) begin
-        counter_value = counter_next[i];
-      end
-    end
-  end
-
   // RECORD
   always_comb begin
     record = '0;
@@ -108,8 +101,6 @@ module rca_format
       record[123:116] = index;
       if (index[7]) begin
         record[115:0] = s9.desc[115:0];
-      end else begin
-        record[31:0] = counter_value;
       end
     end else if (s9.cls_command) begin
       record[127:124] = RECORD_COMMAND;
@@ -180,23 +171,40 @@ module rca_format
     if (s9.valid) begin
       staged <= record;
       staged_stamp <= s9.stamp;
+      staged_counter <= s9.kind_readback && index < 8'(COUNTERS);
+      staged_index <= index[3:0];
     end
     staged_valid <= !rst && s9.valid;
   end
+
+  // COUNTER READBACK
+  // A counter is read in stage 10, where the counters hold every update of
+  // the descriptors up to the readback itself, its own count included. This
+  // keeps the counter adders off the record path.
+  always_comb begin
+    counter_value = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (staged_counter && staged_index == 4'(i)) begin
+        counter_value = counter[i];
+      end
+    end
+  end
+
+  assign staged_record = {staged[127:32], staged[31:0] | counter_value};
 
   // PAIRING
   // A record waits one cycle for the record of the next accepted descriptor
   // and otherwise leaves with a null record in the upper half.
   always_ff @(posedge clk) begin
     if (!held_valid && staged_valid) begin
-      held <= staged;
+      held <= staged_record;
       held_stamp <= staged_stamp;
     end
     held_valid <= !rst && !held_valid && staged_valid;
   end
 
   assign fifo_write = held_valid;
-  assign fifo_data = {staged_valid ? staged : record_t'(0), held};
+  assign fifo_data = {staged_valid ? staged_record : record_t'(0), held};
   assign records_written = held_valid ? (staged_valid ? 2'd2 : 2'd1) : 2'd0;
   assign dropped = wr_hold ? records_written : 2'd0;
 
