@@ -45,6 +45,8 @@ module rca_qp
   logic              remainder;
   logic [23:0]       read_last_offset;
   logic [31:0]       key;
+  logic [4:0]        pair_2;
+  logic [NUM_QP-1:0] select_2;
 
   assign qpn = desc_qpn(s2.desc);
 
@@ -141,18 +143,31 @@ module rca_qp
     end
   end
 
+  // Pair of the descriptor, also as a one-hot select for the stage 3 read
+  always_comb begin
+    if (s2.config_pair) begin
+      pair_2 = config_pair_2;
+    end else if (s2.kind_readback) begin
+      pair_2 = readback_pair_2;
+    end else begin
+      pair_2 = match_pair;
+    end
+  end
+
+  assign select_2 = s2.config_pair || s2.kind_readback ? NUM_QP'(1) << pair_2[QP_BITS-1:0] : winner;
+
+  always_ff @(posedge clk) begin
+    if (s2.valid) begin
+      select_3 <= select_2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s2.valid) begin
       s3 <= s2;
       s3.tracked <= s2.kind_packet && tracked;
       s3.to_target <= to_target;
-      if (s2.config_pair) begin
-        s3.pair <= config_pair_2;
-      end else if (s2.kind_readback) begin
-        s3.pair <= readback_pair_2;
-      end else begin
-        s3.pair <= match_pair;
-      end
+      s3.pair <= pair_2;
       s3.cls_command <= s2.kind_packet && tracked && s2.op_send && s2.capsule_command && to_target;
       s3.cls_response <= s2.kind_packet && tracked && s2.op_send && s2.capsule_response && !to_target;
       s3.cls_write_first <= s2.kind_packet && tracked && s2.op_write_first && !to_target;
@@ -178,7 +193,7 @@ module rca_qp
   logic [23:0]       host_psn [NUM_QP];
   logic [23:0]       target_psn [NUM_QP];
 
-  logic [NUM_QP-1:0] select_3;
+  logic [NUM_QP-1:0] select_3;           // one-hot pair, none for an untracked packet
   logic              sequenced;
   logic              host_side;
   logic [23:0]       psn_3;
@@ -191,12 +206,12 @@ module rca_qp
   logic [23:0]       distance;
   logic              behind;
   logic [23:0]       following;
+  logic [23:0]       expected_next;
   logic [23:0]       config_host_psn;
   logic [23:0]       config_target_psn;
   logic [7:0]        readback_index;
   logic              readback_pair;
 
-  assign select_3 = NUM_QP'(1) << s3.pair[QP_BITS-1:0];
   assign sequenced = s3.cls_command || s3.cls_response || s3.cls_write_first || s3.cls_write_middle
                      || s3.cls_write_last || s3.cls_write_only || s3.cls_read_request;
   assign host_side = s3.cls_command;
@@ -226,6 +241,10 @@ module rca_qp
   assign behind = sequenced && distance[23];
   assign following = psn_3 + s3.read_last_offset + 24'd1;
 
+  // A packet behind writes the old value back, which keeps the compare off
+  // the registers' enable.
+  assign expected_next = behind ? expected : following;
+
   // Configuration of a pair's sequence numbers
   assign config_host_psn = s3.desc[77:54];
   assign config_target_psn = s3.desc[101:78];
@@ -238,11 +257,11 @@ module rca_qp
       end else if (s3.valid && s3.config_pair && s3.pair == 5'(i)) begin
         host_psn[i] <= config_host_psn;
         target_psn[i] <= config_target_psn;
-      end else if (s3.valid && sequenced && !behind && select_3[i]) begin
+      end else if (s3.valid && sequenced && select_3[i]) begin
         if (host_side) begin
-          host_psn[i] <= following;
+          host_psn[i] <= expected_next;
         end else begin
-          target_psn[i] <= following;
+          target_psn[i] <= expected_next;
         end
       end
     end
@@ -269,6 +288,19 @@ module rca_qp
   end
 
   // STAGE 6 WRITE MESSAGES AND OUTSTANDING READS
+
+  // Saturating byte sum. The length has 16 bits, so the upper byte only
+  // increments, and the increment is formed beside the low add.
+  function automatic logic [23:0] add_length(input logic [23:0] bytes, input logic [15:0] length);
+    logic [16:0] low;
+    logic [7:0]  high;
+    low = {1'b0, bytes[15:0]} + {1'b0, length};
+    high = bytes[23:16] + 8'd1;
+    if (low[16] && bytes[23:16] == '1) begin
+      return '1;
+    end
+    return {low[16] ? high : bytes[23:16], low[15:0]};
+  endfunction
 
   // Write message and oldest read of a pair, with the list of its later reads in the pool
   typedef struct packed {
@@ -306,31 +338,55 @@ module rca_qp
 
   logic                 valid_5;
   logic [QP_BITS-1:0]   pair_5;
+  logic [NUM_QP-1:0]    select_5;
+  logic [POOL_BITS-1:0] head_5;
+  logic [23:0]          psn_5;
+  logic [23:0]          last_offset_5;
+  logic                 request_5;
   context_t             read_5;
   logic                 forward_5;
+  logic [23:0]          base_first;
+  logic [23:0]          base_last_offset;
+  logic [23:0]          base_expected;
   context_t             current;
   context_t             updated;
 
+  logic [23:0]          base_distance;
+  logic [23:0]          base_offset;
+  logic [23:0]          accept_distance;
+  logic [23:0]          take_offset;
+  logic [23:0]          pop_offset;
+  logic                 behind_5;
+  logic                 in_range_5;
+  logic                 at_last_5;
+  logic                 gap_5;
+
   logic [NUM_QP-1:0]    select_6;
   logic [23:0]          psn_6;
+  logic [23:0]          psn_following;
+  logic [23:0]          request_psn;
+  logic [23:0]          request_last_offset;
   logic [23:0]          length_6;
   logic [CID_BITS-1:0]  cid_6;
   logic [SLOT_BITS-1:0] command_slot;
   logic                 target_write;
 
-  logic [24:0]          message_sum;
+  logic                 message_live;
   logic [23:0]          message_total;
   logic [3:0]           message_retry_up;
-  logic [23:0]          response_distance;
-  logic [23:0]          response_offset;
   logic                 response_behind;
   logic                 response_in_range;
+  logic                 response_at_last;
+  logic                 response_gap;
   logic                 response_accept;
   logic                 response_closing;
-  logic [24:0]          response_sum;
+  logic                 response_taken;
   logic [23:0]          response_total;
   logic [3:0]           head_retry_up;
   logic                 request_full;
+  logic [POOL-1:0]      allocate_free;
+  logic [POOL-1:0]      allocate_lowest;
+  logic [POOL_BITS-1:0] allocate_lowest_index;
   logic [POOL-1:0]      allocate_select;
   logic [POOL_BITS-1:0] allocate_index;
   logic [POOL-1:0]      next_select;
@@ -342,29 +398,93 @@ module rca_qp
   logic [POOL_BITS-1:0] next_next;
 
   logic                 take_read;
+  logic                 take_later;
+  logic                 take_first;
   logic                 pop_read;
   logic                 clear_pair;
 
   // STAGE 5 CONTEXT READ
   // The context is read a stage early to keep the pair select off the stage 6
-  // compare. The descriptor in stage 6 writes its pair at the end of the same
-  // cycle, so its new context is forwarded when the pairs are equal.
+  // decisions. The descriptor in stage 6 writes its pair at the end of the
+  // same cycle, so its new context is forwarded when the pairs are equal.
   always_ff @(posedge clk) begin
     if (s4.valid) begin
       pair_5 <= s4.pair[QP_BITS-1:0];
+      select_5 <= NUM_QP'(1) << s4.pair[QP_BITS-1:0];
+      psn_5 <= desc_psn(s4.desc);
+      last_offset_5 <= s4.read_last_offset;
+      request_5 <= s4.cls_read_request;
     end
     valid_5 <= !rst && s4.valid;
   end
 
-  assign read_5 = pair_context[pair_5];
+  always_comb begin
+    read_5 = '0;
+    for (int i = 0; i < NUM_QP; i++) begin
+      if (select_5[i]) begin
+        read_5 = context_t'(read_5 | pair_context[i]);
+      end
+    end
+  end
+
   assign forward_5 = s6.valid && s6.pair[QP_BITS-1:0] == pair_5;
+  assign base_first = forward_5 ? current.head_first : read_5.head_first;
+  assign base_last_offset = forward_5 ? current.head_last_offset : read_5.head_last_offset;
+  assign base_expected = forward_5 ? current.head_expected : read_5.head_expected;
+  assign head_5 = forward_5 ? updated.queue_head : read_5.queue_head;
+
+  // STAGE 5 RESPONSE CHECK
+  // A read response is compared here with each oldest read that the
+  // descriptor in stage 6 can leave, and that descriptor's outcome picks the
+  // result. This keeps the PSN subtracts out of the stage 6 decisions.
+  assign base_distance = psn_5 - base_expected;
+  assign base_offset = psn_5 - base_first;
+  assign accept_distance = psn_5 - psn_following;
+  assign take_offset = psn_5 - psn_6;
+  assign pop_offset = psn_5 - next_first;
+
+  always_comb begin
+    if (forward_5 && take_first) begin
+      behind_5 = take_offset[23];
+      gap_5 = take_offset != '0;
+      in_range_5 = take_offset <= s6.read_last_offset;
+      at_last_5 = take_offset == s6.read_last_offset;
+    end else if (forward_5 && pop_read) begin
+      behind_5 = pop_offset[23];
+      gap_5 = pop_offset != '0;
+      in_range_5 = pop_offset <= next_last_offset;
+      at_last_5 = pop_offset == next_last_offset;
+    end else begin
+      behind_5 = forward_5 && response_taken ? accept_distance[23] : base_distance[23];
+      gap_5 = forward_5 && response_taken ? accept_distance != '0 : base_distance != '0;
+      in_range_5 = base_offset <= base_last_offset;
+      at_last_5 = base_offset == base_last_offset;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (valid_5) begin
       current <= forward_5 ? updated : read_5;
+      response_behind <= behind_5;
+      response_in_range <= in_range_5;
+      response_at_last <= at_last_5;
+      response_gap <= gap_5;
+      psn_following <= psn_5 + 24'd1;
+      for (int e = 0; e < POOL; e++) begin
+        next_select[e] <= head_5 == POOL_BITS'(e);
+      end
     end
   end
 
+  // Pool write data, loaded only for read requests
+  always_ff @(posedge clk) begin
+    if (valid_5 && request_5) begin
+      request_psn <= psn_5;
+      request_last_offset <= last_offset_5;
+    end
+  end
+
+  // STAGE 6 CONTEXT
   assign select_6 = NUM_QP'(1) << s6.pair[QP_BITS-1:0];
   assign psn_6 = desc_psn(s6.desc);
   assign length_6 = 24'(desc_length(s6.desc));
@@ -372,40 +492,51 @@ module rca_qp
   assign command_slot = {s6.pair[QP_BITS-1:0], cid_6};
   assign target_write = s6.cls_write_first || s6.cls_write_middle || s6.cls_write_last || s6.cls_write_only;
 
+  assign message_live = current.message_open && current.message_bound;
+
   // Byte and retry sums saturate, as the slot's own fields do
-  assign message_sum = {1'b0, current.message_bytes} + {1'b0, length_6};
-  assign message_total = message_sum[24] ? '1 : message_sum[23:0];
+  assign message_total = add_length(current.message_bytes, desc_length(s6.desc));
   assign message_retry_up = current.message_retry == '1 ? current.message_retry : current.message_retry + 4'd1;
 
   // Read response against the pair's oldest read
-  assign response_distance = psn_6 - current.head_expected;
-  assign response_offset = psn_6 - current.head_first;
-  assign response_behind = response_distance[23];
-  assign response_in_range = response_offset <= current.head_last_offset;
   assign response_accept = current.read_count != '0 && !response_behind && response_in_range;
-  assign response_closing = s6.op_response_closing || response_offset == current.head_last_offset;
-  assign response_sum = {1'b0, current.head_bytes} + {1'b0, length_6};
-  assign response_total = response_sum[24] ? '1 : response_sum[23:0];
+  assign response_closing = s6.op_response_closing || response_at_last;
+  assign response_total = add_length(current.head_bytes, desc_length(s6.desc));
   assign head_retry_up = current.head_retry == '1 ? current.head_retry : current.head_retry + 4'd1;
 
   // Read request against the per-pair and pool limits
   assign request_full = current.read_count == 5'(READS_PER_PAIR) || reads_total == 7'(READ_POOL);
 
+  // Lowest free pool entry
+  // The entry is chosen a cycle ahead from the registered pool, leaving out
+  // the entry taken in this cycle. Entries freed in this cycle are seen a
+  // cycle later, which never leaves the choice empty: the 64 reads allowed
+  // in all belong to at least four pairs, each holding its oldest read in its
+  // context, so at most 60 of the 63 entries are in use.
+  assign allocate_free = ~pool_valid & ~(take_later ? allocate_select : '0);
+  assign allocate_lowest = allocate_free & (~allocate_free + POOL'(1));
+
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    allocate_select = '0;
-    allocate_index = '0;
+    allocate_lowest_index = '0;
     for (int e = 0; e < POOL; e++) begin
-      allocate_select[e] = !pool_valid[e] && !seen;
-      seen = seen || !pool_valid[e];
-      if (allocate_select[e]) begin
-        allocate_index = allocate_index | POOL_BITS'(e);
+      if (allocate_lowest[e]) begin
+        allocate_lowest_index = allocate_lowest_index | POOL_BITS'(e);
       end
     end
   end
 
-  // Next read of the pair, loaded into its context when the oldest closes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      allocate_select <= POOL'(1);
+      allocate_index <= '0;
+    end else begin
+      allocate_select <= allocate_lowest;
+      allocate_index <= allocate_lowest_index;
+    end
+  end
+
+  // Next read of the pair, loaded into its context when the oldest closes.
+  // The head entry's select is decoded in stage 5.
   always_comb begin
     next_first = '0;
     next_last_offset = '0;
@@ -414,7 +545,6 @@ module rca_qp
     next_generation = '0;
     next_next = '0;
     for (int e = 0; e < POOL; e++) begin
-      next_select[e] = current.queue_head == POOL_BITS'(e);
       if (next_select[e]) begin
         next_first = next_first | pool_first[e];
         next_last_offset = next_last_offset | pool_last_offset[e];
@@ -427,7 +557,10 @@ module rca_qp
   end
 
   assign take_read = s6.valid && s6.cls_read_request && !s6.behind && !request_full;
-  assign pop_read = s6.valid && s6.cls_read_response && response_accept && response_closing;
+  assign take_first = take_read && current.read_count == '0;
+  assign take_later = take_read && current.read_count != '0;
+  assign response_taken = s6.valid && s6.cls_read_response && response_accept;
+  assign pop_read = response_taken && response_closing;
   assign clear_pair = s6.valid && s6.config_pair && 32'(s6.pair) < NUM_QP;
 
   // Table read for every descriptor that may post. A read response reads
@@ -440,7 +573,7 @@ module rca_qp
         table_read_valid = 1'b1;
       end
       if (s6.cls_write_last) begin
-        table_read_valid = current.message_open && current.message_bound;
+        table_read_valid = message_live;
         table_read_slot = current.message_slot;
       end
       if (s6.cls_write_only) begin
@@ -473,7 +606,7 @@ module rca_qp
       updated.message_generation = s6.hit_generation;
       updated.message_bytes = length_6;
       updated.message_retry = '0;
-    end else if (!s6.behind && s6.cls_write_middle && current.message_open && current.message_bound) begin
+    end else if (!s6.behind && s6.cls_write_middle && message_live) begin
       updated.message_bytes = message_total;
     end else if (s6.behind && target_write && current.message_open) begin
       updated.message_retry = message_retry_up;
@@ -490,13 +623,13 @@ module rca_qp
 
     // Oldest read: set by a request into an empty list, or loaded from the
     // pool when the oldest closes
-    if (take_read && current.read_count == '0) begin
-      updated.head_first = psn_6;
-      updated.head_last_offset = s6.read_last_offset;
+    if (take_first) begin
+      updated.head_first = request_psn;
+      updated.head_last_offset = request_last_offset;
       updated.head_bound = s6.hit;
       updated.head_slot = s6.hit_slot;
       updated.head_generation = s6.hit_generation;
-      updated.head_expected = psn_6;
+      updated.head_expected = request_psn;
       updated.head_bytes = '0;
       updated.head_retry = '0;
     end else if (pop_read) begin
@@ -512,7 +645,7 @@ module rca_qp
       if (response_behind) begin
         updated.head_retry = head_retry_up;
       end else if (response_in_range) begin
-        updated.head_expected = psn_6 + 24'd1;
+        updated.head_expected = psn_following;
         updated.head_bytes = response_total;
       end
     end
@@ -559,7 +692,7 @@ module rca_qp
         pool_valid[e] <= 1'b0;
       end else if (clear_pair && pool_pair[e] == s6.pair) begin
         pool_valid[e] <= 1'b0;
-      end else if (take_read && current.read_count != '0 && allocate_select[e]) begin
+      end else if (take_later && allocate_select[e]) begin
         pool_valid[e] <= 1'b1;
       end else if (pop_read && current.read_count > 5'd1 && next_select[e]) begin
         pool_valid[e] <= 1'b0;
@@ -569,10 +702,10 @@ module rca_qp
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < POOL; e++) begin
-      if (take_read && current.read_count != '0 && allocate_select[e]) begin
+      if (take_later && allocate_select[e]) begin
         pool_pair[e] <= s6.pair;
-        pool_first[e] <= psn_6;
-        pool_last_offset[e] <= s6.read_last_offset;
+        pool_first[e] <= request_psn;
+        pool_last_offset[e] <= request_last_offset;
         pool_bound[e] <= s6.hit;
         pool_slot[e] <= s6.hit_slot;
         pool_generation[e] <= s6.hit_generation;
@@ -611,13 +744,13 @@ module rca_qp
           s7.outcome <= OUTCOME_COUNTED;
         end
       end else if (s6.cls_write_middle) begin
-        if (current.message_open && current.message_bound) begin
+        if (message_live) begin
           s7.slot <= current.message_slot;
           s7.bound <= 1'b1;
           s7.outcome <= OUTCOME_COUNTED;
         end
       end else if (s6.cls_write_last) begin
-        if (current.message_open && current.message_bound) begin
+        if (message_live) begin
           s7.post <= 1'b1;
           s7.slot <= current.message_slot;
           s7.generation <= current.message_generation;
@@ -648,7 +781,7 @@ module rca_qp
           s7.behind <= 1'b1;
           s7.outcome <= OUTCOME_RETRANSMITTED;
         end else if (response_in_range) begin
-          s7.gap <= response_distance != '0;
+          s7.gap <= response_gap;
           if (current.head_bound) begin
             s7.post <= response_closing;
             s7.slot <= current.head_slot;
@@ -662,6 +795,13 @@ module rca_qp
       end
     end
     s7.valid <= !rst && s6.valid;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst && take_later) begin
+      assert (allocate_select != '0 && (allocate_select & pool_valid) == '0);
+    end
   end
 
 endmodule
