@@ -372,6 +372,7 @@ module rca_qp
   logic                 target_write;
 
   logic                 message_live;
+  logic                 message_closing;
   logic [23:0]          message_total;
   logic [3:0]           message_retry_up;
   logic                 response_behind;
@@ -492,7 +493,11 @@ module rca_qp
   assign command_slot = {s6.pair[QP_BITS-1:0], cid_6};
   assign target_write = s6.cls_write_first || s6.cls_write_middle || s6.cls_write_last || s6.cls_write_only;
 
-  assign message_live = current.message_open && current.message_bound;
+  // A packet of the target's request sequence that arrives ahead of its PSN,
+  // a response capsule and a read request close the open write message
+  // without posting it, so a MIDDLE or LAST after a gap finds none.
+  assign message_closing = !s6.behind && (s6.cls_response || s6.cls_read_request || (s6.gap && target_write));
+  assign message_live = current.message_open && current.message_bound && !s6.gap;
 
   // Byte and retry sums saturate, as the slot's own fields do
   assign message_total = add_length(current.message_bytes, desc_length(s6.desc));
@@ -597,6 +602,8 @@ module rca_qp
     end else if (!s6.behind && s6.cls_write_first) begin
       updated.message_open = 1'b1;
     end else if (!s6.behind && s6.cls_write_last) begin
+      updated.message_open = 1'b0;
+    end else if (message_closing) begin
       updated.message_open = 1'b0;
     end
 
