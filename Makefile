@@ -12,7 +12,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 
-PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 # BENCH AND FRONT-END SIGN-OFF
 bench:
@@ -22,10 +22,10 @@ signoff-fast:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # PLACED-DESIGN CHECKS
-early: ci-place
+early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-floorplan-check: ci-place
+floorplan-check: place
 	openroad -python -exit scripts/check_floorplan.py $(PLACED_ODB)
 
 # CI ENTRY POINT

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 steps=(
   "bench|make signoff-fast"
-  "place|make ci-place"
+  "place|make place"
   "early|make early"
   "floorplan|make floorplan-check"
 )
