@@ -35,10 +35,10 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 # worst slack, so the floorplan only strips the mapper's buffers.
 export REMOVE_ABC_BUFFERS = 1
 
-export FLOORPLAN_SIDE = 270.0
+export FLOORPLAN_SIDE = 259.2
 export DIE_AREA = 0 0 $(FLOORPLAN_SIDE) $(FLOORPLAN_SIDE)
 # Two rows of margin keep the outer rails and their vias inside the die.
-export CORE_AREA = 0.54 0.54 269.46 269.46
+export CORE_AREA = 0.54 0.54 258.66 258.66
 export UTILIZATION_TARGET = 53
 export UTILIZATION_TOLERANCE = 1
 export MACRO_HALO = 2
@@ -47,7 +47,7 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 export PIN_ORDER_WEST = $(RCA_ROOT)/flow/pins/desc_order.txt
 export PIN_ORDER_SOUTH = $(RCA_ROOT)/flow/pins/rec_order.txt
 export PDN_TCL = $(RCA_ROOT)/flow/pdn.tcl
-export PRE_FINAL_REPORT_TCL = $(RCA_ROOT)/flow/layer_rc.tcl
+export LAYER_PARASITICS_FILE = $(RCA_ROOT)/flow/wire_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -57,6 +57,37 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export SCAN_CHAINS = 16
 
+# REPORTS
+# With test_mode ahead of the clock roots and port delays taken from the mean
+# clock arrival, the stock metrics' report_checks -from never ends.
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The tree gets 270 ps of the 380 ps insertion limit, after 100 ps in the mux
+# cells. BUFx12 in SLVT keeps a tree over about 17,000 sinks inside it, where
+# LVT buffers came out near 300 ps; the few hundred buffers leave the SLVT
+# share of cells almost unchanged.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Leaf clusters of at most 30 sinks within 40 um keep each leaf net's wire
+# delay to a few picoseconds, so the skew comes from the tree's levels alone.
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
+export PRE_CTS_TCL = $(RCA_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(RCA_ROOT)/flow/post_cts.tcl
+# Port delays count from the mean clock arrival, which exists only once the
+# tree is built, so timing is repaired in POST_CTS_TCL after the SDC is read
+# again. The flow clears SDC_FILE before that step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export RCA_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
+# M8 and M9 carry the power mesh alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(RCA_ROOT)/flow/pre_global_route.tcl
+
+# FILL
+# Plain fillers only. Decap cells added after routing can break spacing to
+# the routed wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
-FLOW_CORES ?= 6
+FLOW_CORES ?= 8
 FLOW_VARIANT ?= base
 FLOW_ARGS ?=
 
@@ -22,14 +22,14 @@ define flow_edit
 	  if [ ! -e $$odb.orfs ] || [ $$log -nt $$odb.orfs ]; then cp $$odb $$odb.orfs; fi; \
 	  cp $$odb.orfs $$odb; \
 	  for script in $(2); do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$$script RUN_LOG_NAME_STEM=$(1)_$${script%.py} FLOW_ODB=$$odb \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$$script RUN_LOG_NAME_STEM=$(1)_$${script%.*} FLOW_ODB=$$odb \
 	      SCAN_STEP=$(3) || exit 1; \
 	  done; \
 	  touch $$odb.edited; \
 	fi
 endef
 
-.PHONY: synth floorplan place ci-place
+.PHONY: synth floorplan place ci-place cts route gds
 
 synth:
 	$(ORFS) synth
@@ -41,10 +41,19 @@ floorplan: synth
 
 ci-place: floorplan
 	$(ORFS) SKIP_REPORT_METRICS=1 3_3_place_gp
-	$(call flow_edit,3_3_place_gp,scan.py,stitch)
+	$(call flow_edit,3_3_place_gp,scan.py clock_roots.py place_repair.tcl,stitch)
 
 place: ci-place
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+gds: route
+	$(ORFS) finish
 
 # Setup timing at the slow corner on the global and detailed placements.
 .PHONY: place-timing

@@ -8,6 +8,7 @@ import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NOTCH_PIN_REACH = 5.0
+ROOT_REACH = 10.0
 CHAIN_BALANCE = 0.10
 CORE_CHAINS = 15
 
@@ -90,7 +91,7 @@ print(f"      {len(cells)} cells and taps, {cell_area:.0f} um2, {len(macros)} ma
 check(abs(utilization - target) <= tolerance, f"utilization of the L {utilization:.1f}%, target {target:.0f} +- {tolerance:.0f}%")
 
 # NOTCH
-inside = [name for name, box in boxes.items() if overlaps(box, *(units * v for v in notch))]
+inside = [name for name, box in boxes.items() if overlaps(box, *(int(round(units * v)) for v in notch))]
 check(not inside, f"{len(inside)} instances in the notch {' '.join(inside[:3])}")
 
 # MACROS
@@ -157,6 +158,21 @@ for name in ["pll_a", "pll_b", "scan_clk", "rate_sel", "core_rst_n"]:
     on_edge = um(box.xMax()) == half or um(box.yMax()) == half
     reach = max(abs(um(box.xMax()) - half), abs(um(box.yMax()) - half))
     check(on_edge and reach <= NOTCH_PIN_REACH, f"{name} on an inner edge, {reach:.2f} um from the notch corner")
+
+# CLOCK ROOTS
+def root_reach(name, x, y):
+    inst = block.findInst(name)
+    if inst is None:
+        check(False, f"{name} present")
+        return
+    box = inst.getBBox()
+    reach = max(abs(um(box.xMin()) - x), abs(um(box.yMin()) - y), abs(um(box.xMax()) - x), abs(um(box.yMax()) - y))
+    check(reach <= ROOT_REACH, f"{name} {reach:.1f} um from its spot, limit {ROOT_REACH:.0f} um")
+
+
+root_reach("u_clock.u_root", half, half)
+trace_pin = pin_box("trc_clk")
+root_reach("u_trc_mux.u_cell", um(trace_pin.xMin()), um(trace_pin.yMax()))
 
 placed = {n for n in west + south} | {"pll_a", "pll_b", "scan_clk", "rate_sel", "core_rst_n"}
 others = [b.getName() for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND") and b.getName() not in placed]
