@@ -114,9 +114,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_false_path -from [get_ports test_mode]
 
 # ASYNCHRONOUS INPUTS
+set async_inputs [get_ports {rate_sel core_rst_n trc_rst_n}]
 # rate_sel and both resets have no clock outside the block. Each enters
 # through a two-flop synchronizer, so its path is bounded in delay and its
 # hold check is dropped.
-set async_inputs [get_ports {rate_sel core_rst_n trc_rst_n}]
 set_max_delay 800 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
