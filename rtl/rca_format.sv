@@ -29,8 +29,7 @@ module rca_format
   record_t             staged;
   record_t             staged_record;
   logic                staged_valid;
-  logic                staged_counter;
-  logic [3:0]          staged_index;
+  logic [COUNTERS-1:0] staged_counter;     // one-hot counter of a readback
   logic [3:0]          staged_stamp;
   record_t             held;
   logic                held_valid;
@@ -171,8 +170,9 @@ module rca_format
     if (s9.valid) begin
       staged <= record;
       staged_stamp <= s9.stamp;
-      staged_counter <= s9.kind_readback && index < 8'(COUNTERS);
-      staged_index <= index[3:0];
+      for (int i = 0; i < COUNTERS; i++) begin
+        staged_counter[i] <= s9.kind_readback && index == 8'(i);
+      end
     end
     staged_valid <= !rst && s9.valid;
   end
@@ -184,9 +184,7 @@ module rca_format
   always_comb begin
     counter_value = '0;
     for (int i = 0; i < COUNTERS; i++) begin
-      if (staged_counter && staged_index == 4'(i)) begin
-        counter_value = counter[i];
-      end
+      counter_value = counter_value | (staged_counter[i] ? counter[i] : '0);
     end
   end
 
