@@ -40,6 +40,9 @@ module rca
   pipe_t                 s3;
   pipe_t                 s4;
   pipe_t                 s6;
+  logic                  request_hit;
+  logic [SLOT_BITS-1:0]  request_slot;
+  logic [1:0]            request_generation;
   pipe_t                 s7;
   pipe_t                 s8;
   pipe_t                 s9;
@@ -137,6 +140,9 @@ module rca
     .s3               (s3),
     .s4               (s4),
     .s6               (s6),
+    .request_hit      (request_hit),
+    .request_slot     (request_slot),
+    .request_generation (request_generation),
     .s7               (s7),
     .table_read_valid (table_read_valid),
     .table_read_slot  (table_read_slot)
@@ -189,7 +195,10 @@ module rca
     .entry          (interval_entry),
     .choice_way     (choice_way),
     .choice_indexed (choice_indexed),
-    .s6             (s6)
+    .s6             (s6),
+    .request_hit    (request_hit),
+    .request_slot   (request_slot),
+    .request_generation (request_generation)
   );
 
   // STAGES 6 TO 8: COMMAND TABLE

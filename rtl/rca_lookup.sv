@@ -13,7 +13,11 @@ module rca_lookup
   input  interval_t  entry [WAYS],
   input  logic [1:0] choice_way,
   input  logic       choice_indexed,
-  output pipe_t      s6
+  output pipe_t      s6,
+  // READ REQUEST HIT, STAGE 6
+  output logic                 request_hit,
+  output logic [SLOT_BITS-1:0] request_slot,
+  output logic [1:0]           request_generation
 );
 
   localparam int QP_BITS = $clog2(NUM_QP);
@@ -26,17 +30,23 @@ module rca_lookup
   logic [39:0]          high_3;
   logic [39:0]          high_below;       // address[63:24] less one
   logic                 high_below_ok;    // address[63:24] is not zero
-  logic [12:0]          middle_below;     // address[23:12] less one
-  logic [12:0]          low_next [WAYS];
-  logic [12:0]          middle_next [WAYS];
-  logic [12:0]          middle_below_next [WAYS];
+  logic [8:0]           middle_below;     // address[15:8] less one
+  logic [8:0]           upper_below;      // address[23:16] less one
+  logic [8:0]           low_next [WAYS];
+  logic [8:0]           middle_next [WAYS];
+  logic [8:0]           middle_below_next [WAYS];
+  logic [8:0]           upper_next [WAYS];
+  logic [8:0]           upper_below_next [WAYS];
   logic [WAYS-1:0]      high_equal_next;
   logic [WAYS-1:0]      high_above_next;
   logic [WAYS-1:0]      candidate;
-  logic [12:0]          low [WAYS];
-  logic [12:0]          middle [WAYS];
-  logic [12:0]          middle_below_low [WAYS];
-  logic [12:0]          difference [WAYS];
+  logic [8:0]           low [WAYS];
+  logic [8:0]           middle [WAYS];
+  logic [8:0]           middle_below_low [WAYS];
+  logic [8:0]           upper [WAYS];
+  logic [8:0]           upper_below_low [WAYS];
+  logic [8:0]           middle_difference [WAYS];
+  logic [8:0]           upper_difference [WAYS];
   logic [WAYS-1:0]      high_equal;
   logic [WAYS-1:0]      high_above;
   logic [23:0]          length [WAYS];
@@ -48,16 +58,17 @@ module rca_lookup
   logic [1:0]           hit_generation;
 
   // STAGE 3 ADDRESS
-  // The address bits less one are formed a stage early, so that the 64-bit
-  // bound after the SRAM read becomes two 12-bit subtracts with a carry
-  // select and two equality compares of the upper 40 bits.
+  // The address bytes less one are formed a stage early, so that the 64-bit
+  // bound after the SRAM read becomes 8-bit subtracts with a carry select and
+  // two equality compares of the upper 40 bits.
   assign high_3 = 40'(desc_va(s3.desc) >> 24);
 
   always_ff @(posedge clk) begin
     if (s3.valid) begin
       high_below <= high_3 - 40'd1;
       high_below_ok <= high_3 != '0;
-      middle_below <= {1'b0, 12'(desc_va(s3.desc) >> 12)} - 13'd1;
+      middle_below <= {1'b0, 8'(desc_va(s3.desc) >> 8)} - 9'd1;
+      upper_below <= {1'b0, 8'(desc_va(s3.desc) >> 16)} - 9'd1;
     end
   end
 
@@ -74,9 +85,11 @@ module rca_lookup
     for (int w = 0; w < WAYS; w++) begin
       tag_match[w] = entry[w].valid && entry[w].tag == tag
                      && entry[w].slot[SLOT_BITS-1 -: QP_BITS] == s4.pair[QP_BITS-1:0];
-      low_next[w] = {1'b0, address[11:0]} - {1'b0, entry[w].address[11:0]};
-      middle_next[w] = {1'b0, address[23:12]} - {1'b0, entry[w].address[23:12]};
-      middle_below_next[w] = middle_below - {1'b0, entry[w].address[23:12]};
+      low_next[w] = {1'b0, address[7:0]} - {1'b0, entry[w].address[7:0]};
+      middle_next[w] = {1'b0, address[15:8]} - {1'b0, entry[w].address[15:8]};
+      middle_below_next[w] = middle_below - {1'b0, entry[w].address[15:8]};
+      upper_next[w] = {1'b0, address[23:16]} - {1'b0, entry[w].address[23:16]};
+      upper_below_next[w] = upper_below - {1'b0, entry[w].address[23:16]};
       high_equal_next[w] = entry[w].address[63:24] == address[63:24];
       high_above_next[w] = high_below_ok && entry[w].address[63:24] == high_below;
     end
@@ -96,6 +109,8 @@ module rca_lookup
         low[w] <= low_next[w];
         middle[w] <= middle_next[w];
         middle_below_low[w] <= middle_below_next[w];
+        upper[w] <= upper_next[w];
+        upper_below_low[w] <= upper_below_next[w];
         high_equal[w] <= high_equal_next[w];
         high_above[w] <= high_above_next[w];
         length[w] <= entry[w].length;
@@ -115,13 +130,14 @@ module rca_lookup
   end
 
   // STAGE 5 SELECT
-  // The low half's borrow picks the middle difference, whose sign is the
-  // borrow of the low 24 bits.
+  // Each byte's borrow picks the next byte's difference, and the sign of the
+  // upper byte is the borrow of the low 24 bits.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      difference[w] = low[w][12] ? middle_below_low[w] : middle[w];
-      hit[w] = candidate[w] && (difference[w][12] ? high_above[w] : high_equal[w])
-               && {difference[w][11:0], low[w][11:0]} < length[w];
+      middle_difference[w] = low[w][8] ? middle_below_low[w] : middle[w];
+      upper_difference[w] = middle_difference[w][8] ? upper_below_low[w] : upper[w];
+      hit[w] = candidate[w] && (upper_difference[w][8] ? high_above[w] : high_equal[w])
+               && {upper_difference[w][7:0], middle_difference[w][7:0], low[w][7:0]} < length[w];
     end
   end
 
@@ -146,6 +162,16 @@ module rca_lookup
       s6.hit_generation <= hit_generation;
     end
     s6.valid <= !rst && s5.valid;
+  end
+
+  // A read request's hit is registered again for the read pool, whose 63
+  // entries would otherwise load the stage 6 slot on its way to the banks.
+  always_ff @(posedge clk) begin
+    if (s5.valid && s5.cls_read_request) begin
+      request_hit <= any_hit;
+      request_slot <= hit_slot;
+      request_generation <= hit_generation;
+    end
   end
 
 endmodule

@@ -12,6 +12,9 @@ module rca_qp
   output pipe_t                s4,
   // STAGE 6
   input  pipe_t                s6,
+  input  logic                 request_hit,
+  input  logic [SLOT_BITS-1:0] request_slot,
+  input  logic [1:0]           request_generation,
   output pipe_t                s7,
   output logic                 table_read_valid,
   output logic [SLOT_BITS-1:0] table_read_slot
@@ -344,12 +347,18 @@ module rca_qp
   logic [23:0]          last_offset_5;
   logic                 request_5;
   context_t             read_5;
+  context_t             stored_5;
+  logic                 pending_5;
   logic                 forward_5;
   logic [23:0]          base_first;
   logic [23:0]          base_last_offset;
   logic [23:0]          base_expected;
   context_t             current;
   context_t             updated;
+  context_t             written;
+  logic                 written_valid;
+  logic [QP_BITS-1:0]   written_pair;
+  logic [NUM_QP-1:0]    written_select;
 
   logic [23:0]          base_distance;
   logic [23:0]          base_offset;
@@ -403,6 +412,10 @@ module rca_qp
   logic                 take_first;
   logic                 pop_read;
   logic                 clear_pair;
+  logic                 clear_5;
+  logic [4:0]           clear_index_5;
+  logic                 clear_6;
+  logic [4:0]           clear_index_6;
 
   // STAGE 5 CONTEXT READ
   // The context is read a stage early to keep the pair select off the stage 6
@@ -428,11 +441,13 @@ module rca_qp
     end
   end
 
+  assign pending_5 = written_valid && written_pair == pair_5;
+  assign stored_5 = pending_5 ? written : read_5;
   assign forward_5 = s6.valid && s6.pair[QP_BITS-1:0] == pair_5;
-  assign base_first = forward_5 ? current.head_first : read_5.head_first;
-  assign base_last_offset = forward_5 ? current.head_last_offset : read_5.head_last_offset;
-  assign base_expected = forward_5 ? current.head_expected : read_5.head_expected;
-  assign head_5 = forward_5 ? updated.queue_head : read_5.queue_head;
+  assign base_first = forward_5 ? current.head_first : stored_5.head_first;
+  assign base_last_offset = forward_5 ? current.head_last_offset : stored_5.head_last_offset;
+  assign base_expected = forward_5 ? current.head_expected : stored_5.head_expected;
+  assign head_5 = forward_5 ? updated.queue_head : stored_5.queue_head;
 
   // STAGE 5 RESPONSE CHECK
   // A read response is compared here with each oldest read that the
@@ -465,7 +480,7 @@ module rca_qp
 
   always_ff @(posedge clk) begin
     if (valid_5) begin
-      current <= forward_5 ? updated : read_5;
+      current <= forward_5 ? updated : stored_5;
       response_behind <= behind_5;
       response_in_range <= in_range_5;
       response_at_last <= at_last_5;
@@ -474,6 +489,26 @@ module rca_qp
       for (int e = 0; e < POOL; e++) begin
         next_select[e] <= head_5 == POOL_BITS'(e);
       end
+    end
+  end
+
+  // A PAIR write's clear, decoded ahead so that the pair bits of stage 6 stay
+  // off the pool and the read count
+  always_ff @(posedge clk) begin
+    if (s4.valid) begin
+      clear_5 <= s4.config_pair && 32'(s4.pair) < NUM_QP;
+    end
+    if (s4.valid && s4.config_pair) begin
+      clear_index_5 <= s4.pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_5) begin
+      clear_6 <= clear_5;
+    end
+    if (valid_5 && clear_5) begin
+      clear_index_6 <= clear_index_5;
     end
   end
 
@@ -566,7 +601,7 @@ module rca_qp
   assign take_later = take_read && current.read_count != '0;
   assign response_taken = s6.valid && s6.cls_read_response && response_accept;
   assign pop_read = response_taken && response_closing;
-  assign clear_pair = s6.valid && s6.config_pair && 32'(s6.pair) < NUM_QP;
+  assign clear_pair = s6.valid && clear_6;
 
   // Table read for every descriptor that may post. A read response reads
   // before it is known to close, to keep the bank port off the PSN compare.
@@ -633,9 +668,9 @@ module rca_qp
     if (take_first) begin
       updated.head_first = request_psn;
       updated.head_last_offset = request_last_offset;
-      updated.head_bound = s6.hit;
-      updated.head_slot = s6.hit_slot;
-      updated.head_generation = s6.hit_generation;
+      updated.head_bound = request_hit;
+      updated.head_slot = request_slot;
+      updated.head_generation = request_generation;
       updated.head_expected = request_psn;
       updated.head_bytes = '0;
       updated.head_retry = '0;
@@ -668,14 +703,32 @@ module rca_qp
   end
 
   // The pair of the descriptor in stage 6 takes its updated context every
-  // cycle, changed or not.
+  // cycle, changed or not. The context is written a cycle later from a
+  // register, to keep the fanout into every pair off the stage 6 decisions,
+  // and the stage 5 read takes that register while the write is pending.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= s6.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s6.valid) begin
+      written <= updated;
+      written_pair <= s6.pair[QP_BITS-1:0];
+      written_select <= select_6;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_QP; i++) begin
       if (rst) begin
         pair_context[i].message_open <= 1'b0;
         pair_context[i].read_count <= '0;
-      end else if (s6.valid && select_6[i]) begin
-        pair_context[i] <= updated;
+      end else if (written_valid && written_select[i]) begin
+        pair_context[i] <= written;
       end
     end
   end
@@ -697,7 +750,7 @@ module rca_qp
     for (int e = 0; e < POOL; e++) begin
       if (rst) begin
         pool_valid[e] <= 1'b0;
-      end else if (clear_pair && pool_pair[e] == s6.pair) begin
+      end else if (clear_pair && pool_pair[e] == clear_index_6) begin
         pool_valid[e] <= 1'b0;
       end else if (take_later && allocate_select[e]) begin
         pool_valid[e] <= 1'b1;
@@ -713,9 +766,9 @@ module rca_qp
         pool_pair[e] <= s6.pair;
         pool_first[e] <= request_psn;
         pool_last_offset[e] <= request_last_offset;
-        pool_bound[e] <= s6.hit;
-        pool_slot[e] <= s6.hit_slot;
-        pool_generation[e] <= s6.hit_generation;
+        pool_bound[e] <= request_hit;
+        pool_slot[e] <= request_slot;
+        pool_generation[e] <= request_generation;
       end
     end
   end
