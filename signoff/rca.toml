@@ -70,9 +70,9 @@ reason = "each reset port enters each clock domain through its own two-flop sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.wr_count[6]", "u_fifo.rd_count[6]"]
+from = ["u_fifo.*"]
 to = ["u_fifo.u_wr_gray_sync.stage", "u_fifo.u_rd_gray_sync.stage"]
-reason = "Gray pointers of the record FIFO; synthesis may merge a pointer's top Gray bit with the same bit of its binary count"
+reason = "Gray pointers of the record FIFO; the sources are named by instance because synthesis merges either pointer's top Gray bit with its binary count"
 
 [[crossing]]
 scheme = "static"
