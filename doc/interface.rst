@@ -356,8 +356,8 @@ desc_tready is a register. It is low in a cycle when any of these holds in the c
   is 11 or more (each buffer has 12 entries; posting descriptors are RDMA WRITE LAST and ONLY, all four READ RESPONSE
   opcodes, since any response can close its read, and both capsules, counted by opcode);
 - the interval write queue could overflow: its occupancy plus the weight of the capsules in flight is 10 or more (the
-  queue has 8 entries). A command capsule weighs 1 in stages 1 to 3, 2 in stages 4 to 8 and 1 in stage 9, and a response
-  capsule weighs 1 in stages 3 to 8. The weights follow the stages where each capsule's writes can still be added, and an
+  queue has 8 entries). A command capsule weighs 1 in stages 1 to 3, 2 in stages 4 to 9 and 1 in stage 10, and a response
+  capsule weighs 1 in stages 4 to 9. The weights follow the stages where each capsule's writes can still be added, and an
   exhaustive search over the stage patterns bounds the occupancy at 8.
 
 With the trace writer always ready, a mix whose posts spread over the banks runs at one cost unit a cycle. Posts that

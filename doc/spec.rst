@@ -67,8 +67,8 @@ Stage       Work
 5           length compare, way select, slot
 6           message state and read entry read, accumulate and write, drop decision, post to its bank
 7           bank read, skipped when the slot is in the bank's write buffer
-8           seen-bytes add with same-slot bypass, write into the write buffer, retirement, interval writes queued
-9           record packing
+8           seen-bytes add with same-slot bypass, write into the write buffer, retirement, interval writes registered
+9           record packing, interval writes queued (forwarded to the stage-3 read meanwhile)
 10          FIFO write
 =========== =====================================================================================
 
