@@ -1078,6 +1078,93 @@ def capsules_reserve_ways(case, links):
             command.link.response(command.cid)
 
 
+def bound_probe(link, command, address, kind):
+    if kind == 0:
+        link.write(m.WRITE_ONLY, 64, address, command.key, 64)
+    elif kind == 1:
+        link.write(m.WRITE_FIRST, 64, address, command.key, 128)
+        link.write(m.WRITE_LAST, 64)
+    else:
+        first, _ = link.read_request(address, command.key, 256)
+        link.read_response(m.READ_RESPONSE_ONLY, first, 256)
+
+
+def boundary_probes(address, length):
+    """Both edges of the interval and of every 2^8 to 2^32 boundary inside it, then the addresses inside moved by one
+    and two in the upper 40 bits."""
+    probes = {address - 2, address - 1, address, address + length - 1, address + length, address + length + 1}
+    for shift in range(8, 36, 4):
+        above = (address >> shift) + 1 << shift
+        if above < address + length:
+            probes.update({above - 1, above})
+    for probe in [probe for probe in probes if address <= probe < address + length]:
+        probes.update({probe - (1 << 24), probe + (1 << 24)})
+    probes.update({address - (2 << 24), address + (2 << 24), address + length - 1 + (2 << 24)})
+    return probes
+
+
+def bound_carries(case, links):
+    """Lookups just inside and outside intervals where the 64-bit bound compare carries: across 2^12, 2^24 and 2^32,
+    with the upper 40 bits off by one either way, single-bit offsets against lengths either side, and lengths near
+    2^24. Every group fills the four ways of one set, over four pairs."""
+    rng = case.rng
+    set_index = free_sets(case, 1)[0]
+    groups = []
+
+    # STRADDLED BOUNDARIES
+    for shift in (8, 12, 16, 24, 32):
+        ways = []
+        for way in range(m.WAYS):
+            length = rng.choice((rng.randrange(2, 1 << 12), rng.randrange(1 << 12, 1 << 20),
+                                 rng.randrange(1 << 20, 1 << 24)))
+            base = rng.randrange(1, 1 << 62 - shift) << shift
+            ways.append((base - rng.randrange(1, length), length, None))
+        groups.append(ways)
+
+    # UPPER 40 BITS OF ZERO AND ONE
+    groups.append([(0xFFF800, 0x1000, None), (0x1FFF000, 0x2000, None), (0x100, 0xFFFFF0, None),
+                   (0xFFFFFF, m.MASK24, None)])
+
+    # LENGTHS NEAR 2^24
+    for low in (0, 1, 0x800000, m.MASK24):
+        ways = []
+        for way in range(m.WAYS):
+            address = rng.randrange(1, 1 << 38) << 24 | (low if way % 2 == 0 else rng.randrange(1 << 24))
+            ways.append((address, m.MASK24 - (way + low) % 4, None))
+        groups.append(ways)
+
+    # ONE OFFSET BIT AGAINST LENGTHS EITHER SIDE
+    for bit in range(24):
+        ways = []
+        for way in range(m.WAYS):
+            length = max(1, (1 << bit) + (way + bit) % 4 - 1)
+            ways.append((rng.randrange(1 << 25, 1 << 62), length, bit))
+        groups.append(ways)
+
+    kind = 0
+    for number, ways in enumerate(groups):
+        commands = []
+        for way, (address, length, bit) in enumerate(ways):
+            link = links[(4 * number + way) % len(links)]
+            command = link.new_command(NVME_READ, length, set_index=set_index, address=address)
+            link.capsule(command)
+            commands.append((command, bit))
+        for command, bit in commands:
+            address, length = command.address, command.length
+            if bit is None:
+                probes = boundary_probes(address, length)
+            else:
+                offset = address + (1 << bit)
+                probes = {address, address + length - 1, address + length, offset - 1, offset, offset + 1,
+                          offset - (1 << 24), offset + (1 << 24)}
+            for probe in sorted(probes):
+                if 0 <= probe <= m.MASK64:
+                    bound_probe(command.link, command, probe, kind % 3)
+                    kind += 1
+        for command, _ in commands:
+            command.link.response(command.cid)
+
+
 # TESTS
 def workload_case():
     case = Case("workload", 101)
@@ -1749,6 +1836,7 @@ def recovery_case():
     retransmitted_read_responses(case, links)
     stale_read_tails(case, links)
     eviction_merges(case, links)
+    bound_carries(case, links)
     case.readback_counters()
     case.readback_pairs(range(m.NUM_QP))
     return case
