@@ -1,10 +1,9 @@
-# Hoshiarpur-RCA build: RTL checks, flow, sign-off and hand-off views
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/rca.toml
 
-.PHONY: all ci bench signoff-fast early floorplan-check model signoff clean
+.PHONY: all ci bench signoff-fast early floorplan-check model signoff clean picture
 
 all: ci
 
@@ -38,3 +37,9 @@ signoff: gds
 
 clean:
 	rm -rf build/flow build/signoff
+
+# LAYOUT PICTURE
+PICTURE_ODB ?= $(PLACED_ODB)
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture.def openroad -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture.def runs/layout.png

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the CI checks in order and prints one line per step and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 
