@@ -86,6 +86,9 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(RCA_ROOT)/flow/pre_global_route.tcl
+# The global route step loads both corners, where the generated clocks at the
+# core root mix them (post_cts.tcl), so its repair would chase false misses.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FILL
 # Plain fillers only. Decap cells added after routing can break spacing to

@@ -13,17 +13,19 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 FLOW_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/rca/$(FLOW_VARIANT)
 FLOW_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/rca/$(FLOW_VARIANT)
-# The Python steps edit the database that an ORFS step wrote. They run again
+# The script steps edit the database that an ORFS step wrote. They run again
 # only after that step has run again, and always from its own output, so that
-# a failed edit is never edited twice.
+# a failed edit is never edited twice. An entry SCRIPT:STEP:CORNER passes its
+# own step and loads that corner alone.
 define flow_edit
 	@odb=$(FLOW_RESULTS)/$(1).odb; log=$(FLOW_LOGS)/$(1).log; \
 	if [ ! -e $$odb.edited ] || [ $$log -nt $$odb.edited ]; then \
 	  if [ ! -e $$odb.orfs ] || [ $$log -nt $$odb.orfs ]; then cp $$odb $$odb.orfs; fi; \
 	  cp $$odb.orfs $$odb; \
-	  for script in $(2); do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$$script RUN_LOG_NAME_STEM=$(1)_$${script%.*} FLOW_ODB=$$odb \
-	      SCAN_STEP=$(3) || exit 1; \
+	  for entry in $(2); do \
+	    IFS=: read -r script step corner <<< "$$entry"; \
+	    $(ORFS) $${corner:+CORNERS=$$corner} run RUN_SCRIPT=$(CURDIR)/flow/$$script \
+	      RUN_LOG_NAME_STEM=$(1)_$${script%.*}$${step:+_$$step} FLOW_ODB=$$odb SCAN_STEP=$${step:-$(3)} || exit 1; \
 	  done; \
 	  touch $$odb.edited; \
 	fi
@@ -46,7 +48,11 @@ ci-place: floorplan
 place: ci-place
 	$(ORFS) place
 
+# Setup is repaired at SS and hold at FF, each in a session with its own
+# corner loaded. The hold step starts from the setup step's output.
 cts: place
+	$(ORFS) cts
+	$(call flow_edit,4_1_cts,cts_repair.tcl:setup:slow cts_repair.tcl:hold:fast)
 	$(ORFS) cts
 
 route: cts

@@ -75,26 +75,10 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
-# CONSTRAINTS AFTER THE TREE
-# The flow SDC creates the generated clocks at the core root and takes port
-# delays from the mean clock arrival once the tree exists.
-set ::clock_tree_built 1
-log_cmd read_sdc $::env(RCA_FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew -setup -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# REPAIR AT SS AND FF
-# Setup repair works on the worst endpoint only while the RTL misses the
-# clock by hundreds of picoseconds, since a full TNS pass over thousands of
-# RTL-bound endpoints does not converge. Hold is repaired in full.
-repair_timing_helper -setup -repair_tns 0
-repair_timing_helper -hold
+# LEGALIZATION
+# The SRAM clock buffers stand on the macro pins until here. Timing is
+# repaired in fresh sessions after this step (cts_repair.tcl): read again in
+# the tree's own session, the flow SDC gave every scan enable pin a 5 to 7 ns
+# miss, which a fresh session on the same database did not show.
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
