@@ -60,6 +60,23 @@ run, the rate change, clock insertion from the PLL pins, utilization of the L, p
 rate-change run goes to unknown values after the first pair configuration write on the synthesized netlist, and its
 cause is not found yet, so that check has no figure.
 
+## Known weaknesses
+
+- Read-pool entries 60 to 62 can never be allocated (each pair keeps its oldest read in its context, and at most 64
+  reads are outstanding), so their logic serves nothing yet and two mutants in it cannot be caught.
+- Two surviving mutants cannot be seen at the ports in functional runs: one stage fewer in the FIFO write-pointer
+  synchronizer (latency is specified only as a bound) and the test enable of the mux's second clock gate (only
+  scan_en high with test_mode low shows it, which is no mode).
+- The case generator spaces a lookup 7 cycles after a two-cycle capsule where it intends 8, so one visibility case
+  leans on the RTL seeing interval changes after 7 cycles.
+- The pipeline Murphi model still uses the earlier interval-queue weights, has no read traffic, and at its size its
+  overflow checks cannot fire; the stall thresholds rest on an exhaustive count outside the model.
+- Before the tree, the flow constraints time core paths between pll_a and pll_b against the 800 ps bound, and the HALF
+  descriptor budget against pll_a flops, which makes the placed figures pessimistic by up to about 50 ps on those paths.
+- Hold repair at FF stalls on shift-mode paths into functional D pins, which the flow times because it leaves scan_en
+  free; scan_en itself is buffered as a chain of 40 buffers.
+- The record FIFO's write-pointer path reads -21.6 ps at synthesis without wires.
+
 ## Documents
 
 - doc/spec.rst: the specification, with floorplan, clocking and the model checking
