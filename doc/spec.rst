@@ -36,7 +36,7 @@ Units
 ===================== ================================================================================
 Unit                  Function
 ===================== ================================================================================
-rca_ingress           input register, skid buffer, class decode, cost and stall rule, configuration writes
+rca_ingress           input register, class decode, cost and stall rule, configuration writes
 rca_qp                QPN match, PSN check, message state, read entries
 rca_capsule           command insertion and eviction, way choice and reservation
 rca_lookup            interval read, tag, pair and bounds compare, way select
@@ -72,7 +72,8 @@ Stage       Work
 10          FIFO write
 =========== =====================================================================================
 
-Each context field is read and written in one stage (PSN state in stage 3, message state and read entries in stage 6),
+The pipeline never stalls inside, so desc_tready is computed a cycle ahead and the input register needs no skid
+buffer behind it. Each context field is read and written in one stage (PSN state in stage 3, message state and read entries in stage 6),
 so interleaved pairs need no forwarding. A first or middle packet touches no SRAM, and a message posts one update at its
 last or only packet. A response capsule reads, retires and invalidates. A command capsule reads the old slot for the alias
 check and then writes it.
