@@ -73,8 +73,9 @@ Stage       Work
 =========== =====================================================================================
 
 The pipeline never stalls inside, so desc_tready is computed a cycle ahead and the input register needs no skid
-buffer behind it. Each context field is read and written in one stage (PSN state in stage 3, message state and read entries in stage 6),
-so interleaved pairs need no forwarding. A first or middle packet touches no SRAM, and a message posts one update at its
+buffer behind it. The PSN state of a pair is read and written in stage 3. The message state and the read entries are read in stage 5 and
+written once for each descriptor from a register after stage 6, with an exact forward from the descriptor ahead when both
+are on one pair, so interleaved pairs stay exact at full rate. A first or middle packet touches no SRAM, and a message posts one update at its
 last or only packet. A response capsule reads, retires and invalidates. A command capsule reads the old slot for the alias
 check and then writes it.
 
