@@ -29,6 +29,7 @@ export SYNTH_SCRIPT = $(RCA_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export RCA_UNGATED_REGISTERS = u_ingress.s1_desc*
 
 # FLOORPLAN
 # Timing repair on the unplaced netlist ran over ten minutes without moving the
@@ -101,6 +102,7 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(RCA_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RCA_ROOT)/flow/post_global_route.tcl
 # The global route step loads both corners, where the generated clocks at the
 # core root mix them (post_cts.tcl), so its repair would chase false misses.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -25,7 +25,7 @@ define flow_edit
 	  for entry in $(2); do \
 	    IFS=: read -r script step corner <<< "$$entry"; \
 	    $(ORFS) $${corner:+CORNERS=$$corner} run RUN_SCRIPT=$(CURDIR)/flow/$$script \
-	      RUN_LOG_NAME_STEM=$(1)_$${script%.*}$${step:+_$$step} FLOW_ODB=$$odb SCAN_STEP=$${step:-$(3)} || exit 1; \
+	      RUN_LOG_NAME_STEM=$(1)_$${script%.*}$${step:+_$$step}$${corner:+_$$corner} FLOW_ODB=$$odb SCAN_STEP=$${step:-$(3)} || exit 1; \
 	  done; \
 	  touch $$odb.edited; \
 	fi
@@ -48,11 +48,11 @@ ci-place: floorplan
 place: ci-place
 	$(ORFS) place
 
-# Setup is repaired at SS and hold at FF, each in a session with its own
-# corner loaded. The hold step starts from the setup step's output.
+# Setup is repaired at SS and hold at SS and then FF, each in a session with
+# its own corner loaded. Each step starts from the one before.
 cts: place
 	$(ORFS) cts
-	$(call flow_edit,4_1_cts,cts_repair.tcl:setup:slow cts_repair.tcl:hold:fast)
+	$(call flow_edit,4_1_cts,cts_repair.tcl:setup:slow cts_repair.tcl:hold:slow cts_repair.tcl:hold:fast)
 	$(ORFS) cts
 
 route: cts

@@ -15,7 +15,7 @@ foreach {name master} $::env(RCA_MUX_CELLS) {
 }
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match u_clock.* [$inst getName]]} {
+  if {[string match u_clock.* [$inst getName]] || [string match u_trc_mux.* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -99,12 +99,26 @@ check_placement -verbose
 
 # TREE BUILDER
 # The builder stays off the PLL nets, which run a few microns from the pins
-# to the mux gates, and off the gated nets, which the gates drive directly.
+# through their buffers to the mux gates, and off the gated nets, which the
+# gates drive directly.
 # It warns once for each skipped net. Gates and SRAM clock pins are sinks of a
 # tree of their own, which is balanced against the ungated registers,
 # and a gate's clock pin loads about four registers' worth, so that tree's
 # leaf clusters are smaller than those of the registers.
 suppress_message CTS 44
-set_cts_config -skip_nets [concat {pll_a pll_b} $gated_nets] \
+set pll_nets {}
+foreach port {pll_a pll_b} {
+  set net [[$block findBTerm $port] getNet]
+  lappend pll_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[string match u_clock.${port}_buffer* [[$iterm getInst] getName]]} {
+      lappend pll_nets [[[[$iterm getInst] findITerm Y] getNet] getName]
+    }
+  }
+}
+if {[llength $pll_nets] != 4} {
+  error "PLL buffers not found: $pll_nets"
+}
+set_cts_config -skip_nets [concat $pll_nets $gated_nets] \
   -macro_clustering_size $::env(RCA_GATE_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(RCA_GATE_CLUSTER_DIAMETER)

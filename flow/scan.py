@@ -196,6 +196,48 @@ def sync_pairs(flops):
     return ordered
 
 
+def early_stages(flops):
+    # Synchronizer stages that feed another stage (rca_sync's stage array),
+    # found through buffers and inverters, since synthesis flattens the array's
+    # index. A chain that ends on one gives the scan output an unsynchronized
+    # source.
+    groups = {}
+    for flop in flops:
+        match = re.match(r"(.*)\.stage\\?\[", flop.getName())
+        if match:
+            groups.setdefault(match.group(1), set()).add(flop.getName())
+    early = set()
+    for flop in flops:
+        match = re.match(r"(.*)\.stage\\?\[", flop.getName())
+        if not match:
+            continue
+        names = groups[match.group(1)]
+        net = flop.findITerm("D").getNet()
+        for _ in range(4):
+            source = driver(net) if net else None
+            if not isinstance(source, odb.dbITerm):
+                break
+            inst = source.getInst()
+            if inst.getName() in names:
+                early.add(inst.getName())
+                break
+            inputs = [t for t in inst.getITerms() if t.isInputSignal()]
+            if len(inputs) != 1:
+                break
+            net = inputs[0].getNet()
+    return early
+
+
+def end_off_early_stage(chain, early):
+    # The latest flop of the chain that is no early stage moves to its end.
+    if chain[-1].getName() not in early:
+        return chain
+    for index in range(len(chain) - 1, -1, -1):
+        if chain[index].getName() not in early:
+            return chain[:index] + chain[index + 1:] + [chain[index]]
+    fail(f"chain from {chain[0].getName()} holds synchronizer stages only")
+
+
 def link(previous, flop):
     net = output_net(previous.findITerm("QN"), f"scan_link_{previous.getName()}")
     flop.findITerm("SI").connect(net)
@@ -223,6 +265,9 @@ def stitch():
     for index in range(CORE_CHAINS):
         chains.append(core[index * len(core) // CORE_CHAINS:(index + 1) * len(core) // CORE_CHAINS])
     chains.append(curve_order(trace))
+    early = early_stages(flops)
+    chains = [end_off_early_stage(chain, early) for chain in chains]
+    print(f"scan: {len(early)} synchronizer stages kept off the chain ends")
 
     # The mux flops shift on their own branch of scan_clk, so a lockup latch on
     # the core clock holds the last core bit for half a cycle.
