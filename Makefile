@@ -38,7 +38,7 @@ signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
-	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb || status=1; \
+	openroad -python -exit scripts/check_floorplan.py --stage final $(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory integration-check || status=1; \
 	exit $$status

@@ -17,6 +17,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("odb", nargs="?", default="build/flow/results/asap7/rca/base/3_place.odb")
 parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
 parser.add_argument("--pins", default=os.path.join(ROOT, "flow/pins"))
+parser.add_argument("--stage", choices=["placed", "final"], default="placed")
 args = parser.parse_args()
 
 failures = []
@@ -90,7 +91,13 @@ utilization = 100 * (cell_area + macro_area) / core_area
 target = float(config["UTILIZATION_TARGET"])
 tolerance = float(config["UTILIZATION_TOLERANCE"])
 print(f"      {len(cells)} cells and taps, {cell_area:.0f} um2, {len(macros)} macros, {macro_area:.0f} um2, L core {core_area:.0f} um2")
-check(abs(utilization - target) <= tolerance, f"utilization of the L {utilization:.1f}%, target {target:.0f} +- {tolerance:.0f}%")
+# The target sizes the outline on the placed design. The tree, the split
+# clock gates and the repairs add cells after that, so the final database
+# gives the figure only.
+if args.stage == "placed":
+    check(abs(utilization - target) <= tolerance, f"utilization of the L {utilization:.1f}%, target {target:.0f} +- {tolerance:.0f}%")
+else:
+    print(f"note  utilization of the L {utilization:.1f}% after the tree and repairs, not judged (target {target:.0f}% at placement)")
 
 # VT MIX
 logic = [inst for inst in cells if inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_ANTENNACELL")]
