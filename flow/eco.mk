@@ -1,0 +1,62 @@
+# ECO ON THE ROUTED DATABASE
+# The final database of FLOW_VARIANT is repaired with the parasitics that the
+# sign-off run extracted from it, and written as the flow variant ECO_VARIANT,
+# which sign-off reads with -D results=<that variant's results>. The slow
+# corner round repairs slew, capacitance and hold at SS, the fast corner round
+# hold at FF. Each round is routed before the next one starts.
+ECO_VARIANT ?= eco
+ECO_PARASITICS ?= build/signoff/parasitics
+# The port paths read 13 ps worse in sign-off's mode constraints than in the
+# flow constraints (scan_in[8] at SS in run final-1), so the fast corner
+# round, which ends the ECO, keeps the larger margin.
+ECO_SLOW_HOLD_MARGIN ?= 10
+ECO_FAST_HOLD_MARGIN ?= 20
+# Port paths are padded with slow buffers, at most this many a port.
+ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
+ECO_PORT_BUFFERS ?= 12
+ECO_SETUP ?= 0
+ECO_SETUP_ITERATIONS ?= 200
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) $(FLOW_ARGS)
+ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/rca/$(ECO_VARIANT)
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+# SLOW CORNER ROUND
+$(ECO_RESULTS)/eco_1_grt.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_PARASITICS)/SS.spef flow/eco.tcl
+	@mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_1_repair \
+	  ECO_INPUT=$< ECO_SPEF=$(abspath $(ECO_PARASITICS)/SS.spef) ECO_OUTPUT=$@ \
+	  ECO_DESIGN=1 ECO_SETUP=$(ECO_SETUP) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
+	  ECO_HOLD_MARGIN=$(ECO_SLOW_HOLD_MARGIN)
+	test -s $@
+
+$(ECO_RESULTS)/eco_1_route.odb: $(ECO_RESULTS)/eco_1_grt.odb flow/eco_route.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_1_route \
+	  ECO_INPUT=$< ECO_OUTPUT=$@
+	test -s $@
+
+# FAST CORNER ROUND
+# This round extracts the database of the slow round itself.
+$(ECO_RESULTS)/eco_2_grt.odb: $(ECO_RESULTS)/eco_1_route.odb
+	$(ECO_ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_2_repair \
+	  ECO_INPUT=$< ECO_SPEF= ECO_OUTPUT=$@ ECO_DESIGN=0 ECO_SETUP=0 ECO_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN)
+	test -s $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_grt.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+	  ECO_INPUT=$< ECO_OUTPUT=$@
+	test -s $@
+	cp $(ECO_RESULTS)/eco_2_grt.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# FINAL VIEWS
+# The final report extracts the routed database again and writes the DEF,
+# netlist and SPEF, and the GDS is merged from that DEF. Sign-off reads the
+# synthesized netlist from the same folder.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	$(ECO_ORFS) do-6_report do-gds

@@ -1,0 +1,182 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_INPUT)
+
+# CONSTRAINTS
+# The flow SDC as after the tree: generated clocks at the core root and port
+# delays from the mean clock arrival. Exactly one corner is loaded, because
+# with two the generated clocks at the root mix them and hold misses appear
+# that sign-off does not see.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(RCA_FLOW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set corner [lindex $::env(CORNERS) 0]
+
+# PARASITICS
+# The first round reads sign-off's extraction of the source database. A later
+# round starts from a database that only this flow has routed, so it extracts
+# that one itself.
+if {[env_var_exists_and_non_empty ECO_SPEF]} {
+  log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(ECO_OUTPUT)].spef
+  write_spef $spef
+  log_cmd read_spef -corner $corner $spef
+}
+
+proc eco_report {label} {
+  puts "eco $label: setup [format %.1f [sta::worst_slack -max]] ps,\
+    tns [format %.1f [sta::total_negative_slack -max]] ps,\
+    hold [format %.1f [sta::worst_slack -min]] ps,\
+    tns [format %.1f [sta::total_negative_slack -min]] ps,\
+    [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+    [llength [[ord::get_db_block] getInsts]] instances"
+}
+
+# STATE BEFORE REPAIR
+# Fillers go first, so that new cells find room, and every cell's master and
+# place is kept to tell unchanged cells from new, resized and moved ones.
+set block [ord::get_db_block]
+remove_fillers
+eco_report "before ($corner)"
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+array set net_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set net_pins([$net getName]) [lsort $pins]
+}
+
+# REPAIR
+# Slew and capacitance first, then hold with a margin. Setup repair runs only
+# when asked for, at the slow corner, with the worst endpoint alone, because
+# on this database it takes buffers off the hold paths that the hold repair
+# then puts back.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd global_route -start_incremental
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+if {$::env(ECO_DESIGN)} {
+  log_cmd repair_design -verbose
+  eco_report "after repair_design"
+}
+if {$::env(ECO_SETUP)} {
+  log_cmd repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose \
+    -max_iterations $::env(ECO_SETUP_ITERATIONS)
+  eco_report "after setup repair"
+}
+
+# PORT PATHS
+# The hold repair stalls on paths from input ports, whose delays count from a
+# register clock pin's arrival: it adds a buffer each iteration and never
+# moves the slack, and it does not honour an iteration cap. Such ports get
+# buffers here instead, one at a time behind the input buffer, until their
+# paths meet the margin.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in $clock_sources} {
+    continue
+  }
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1} {
+    set cell [get_cells -of_objects $loads]
+    if {[get_property [get_property $cell liberty_cell] is_buffer]} {
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  for {set count 0} {$count < $::env(ECO_PORT_BUFFERS)} {incr count} {
+    set slack [get_property $port slack_min]
+    if {$slack eq "INF" || $slack >= $hold_margin} {
+      break
+    }
+    insert_buffer -net [get_full_name $net] -buffer_cell $::env(ECO_PORT_BUFFER)
+    incr port_buffers
+  }
+  if {$count > 0} {
+    puts "eco: [get_full_name $port] [format %.1f $slack] ps, $count buffers,\
+      now [format %.1f [get_property $port slack_min]] ps"
+  }
+}
+puts "eco: $port_buffers buffers on port paths"
+
+log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+eco_report "after hold repair"
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists placed($name)]} {
+    continue
+  }
+  if {[lindex $placed($name) 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# STALE WIRES
+# A net is routed again when its pins changed or any of its cells is new,
+# resized or moved. Its old wire is removed, so that the router takes the
+# net from the incremental global route.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  set stale 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    lappend pins "$name/[[$iterm getMTerm] getName]"
+    if {![info exists placed($name)]
+        || $placed($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      set stale 1
+    }
+  }
+  set name [$net getName]
+  if {!$stale && (![info exists net_pins($name)] || $net_pins($name) ne [lsort $pins])} {
+    set stale 1
+  }
+  if {$stale && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+
+log_cmd global_route -end_incremental
+eco_report "after legalization ($corner, parasitics of the changed nets estimated)"
+
+write_db $::env(ECO_OUTPUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc

@@ -1,0 +1,49 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+log_cmd read_db $::env(ECO_INPUT)
+
+# GUIDES
+# Only nets without a wire are routed, from the guides of the incremental
+# global route, which the repair session wrote into the database.
+set block [ord::get_db_block]
+set open_nets 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr open_nets
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+puts "eco: $open_nets nets to route, [llength $unguided] without guides"
+if {[llength $unguided] > 0} {
+  error "nets without guides: [lrange $unguided 0 9]"
+}
+
+# DETAILED ROUTE
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set stem [file rootname $::env(ECO_OUTPUT)]
+log_cmd detailed_route -output_drc $stem.drc.rpt -verbose 1 {*}$arguments
+check_antennas -report_file $stem.antennas.rpt
+if {![design_is_routed]} {
+  error "design has unrouted nets"
+}
+
+# FILL
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+report_design_area
+
+write_db $::env(ECO_OUTPUT)
