@@ -73,6 +73,8 @@ export RCA_MUX_CELLS = u_clock.u_gate_a.u_cell ICGx2_ASAP7_75t_SL u_clock.u_gate
 export RCA_GATE_SINKS = 16
 export RCA_GATE_SPAN = 25
 export RCA_GATE_CELL = ICGx2_ASAP7_75t_SL
+export RCA_GATE_LARGE_SINKS = 8
+export RCA_GATE_LARGE_CELL = ICGx3_ASAP7_75t_SL
 export RCA_GATE_CLUSTER_SIZE = 20
 export RCA_GATE_CLUSTER_DIAMETER = 35
 # BUFx12 in SLVT keeps the tree inside the 270 ps left after the mux, where LVT

@@ -94,6 +94,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "gate splitting: $split of [llength $gated_nets] core gates split, $clones clones"
+
+# LARGE GATES
+# An ICGx2 driving 16 registers gave up to 68 ps of clock slew at TT on the
+# routed database of run final-1, over the 60 ps limit, so gates with more
+# than RCA_GATE_LARGE_SINKS registers take the next size.
+set large_master [[ord::get_db] findMaster $::env(RCA_GATE_LARGE_CELL)]
+set large 0
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+  if {$loads > $::env(RCA_GATE_LARGE_SINKS)} {
+    [[$net getFirstOutput] getInst] swapMaster $large_master
+    incr large
+  }
+}
+puts "gate sizing: $large gates with more than $::env(RCA_GATE_LARGE_SINKS) registers take $::env(RCA_GATE_LARGE_CELL)"
 detailed_placement
 check_placement -verbose
 

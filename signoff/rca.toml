@@ -78,3 +78,8 @@ reason = "Gray pointers of the record FIFO; the sources are named by instance be
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test inputs, changed only while every clock is stopped"
+
+# PORT REGISTERS
+[[timing.offset]]
+name = ["u_clock.u_sync_b.stage*"]
+reason = "the clock mux's synchronizer flops are clocked from the PLL pins ahead of the mux, which a glitch-free mux needs; the last one ends a core chain behind the lockup latch, so its only port path is that scan output, timed on the flop's own clock"
