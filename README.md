@@ -13,9 +13,9 @@ The design is **not signed off**. The RTL is frozen at commit 22b0708 (doc/spec.
 `final-1` takes that RTL through placement, the clock tree and its repair, and routing to GDS. It passes its bench, coverage and
 mutant checks, HALF and SHIFT meet setup after the tree, and the clock trees meet their limits on placement estimates.
 FULL misses setup by 85 ps at global route, and hold after the tree was not repaired. The routed design has no router
-violations, and a first sign-off run on it (unfinished) passes LVS, equivalence and the netlist simulations and misses
-setup, hold, crossings and slew, as `signoff/pending` lists. Every miss stands in
-`signoff/pending`.
+violations. The full sign-off run on it (`signoff-1`, runs/signoff-1.rst) gives a figure for every check in all three
+modes and corners: 24 checks pass, among them DRC, LVS, IR drop, power, equivalence and the netlist simulations, and
+crossings, slack, clocks and electrical are open. Every miss stands in `signoff/pending` with its cause.
 
 ## Targets and results
 
@@ -43,10 +43,13 @@ setup, hold, crossings and slew, as `signoff/pending` lists. Every miss stands i
 | Hand-off LEF of the L (R8) | notch free, pins reachable | pass on the floorplan LEF | integration-1 |
 | Routing on M2 to M7 | no router violation | 0 violations after 18 passes, 835 mm of wire, no global overflow | final-1, 22b0708 |
 | FULL setup and hold at global route (SS; FF) | >= 0 | -85.4 ps (1,434 endpoints); hold -72.7 ps at SS, -58.5 ps at FF (miss) | final-1, 22b0708 |
-| Routed setup at SS, extracted (sign-off) | >= 0 | FULL -93.0 ps on 1,111 endpoints (miss); HALF and SHIFT met | sign-off on final-1, 5ee6f94 |
-| Routed hold, extracted (sign-off) | >= 0 | -68.5 ps at SS, -51.9 ps at FF in every mode (miss, not repaired) | sign-off on final-1, 5ee6f94 |
-| Sign-off checks that ended | pass | bench, gatesim, equiv, lvs, grid, placement, structure, coverage, mutants pass; crossings and electrical miss | sign-off on final-1, 5ee6f94 |
-| DRC, IR drop, power, clocks | see the statement of work | not judged yet (the run did not finish) | |
+| Routed setup at SS, extracted (sign-off) | >= 0 | FULL -93.0 ps on 1,111 endpoints (miss); HALF +230.3 ps and SHIFT +656.1 ps | signoff-1 on final-1, 3036d67 |
+| Routed hold, extracted (sign-off) | >= 0 | -73.0 ps worst (shift, SS), -51.2 to -73.0 ps in every mode and corner (miss, not repaired) | signoff-1 on final-1, 3036d67 |
+| Sign-off checks | pass | 24 pass; crossings, slack, clocks, electrical open | signoff-1 on final-1, 3036d67 |
+| DRC | no violation | 0 in the judged rules (136 of 676 windows) | signoff-1 on final-1, 3036d67 |
+| IR drop | <= 3% | 2.99% (estimate: SRAM power from the configuration) | signoff-1 on final-1, 3036d67 |
+| Power, FULL workload | reported | 115.4 mW, 77.0 mW of it in the SRAMs (estimate) | signoff-1 on final-1, 3036d67 |
+| Clock-pin slew at TT | <= 60 ps | 68.1 ps on 76 pins (miss) | signoff-1 on final-1, 3036d67 |
 
 The figures after the tree use placement parasitics. The runs are described in runs/, whose table lists every run with
 its stage, slack, overflow and area.
