@@ -146,8 +146,8 @@ set_output_delay {*}$outside -max 500 $rec_outputs
 set_output_delay {*}$outside -min 0 $rec_outputs
 
 # SCAN
-# Scan ports and scan_en are timed in shift alone, with 40% of the period
-# outside. Chain 15 lies on the trace tree.
+# Scan ports and scan_en are timed in shift, with 40% of the period outside.
+# Chain 15 lies on the trace tree.
 set core_scan_in [list scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -157,13 +157,20 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set outside [at_mean_arrival $core_shift]
 set_input_delay {*}$outside -max 4000 [get_ports $core_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$outside -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+# The scan outputs also change in function, where the mode constraints hold
+# them against the mean core arrival. The chain that ends on the mux
+# synchronizer flops, which are clocked ahead of the tree, needs hold padding
+# for HALF (-50 ps at SS on run final-1), so that check is made here too.
+if {$tree_built} {
+    set outside [at_mean_arrival $core_half]
+    set_output_delay {*}$outside -min 0 -add_delay [get_ports $core_scan_out]
+}
 # scan_en also reaches the trace flops, against their own tree.
 set outside [at_mean_arrival $trace_shift]
 set_input_delay {*}$outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
-set_output_delay {*}$outside -max 4000 [get_ports $core_scan_out]
-set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
-set outside [at_mean_arrival $trace_shift]
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[15]}]
