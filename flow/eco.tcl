@@ -96,34 +96,55 @@ foreach clock [all_clocks] {
 }
 set port_buffers 0
 foreach port [get_ports -filter "direction == input"] {
-  if {[get_full_name $port] in $clock_sources} {
+  set name [get_full_name $port]
+  set net [[$block findBTerm $name] getNet]
+  if {$name in $clock_sources || $net eq "NULL"} {
     continue
   }
-  set net [get_nets -of_objects $port]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {[llength $loads] == 1} {
-    set cell [get_cells -of_objects $loads]
-    if {[get_property [get_property $cell liberty_cell] is_buffer]} {
-      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set probe [lmap iterm [$net getITerms] {get_pins [$iterm getName]}]
+  if {[llength $probe] == 0} {
+    continue
+  }
+  if {[llength $probe] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
     }
   }
+  set net [$net getName]
   for {set count 0} {$count < $::env(ECO_PORT_BUFFERS)} {incr count} {
-    set slack [get_property $port slack_min]
-    if {$slack eq "INF" || $slack >= $hold_margin} {
+    set slack [tcl::mathfunc::min {*}[lmap pin $probe {get_property $pin slack_min}]]
+    if {$slack >= $hold_margin} {
       break
     }
-    insert_buffer -net [get_full_name $net] -buffer_cell $::env(ECO_PORT_BUFFER)
+    insert_buffer -net $net -buffer_cell $::env(ECO_PORT_BUFFER) \
+      -buffer_name eco_hold_$port_buffers -net_name eco_hold_net_$port_buffers
     incr port_buffers
   }
   if {$count > 0} {
-    puts "eco: [get_full_name $port] [format %.1f $slack] ps, $count buffers,\
-      now [format %.1f [get_property $port slack_min]] ps"
+    puts "eco: $name $count buffers, hold [format %.1f [tcl::mathfunc::min {*}[lmap pin $probe {get_property $pin slack_min}]]] ps"
   }
 }
 puts "eco: $port_buffers buffers on port paths"
 
-log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
-eco_report "after hold repair"
+# HOLD REPAIR IN STEPS
+# On this database the hold repair also stalls on a few register paths, on
+# which it adds a buffer each iteration without moving the slack. It runs in
+# steps of a small share of buffers, and stops at the first step that leaves
+# the worst hold slack where it was.
+set worst [sta::worst_slack -min]
+for {set step 1} {$step <= $::env(ECO_HOLD_STEPS)} {incr step} {
+  # The buffer cap ends a step with an error (RSZ-0060).
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(ECO_HOLD_STEP_PERCENT)} message]} {
+    puts "eco: hold step $step ended: $message"
+  }
+  set previous $worst
+  set worst [sta::worst_slack -min]
+  eco_report "after hold step $step"
+  if {$worst >= $hold_margin || $worst < $previous + 0.1} {
+    break
+  }
+}
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
