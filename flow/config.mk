@@ -98,6 +98,9 @@ export POST_CTS_TCL = $(RCA_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RCA_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+# Hold is repaired in steps of at most 0.25% of the instances in buffers.
+export RCA_HOLD_STEPS = 20
+export RCA_HOLD_STEP_PERCENT = 0.25
 
 # ROUTING
 # M8 and M9 carry the power mesh alone.

@@ -25,7 +25,25 @@ if {$::env(SCAN_STEP) eq "setup"} {
   repair_design_helper
   repair_timing_helper -setup -repair_tns 0
 } else {
-  repair_timing_helper -hold
+  # HOLD IN STEPS
+  # The hold repair stalls on a few scan paths, where it adds a buffer each
+  # iteration without moving the slack, and it does not honour an iteration
+  # cap. It runs in steps of a small share of buffers, and stops at the first
+  # step that leaves the worst slack where it was.
+  set worst [sta::worst_slack -min]
+  for {set step 1} {$step <= $::env(RCA_HOLD_STEPS)} {incr step} {
+    # The buffer cap ends a step with an error (RSZ-0060).
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+          -max_buffer_percent $::env(RCA_HOLD_STEP_PERCENT)} message]} {
+      puts "hold step $step ended: $message"
+    }
+    set previous $worst
+    set worst [sta::worst_slack -min]
+    puts [format "hold step %d: worst hold slack %.1f ps" $step $worst]
+    if {$worst >= $::env(HOLD_SLACK_MARGIN) || $worst < $previous + 0.1} {
+      break
+    }
+  }
 }
 detailed_placement
 check_placement -verbose

@@ -104,8 +104,9 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
 - From an all-X start the mux gives no clean edge for about three source cycles, so an 8-cycle power-up reset leaves 5
   clean core_clk edges in HALF, where 3 are needed.
 - Before the tree, the flow constraints time every core register against both PLL clocks, which makes the placed FULL
-  and HALF figures pessimistic on paths that cross between them. After the tree the flow constraints still time the
-  scan output of the chain that ends on the mux flops against the core tree, so the repair pads that one path.
+  and HALF figures pessimistic on paths that cross between them. After the tree the flow constraints hold the scan
+  output of the chain that ends on the mux flops against the core tree in HALF, so the repair pads that one path, as
+  the mode constraints need.
 - The tree builder stops on an assertion when the trace-domain clock gates are split too, so only the core gates are
   split. The core tree meets its limits by 17 ps (insertion) and 11 ps (skew) on placement estimates.
 - The hand-off LEF carries no antenna data, and OpenROAD's placement check compares no block against another block, so
