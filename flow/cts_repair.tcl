@@ -26,24 +26,25 @@ if {$::env(SCAN_STEP) eq "setup"} {
   repair_timing_helper -setup -repair_tns 0
 } else {
   # HOLD IN STEPS
-  # The hold repair stalls on a few scan paths, where it adds a buffer each
-  # iteration without moving the slack, and it does not honour an iteration
+  # The hold repair stalls on a few paths, where it adds a buffer each
+  # iteration without moving their slack, and it does not honour an iteration
   # cap. It runs in steps of a small share of buffers, and stops at the first
-  # step that leaves the worst slack where it was.
-  set worst [sta::worst_slack -min]
+  # step that leaves the total hold slack where it was.
+  set total [sta::total_negative_slack -min]
   for {set step 1} {$step <= $::env(RCA_HOLD_STEPS)} {incr step} {
     # The buffer cap ends a step with an error (RSZ-0060).
     if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
           -max_buffer_percent $::env(RCA_HOLD_STEP_PERCENT)} message]} {
       puts "hold step $step ended: $message"
     }
-    set previous $worst
-    set worst [sta::worst_slack -min]
-    puts [format "hold step %d: worst hold slack %.1f ps" $step $worst]
-    if {$worst >= $::env(HOLD_SLACK_MARGIN) || $worst < $previous + 0.1} {
+    set previous $total
+    set total [sta::total_negative_slack -min]
+    puts [format "hold step %d: worst hold slack %.1f ps, total %.1f ps" $step [sta::worst_slack -min] $total]
+    if {$total >= 0 || $total < $previous + 1.0} {
       break
     }
   }
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 }
 detailed_placement
 check_placement -verbose
