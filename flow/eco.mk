@@ -7,10 +7,11 @@
 ECO_VARIANT ?= eco
 ECO_PARASITICS ?= build/signoff/parasitics
 # The port paths read 13 ps worse in sign-off's mode constraints than in the
-# flow constraints (scan_in[8] at SS in run final-1), so the fast corner
-# round, which ends the ECO, keeps the larger margin.
+# flow constraints (scan_in[8] at SS in run final-1), so they get a margin of
+# their own. At FF a margin of 20 ps covered 19,961 register endpoints.
+ECO_PORT_MARGIN ?= 20
 ECO_SLOW_HOLD_MARGIN ?= 10
-ECO_FAST_HOLD_MARGIN ?= 20
+ECO_FAST_HOLD_MARGIN ?= 5
 # Port paths are padded with slow buffers, at most this many a port.
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_PORT_BUFFERS ?= 12
@@ -23,9 +24,23 @@ ECO_SETUP_ITERATIONS ?= 200
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
 	ECO_HOLD_STEP_PERCENT=$(ECO_HOLD_STEP_PERCENT) ECO_HOLD_STEPS=$(ECO_HOLD_STEPS) $(FLOW_ARGS)
 ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/rca/$(ECO_VARIANT)
+ECO_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/rca/$(ECO_VARIANT)
+ECO_ROUTE_ATTEMPTS ?= 3
+
+# A route that stops with DRT-1231 starts again with the nets of the pins
+# that it names taken up as well.
+define eco_route
+	rm -f $(2).pins
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(3) \
+	    ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_PINS=$(2).pins && break; \
+	  grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_LOGS)/$(3).log | cut -d' ' -f3 >> $(2).pins || exit 1; \
+	done
+	test -s $(2)
+endef
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
@@ -40,9 +55,7 @@ $(ECO_RESULTS)/eco_1_grt.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_PARASITICS)/SS.s
 	test -s $@
 
 $(ECO_RESULTS)/eco_1_route.odb: $(ECO_RESULTS)/eco_1_grt.odb flow/eco_route.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_1_route \
-	  ECO_INPUT=$< ECO_OUTPUT=$@
-	test -s $@
+	$(call eco_route,$<,$@,eco_1_route)
 
 # FAST CORNER ROUND
 # This round extracts the database of the slow round itself.
@@ -52,9 +65,7 @@ $(ECO_RESULTS)/eco_2_grt.odb: $(ECO_RESULTS)/eco_1_route.odb
 	test -s $@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_grt.odb
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
-	  ECO_INPUT=$< ECO_OUTPUT=$@
-	test -s $@
+	$(call eco_route,$<,$@,eco_2_route)
 	cp $(ECO_RESULTS)/eco_2_grt.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 # FINAL VIEWS

@@ -86,8 +86,8 @@ if {$::env(ECO_SETUP)} {
 # register clock pin's arrival: it adds a buffer each iteration and never
 # moves the slack, and it does not honour an iteration cap. Such ports get
 # buffers here instead, one at a time behind the input buffer, until their
-# paths meet the margin.
-set hold_margin $::env(ECO_HOLD_MARGIN)
+# paths meet their own margin.
+set port_margin $::env(ECO_PORT_MARGIN)
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -114,7 +114,7 @@ foreach port [get_ports -filter "direction == input"] {
   set net [$net getName]
   for {set count 0} {$count < $::env(ECO_PORT_BUFFERS)} {incr count} {
     set slack [tcl::mathfunc::min {*}[lmap pin $probe {get_property $pin slack_min}]]
-    if {$slack >= $hold_margin} {
+    if {$slack >= $port_margin} {
       break
     }
     insert_buffer -net $net -buffer_cell $::env(ECO_PORT_BUFFER) \
@@ -132,6 +132,7 @@ puts "eco: $port_buffers buffers on port paths"
 # which it adds a buffer each iteration without moving the slack. It runs in
 # steps of a small share of buffers, and stops at the first step that leaves
 # the worst hold slack where it was.
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set worst [sta::worst_slack -min]
 for {set step 1} {$step <= $::env(ECO_HOLD_STEPS)} {incr step} {
   # The buffer cap ends a step with an error (RSZ-0060).

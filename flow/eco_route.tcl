@@ -1,10 +1,26 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 log_cmd read_db $::env(ECO_INPUT)
 
+# PINS WITHOUT ACCESS
+# The router can stop with DRT-1231 on a pin that new neighbours left without
+# an access point, on a net that the repair did not touch. The pins of such a
+# stop are listed in ECO_PINS, and their nets are routed again.
+set block [ord::get_db_block]
+if {[file exists $::env(ECO_PINS)]} {
+  set file [open $::env(ECO_PINS)]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    set net [[$block findITerm $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] routed again for $pin"
+  }
+  close $file
+}
+
 # GUIDES
 # Only nets without a wire are routed, from the guides of the incremental
 # global route, which the repair session wrote into the database.
-set block [ord::get_db_block]
 set open_nets 0
 set unguided {}
 foreach net [$block getNets] {
