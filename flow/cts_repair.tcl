@@ -28,8 +28,10 @@ if {$::env(SCAN_STEP) eq "setup"} {
   # HOLD IN STEPS
   # The hold repair stalls on a few paths, where it adds a buffer each
   # iteration without moving their slack, and it does not honour an iteration
-  # cap. It runs in steps of a small share of buffers, and stops at the first
-  # step that leaves the total hold slack where it was.
+  # cap. It runs in steps of a small share of buffers, and stops once the
+  # worst slack reaches the margin or a step moves neither the worst nor the
+  # total hold slack.
+  set worst [sta::worst_slack -min]
   set total [sta::total_negative_slack -min]
   for {set step 1} {$step <= $::env(RCA_HOLD_STEPS)} {incr step} {
     # The buffer cap ends a step with an error (RSZ-0060).
@@ -37,10 +39,12 @@ if {$::env(SCAN_STEP) eq "setup"} {
           -max_buffer_percent $::env(RCA_HOLD_STEP_PERCENT)} message]} {
       puts "hold step $step ended: $message"
     }
-    set previous $total
+    set previous_worst $worst
+    set previous_total $total
+    set worst [sta::worst_slack -min]
     set total [sta::total_negative_slack -min]
-    puts [format "hold step %d: worst hold slack %.1f ps, total %.1f ps" $step [sta::worst_slack -min] $total]
-    if {$total >= 0 || $total < $previous + 1.0} {
+    puts [format "hold step %d: worst hold slack %.1f ps, total %.1f ps" $step $worst $total]
+    if {$worst >= $::env(HOLD_SLACK_MARGIN) || ($worst < $previous_worst + 0.1 && $total < $previous_total + 1.0)} {
       break
     }
   }
