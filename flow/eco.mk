@@ -16,9 +16,10 @@ ECO_FAST_HOLD_MARGIN ?= 5
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_PORT_BUFFERS ?= 12
 # The hold repair runs in steps of this share of the instances, at most this
-# many steps a round.
+# many steps a round. At FF on run final-1, 15 steps left 1,173 endpoints
+# inside the margin.
 ECO_HOLD_STEP_PERCENT ?= 0.25
-ECO_HOLD_STEPS ?= 20
+ECO_HOLD_STEPS ?= 30
 ECO_SETUP ?= 0
 ECO_SETUP_ITERATIONS ?= 200
 

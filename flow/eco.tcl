@@ -130,19 +130,27 @@ puts "eco: $port_buffers buffers on port paths"
 # HOLD REPAIR IN STEPS
 # On this database the hold repair also stalls on a few register paths, on
 # which it adds a buffer each iteration without moving the slack. It runs in
-# steps of a small share of buffers, and stops at the first step that leaves
-# the worst hold slack where it was.
+# steps of a small share of buffers. A step that ends below its buffer cap has
+# repaired every endpoint it could, and three steps that leave the worst hold
+# slack where it was count as a stall.
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set worst [sta::worst_slack -min]
+set best [sta::worst_slack -min]
+set flat_steps 0
 for {set step 1} {$step <= $::env(ECO_HOLD_STEPS)} {incr step} {
   # The buffer cap ends a step with an error (RSZ-0060).
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(ECO_HOLD_STEP_PERCENT)} message]} {
+  set capped [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(ECO_HOLD_STEP_PERCENT)} message]
+  if {$capped} {
     puts "eco: hold step $step ended: $message"
   }
-  set previous $worst
   set worst [sta::worst_slack -min]
   eco_report "after hold step $step"
-  if {$worst >= $hold_margin || $worst < $previous + 0.1} {
+  if {$worst >= $best + 0.1} {
+    set best $worst
+    set flat_steps 0
+  } else {
+    incr flat_steps
+  }
+  if {!$capped || $worst >= $hold_margin || $flat_steps >= 3} {
     break
   }
 }
