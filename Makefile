@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/rca.toml
 all: ci
 
 include flow/flow.mk
+include flow/eco.mk
 include model/model.mk
 include scripts/checks.mk
 
