@@ -30,7 +30,6 @@ module rca_command_table
   localparam int SLICES = 8;              // copies of each stage 7 select
   localparam int SLICE_BITS = (COMMAND_BITS + SLICES - 1) / SLICES;
 
-  logic [1:0]       read_bank;
   logic [1:0]       write_bank;
   logic [7:0]       write_addr;
   logic             late_valid;
@@ -39,12 +38,12 @@ module rca_command_table
 
   // SLOT TO BANK
   // The bank hashes in the low pair bits so that one pair's commands use every bank.
-  assign read_bank = read_slot[1:0] ^ read_slot[CID_BITS+1:CID_BITS];
   assign write_bank = write_slot[1:0] ^ write_slot[CID_BITS+1:CID_BITS];
   assign write_addr = write_slot[9:2];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [7:0]       bank_addr;
+    logic [1:0]       read_bank;
     logic             here;
     logic             buffer_hit;
     logic             read_port;
@@ -68,6 +67,7 @@ module rca_command_table
 
     // STAGE 6 PORT CHOICE
     assign bank_addr = read_copy[b][9:2];
+    assign read_bank = read_copy[b][1:0] ^ read_copy[b][CID_BITS+1:CID_BITS];
 
     // A slot already in the buffer skips the bank read, which frees the cycle for draining.
     assign here = read_valid && read_bank == 2'(b);

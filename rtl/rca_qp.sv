@@ -61,15 +61,14 @@ module rca_qp
     end
   end
 
-  // Lowest index wins; within a pair the target QPN is tried first.
+  // Lowest index wins; within a pair the target QPN is tried first. Each
+  // pair checks every lower pair on its own, so that no chain runs through
+  // the sixteen matches.
   always_comb begin
-    logic seen;
-    seen = 1'b0;
     winner = '0;
     match_pair = '0;
     for (int i = 0; i < NUM_QP; i++) begin
-      winner[i] = match_any[i] && !seen;
-      seen = seen || match_any[i];
+      winner[i] = match_any[i] && (match_any & ((NUM_QP'(1) << i) - NUM_QP'(1))) == '0;
       if (winner[i]) begin
         match_pair = match_pair | 5'(i);
       end
@@ -202,15 +201,24 @@ module rca_qp
   logic [23:0]       chosen_target_qpn;
   logic [23:0]       chosen_host_psn;
   logic [23:0]       chosen_target_psn;
+  logic              host_pending;
+  logic              target_pending;
+  logic [23:0]       host_psn_3;
+  logic [23:0]       target_psn_3;
   logic [23:0]       expected;
-  logic [23:0]       distance;
   logic              behind;
   logic [23:0]       following;
-  logic [23:0]       expected_next;
   logic [23:0]       config_host_psn;
   logic [23:0]       config_target_psn;
+  logic              config_pair_ok_3;
   logic [7:0]        readback_index;
   logic              readback_pair;
+  logic              psn_write_valid;    // the stage 3 write, a cycle later
+  logic              psn_write_host;
+  logic              psn_write_target;
+  logic [NUM_QP-1:0] psn_write_select;
+  logic [23:0]       psn_write_host_value;
+  logic [23:0]       psn_write_target_value;
 
   assign sequenced = s3.cls_command || s3.cls_response || s3.cls_write_first || s3.cls_write_middle
                      || s3.cls_write_last || s3.cls_write_only || s3.cls_read_request;
@@ -239,32 +247,56 @@ module rca_qp
     end
   end
 
-  assign expected = host_side ? chosen_host_psn : chosen_target_psn;
+  // The descriptor ahead writes its sequence number a cycle late, so its
+  // value is taken while the write is pending for the same pair.
+  assign host_pending = psn_write_valid && psn_write_host && (psn_write_select & select_host_3) != '0;
+  assign target_pending = psn_write_valid && psn_write_target && (psn_write_select & select_target_3) != '0;
+  assign host_psn_3 = host_pending ? psn_write_host_value : chosen_host_psn;
+  assign target_psn_3 = target_pending ? psn_write_target_value : chosen_target_psn;
 
-  assign distance = psn_3 - expected;
-  assign behind = sequenced && distance[23];
+  assign expected = host_side ? host_psn_3 : target_psn_3;
+
+  // Sign of the 24-bit distance psn - expected, as a compare
+  assign behind = sequenced && (psn_3[23] ^ expected[23] ^ (psn_3[22:0] < expected[22:0]));
   assign following = psn_3 + s3.read_last_offset + 24'd1;
-
-  // A packet behind writes the old value back, which keeps the compare off
-  // the registers' enable.
-  assign expected_next = behind ? expected : following;
 
   // Configuration of a pair's sequence numbers
   assign config_host_psn = s3.desc[77:54];
   assign config_target_psn = s3.desc[101:78];
+  assign config_pair_ok_3 = 32'(s3.pair) < NUM_QP;
+
+  // The write is registered, so that the compare stays off the sixteen
+  // pairs' enables and the fanout of the new value stays off the compare.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      psn_write_valid <= 1'b0;
+    end else begin
+      psn_write_valid <= s3.valid && (s3.config_pair ? config_pair_ok_3 : sequenced && !behind);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3.valid) begin
+      psn_write_host <= s3.config_pair || host_side;
+      psn_write_target <= s3.config_pair || !host_side;
+      psn_write_select <= select_3;
+      psn_write_host_value <= s3.config_pair ? config_host_psn : following;
+      psn_write_target_value <= s3.config_pair ? config_target_psn : following;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_QP; i++) begin
       if (rst) begin
         host_psn[i] <= '0;
         target_psn[i] <= '0;
-      end else if (s3.valid && s3.config_pair && s3.pair == 5'(i)) begin
-        host_psn[i] <= config_host_psn;
-        target_psn[i] <= config_target_psn;
-      end else if (s3.valid && sequenced && host_side && select_host_3[i]) begin
-        host_psn[i] <= expected_next;
-      end else if (s3.valid && sequenced && !host_side && select_target_3[i]) begin
-        target_psn[i] <= expected_next;
+      end else if (psn_write_valid && psn_write_select[i]) begin
+        if (psn_write_host) begin
+          host_psn[i] <= psn_write_host_value;
+        end
+        if (psn_write_target) begin
+          target_psn[i] <= psn_write_target_value;
+        end
       end
     end
   end
@@ -278,11 +310,11 @@ module rca_qp
     if (s3.valid) begin
       s4 <= s3;
       s4.behind <= behind;
-      s4.gap <= sequenced && !distance[23] && distance != '0;
+      s4.gap <= sequenced && !behind && psn_3 != expected;
       if (s3.kind_readback) begin
         s4.desc[115:0] <= '0;
         if (readback_pair) begin
-          s4.desc[115:0] <= {chosen_valid, 19'b0, chosen_host_qpn, chosen_target_qpn, chosen_host_psn, chosen_target_psn};
+          s4.desc[115:0] <= {chosen_valid, 19'b0, chosen_host_qpn, chosen_target_qpn, host_psn_3, target_psn_3};
         end
       end
     end
@@ -314,7 +346,7 @@ module rca_qp
     logic [3:0]           message_retry;
     logic [4:0]           read_count;
     logic [23:0]          head_first;
-    logic [23:0]          head_last_offset;
+    logic [24:0]          head_last;         // first plus count less one, not wrapped
     logic [23:0]          head_expected;
     logic [23:0]          head_bytes;
     logic [3:0]           head_retry;
@@ -332,7 +364,7 @@ module rca_qp
   logic [4:0]           pool_pair [POOL];
   logic [POOL_BITS-1:0] pool_next [POOL];
   logic [23:0]          pool_first [POOL];
-  logic [23:0]          pool_last_offset [POOL];
+  logic [24:0]          pool_last [POOL];
   logic                 pool_bound [POOL];
   logic [SLOT_BITS-1:0] pool_slot [POOL];
   logic [1:0]           pool_generation [POOL];
@@ -340,44 +372,53 @@ module rca_qp
 
   logic                 valid_5;
   logic [QP_BITS-1:0]   pair_5;
-  logic [2:0]           read_class_5;
+  logic [3:0]           read_class_5;
+  logic [SLOT_BITS-1:0] command_slot_5;
   localparam int CONTEXT_BITS = $bits(context_t);
   localparam int CONTEXT_SLICES = 8;     // copies of the stage 5 pair select
   localparam int CONTEXT_SLICE_BITS = (CONTEXT_BITS + CONTEXT_SLICES - 1) / CONTEXT_SLICES;
-  logic [CONTEXT_BITS-1:0] read_5_bits;
+  logic [CONTEXT_BITS-1:0] stored_5_bits;
+  logic [CONTEXT_BITS-1:0] current_bits;
   logic [POOL_BITS-1:0] head_5;
   logic [23:0]          psn_5;
   logic [23:0]          last_offset_5;
   logic                 request_5;
-  context_t             read_5;
   context_t             stored_5;
-  logic                 pending_5;
-  logic                 forward_5;
-  logic [23:0]          base_first;
-  logic [23:0]          base_last_offset;
-  logic [23:0]          base_expected;
+  logic                 forward_5;          // copies for the response check
+  logic                 forward_head_5;
   context_t             current;
   context_t             updated;
   context_t             written;
   logic                 written_valid;
-  logic [QP_BITS-1:0]   written_pair;
   logic [NUM_QP-1:0]    written_select;
 
-  logic [23:0]          base_distance;
-  logic [23:0]          base_offset;
-  logic [23:0]          accept_distance;
-  logic [23:0]          take_offset;
-  logic [23:0]          pop_offset;
+  logic                 stored_behind;
+  logic                 stored_gap;
+  logic                 stored_in_range;
+  logic                 stored_at_last;
+  logic                 current_behind;
+  logic                 current_gap;
+  logic                 current_in_range;
+  logic                 current_at_last;
+  logic                 accept_behind;
+  logic                 accept_gap;
+  logic                 take_behind;
+  logic                 take_gap;
+  logic                 take_in_range;
+  logic                 take_at_last;
+  logic                 pop_behind;
+  logic                 pop_gap;
+  logic                 pop_in_range;
+  logic                 pop_at_last;
   logic                 behind_5;
   logic                 in_range_5;
   logic                 at_last_5;
   logic                 gap_5;
 
   logic [NUM_QP-1:0]    select_6;
-  logic [23:0]          psn_6;
   logic [23:0]          psn_following;
   logic [23:0]          request_psn;
-  logic [23:0]          request_last_offset;
+  logic [24:0]          request_last;
   logic [23:0]          length_6;
   logic [CID_BITS-1:0]  cid_6;
   logic [SLOT_BITS-1:0] command_slot;
@@ -407,7 +448,7 @@ module rca_qp
   logic [POOL-1:0]      next_select_first;   // copies for the PSN fields
   logic [POOL-1:0]      next_select_last;
   logic [23:0]          next_first;
-  logic [23:0]          next_last_offset;
+  logic [24:0]          next_last;
   logic                 next_bound;
   logic [SLOT_BITS-1:0] next_slot;
   logic [1:0]           next_generation;
@@ -437,18 +478,27 @@ module rca_qp
     valid_5 <= !rst && s4.valid;
   end
 
-  // The pair select is registered once for each slice of the context, to
-  // spread its fanout of about 190 bits.
+  // The pair select, and the pair compares against the two descriptors
+  // ahead, are registered once for each slice of the context, to spread
+  // their fanout of about 190 bits. A compare is formed from the pairs one
+  // stage back: the descriptor in stage 5 moves to stage 6, and the one in
+  // stage 6 to the pending write.
   for (genvar s = 0; s < CONTEXT_SLICES; s++) begin : g_context_slice
     localparam int LOW = s * CONTEXT_SLICE_BITS;
     localparam int HIGH = (LOW + CONTEXT_SLICE_BITS < CONTEXT_BITS ? LOW + CONTEXT_SLICE_BITS : CONTEXT_BITS) - 1;
 
     logic [NUM_QP-1:0] select;
+    logic              pending;          // the written context is the pair's
+    logic              forward;          // the stage 6 context is the pair's
     logic [HIGH-LOW:0] part;
+    logic [HIGH-LOW:0] stored;
+    logic [HIGH-LOW:0] kept;
 
     (* keep *) always_ff @(posedge clk) begin
       if (s4.valid) begin
         select <= NUM_QP'(1) << s4.pair[QP_BITS-1:0];
+        pending <= s6.valid && s6.pair[QP_BITS-1:0] == s4.pair[QP_BITS-1:0];
+        forward <= valid_5 && pair_5 == s4.pair[QP_BITS-1:0];
       end
     end
 
@@ -461,51 +511,102 @@ module rca_qp
       end
     end
 
-    assign read_5_bits[HIGH:LOW] = part;
+    assign stored = pending ? written[HIGH:LOW] : part;
+    assign stored_5_bits[HIGH:LOW] = stored;
+
+    always_ff @(posedge clk) begin
+      if (valid_5) begin
+        kept <= forward ? updated[HIGH:LOW] : stored;
+      end
+    end
+
+    assign current_bits[HIGH:LOW] = kept;
   end
 
-  assign read_5 = context_t'(read_5_bits);
+  assign stored_5 = context_t'(stored_5_bits);
+  assign current = context_t'(current_bits);
 
-  assign pending_5 = written_valid && written_pair == pair_5;
-  assign stored_5 = pending_5 ? written : read_5;
-  assign forward_5 = s6.valid && s6.pair[QP_BITS-1:0] == pair_5;
-  assign base_first = forward_5 ? current.head_first : stored_5.head_first;
-  assign base_last_offset = forward_5 ? current.head_last_offset : stored_5.head_last_offset;
-  assign base_expected = forward_5 ? current.head_expected : stored_5.head_expected;
-  assign head_5 = forward_5 ? updated.queue_head : stored_5.queue_head;
+  (* keep *) always_ff @(posedge clk) begin
+    if (s4.valid) begin
+      forward_5 <= valid_5 && pair_5 == s4.pair[QP_BITS-1:0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s4.valid) begin
+      forward_head_5 <= valid_5 && pair_5 == s4.pair[QP_BITS-1:0];
+    end
+  end
+
+  assign head_5 = forward_head_5 ? updated.queue_head : stored_5.queue_head;
 
   // STAGE 5 RESPONSE CHECK
   // A read response is compared here with each oldest read that the
   // descriptor in stage 6 can leave, and that descriptor's outcome picks the
-  // result. This keeps the PSN subtracts out of the stage 6 decisions.
-  assign base_distance = psn_5 - base_expected;
-  assign base_offset = psn_5 - base_first;
-  assign accept_distance = psn_5 - psn_following;
-  assign take_offset = psn_5 - psn_6;
-  assign pop_offset = psn_5 - next_first;
+  // result. Every compare takes the PSN and one stored value with no subtract
+  // ahead of it: a read keeps its last PSN unwrapped (first plus count less
+  // one, 25 bits), so its range is two magnitude compares and its end an
+  // equality.
+  function automatic logic psn_behind(input logic [23:0] psn, input logic [23:0] expected_psn);
+    return psn[23] ^ expected_psn[23] ^ (psn[22:0] < expected_psn[22:0]);
+  endfunction
+
+  function automatic logic psn_in_range(input logic [23:0] psn, input logic [23:0] first, input logic [24:0] last);
+    logic up_to_last;
+    up_to_last = psn <= last[23:0];
+    return psn >= first ? last[24] || up_to_last : last[24] && up_to_last;
+  endfunction
+
+  assign stored_behind = psn_behind(psn_5, stored_5.head_expected);
+  assign stored_gap = psn_5 != stored_5.head_expected;
+  assign stored_in_range = psn_in_range(psn_5, stored_5.head_first, stored_5.head_last);
+  assign stored_at_last = psn_5 == stored_5.head_last[23:0];
+
+  assign current_behind = psn_behind(psn_5, current.head_expected);
+  assign current_gap = psn_5 != current.head_expected;
+  assign current_in_range = psn_in_range(psn_5, current.head_first, current.head_last);
+  assign current_at_last = psn_5 == current.head_last[23:0];
+
+  assign accept_behind = psn_behind(psn_5, psn_following);
+  assign accept_gap = psn_5 != psn_following;
+
+  // A read request in stage 6 is the last one that stage 5 registered.
+  assign take_behind = psn_behind(psn_5, request_psn);
+  assign take_gap = psn_5 != request_psn;
+  assign take_in_range = psn_in_range(psn_5, request_psn, request_last);
+  assign take_at_last = psn_5 == request_last[23:0];
+
+  assign pop_behind = psn_behind(psn_5, next_first);
+  assign pop_gap = psn_5 != next_first;
+  assign pop_in_range = psn_in_range(psn_5, next_first, next_last);
+  assign pop_at_last = psn_5 == next_last[23:0];
 
   always_comb begin
     if (forward_5 && take_first) begin
-      behind_5 = take_offset[23];
-      gap_5 = take_offset != '0;
-      in_range_5 = take_offset <= s6.read_last_offset;
-      at_last_5 = take_offset == s6.read_last_offset;
+      behind_5 = take_behind;
+      gap_5 = take_gap;
+      in_range_5 = take_in_range;
+      at_last_5 = take_at_last;
     end else if (forward_5 && pop_read) begin
-      behind_5 = pop_offset[23];
-      gap_5 = pop_offset != '0;
-      in_range_5 = pop_offset <= next_last_offset;
-      at_last_5 = pop_offset == next_last_offset;
+      behind_5 = pop_behind;
+      gap_5 = pop_gap;
+      in_range_5 = pop_in_range;
+      at_last_5 = pop_at_last;
+    end else if (forward_5) begin
+      behind_5 = response_taken ? accept_behind : current_behind;
+      gap_5 = response_taken ? accept_gap : current_gap;
+      in_range_5 = current_in_range;
+      at_last_5 = current_at_last;
     end else begin
-      behind_5 = forward_5 && response_taken ? accept_distance[23] : base_distance[23];
-      gap_5 = forward_5 && response_taken ? accept_distance != '0 : base_distance != '0;
-      in_range_5 = base_offset <= base_last_offset;
-      at_last_5 = base_offset == base_last_offset;
+      behind_5 = stored_behind;
+      gap_5 = stored_gap;
+      in_range_5 = stored_in_range;
+      at_last_5 = stored_at_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (valid_5) begin
-      current <= forward_5 ? updated : stored_5;
       response_behind <= behind_5;
       response_in_range <= in_range_5;
       response_at_last <= at_last_5;
@@ -564,13 +665,12 @@ module rca_qp
   always_ff @(posedge clk) begin
     if (valid_5 && request_5) begin
       request_psn <= psn_5;
-      request_last_offset <= last_offset_5;
+      request_last <= {1'b0, psn_5} + {1'b0, last_offset_5};
     end
   end
 
   // STAGE 6 CONTEXT
   assign select_6 = NUM_QP'(1) << s6.pair[QP_BITS-1:0];
-  assign psn_6 = desc_psn(s6.desc);
   assign length_6 = 24'(desc_length(s6.desc));
   assign cid_6 = CID_BITS'(desc_cid(s6.desc));
   assign command_slot = {s6.pair[QP_BITS-1:0], cid_6};
@@ -637,7 +737,7 @@ module rca_qp
   // The head entry's select is decoded in stage 5.
   always_comb begin
     next_first = '0;
-    next_last_offset = '0;
+    next_last = '0;
     next_bound = 1'b0;
     next_slot = '0;
     next_generation = '0;
@@ -647,7 +747,7 @@ module rca_qp
         next_first = next_first | pool_first[e];
       end
       if (next_select_last[e]) begin
-        next_last_offset = next_last_offset | pool_last_offset[e];
+        next_last = next_last | pool_last[e];
       end
       if (next_select[e]) begin
         next_bound = next_bound | pool_bound[e];
@@ -683,36 +783,33 @@ module rca_qp
   end
 
   // Each bank compares the slot against its twelve buffer entries and steers
-  // its SRAM address with it, so each gets a copy from class bits of its own.
-  // The class bits are carried from stage 4 beside the lookup's stage 5 and 6
-  // registers, with the same enables.
+  // its SRAM address with it, so each gets a copy from class bits and a
+  // capsule slot of its own. These are carried from stage 4 beside the
+  // lookup's stage 5 and 6 registers, with the same enables. The classes are
+  // exclusive, so the copy is an AND-OR of the four sources.
   always_ff @(posedge clk) begin
     if (s4.valid) begin
-      read_class_5 <= {s4.cls_write_last, s4.cls_write_only, s4.cls_read_response};
+      read_class_5 <= {!(s4.cls_write_last || s4.cls_write_only || s4.cls_read_response),
+                       s4.cls_write_last, s4.cls_write_only, s4.cls_read_response};
+      command_slot_5 <= {s4.pair[QP_BITS-1:0], CID_BITS'(desc_cid(s4.desc))};
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_read_copy
-    logic [2:0] read_class;              // write last, write only, read response
+    logic [3:0]           read_class;    // capsule, write last, write only, read response
+    logic [SLOT_BITS-1:0] command_copy;
 
     (* keep *) always_ff @(posedge clk) begin
       if (valid_5) begin
         read_class <= read_class_5;
+        command_copy <= command_slot_5;
       end
     end
 
-    always_comb begin
-      table_read_copy[b] = command_slot;
-      if (read_class[2]) begin
-        table_read_copy[b] = current.message_slot;
-      end
-      if (read_class[1]) begin
-        table_read_copy[b] = s6.hit_slot;
-      end
-      if (read_class[0]) begin
-        table_read_copy[b] = current.head_slot;
-      end
-    end
+    assign table_read_copy[b] = ({SLOT_BITS{read_class[3]}} & command_copy)
+                                | ({SLOT_BITS{read_class[2]}} & current.message_slot)
+                                | ({SLOT_BITS{read_class[1]}} & s6.hit_slot)
+                                | ({SLOT_BITS{read_class[0]}} & current.head_slot);
   end
 
   always_comb begin
@@ -773,7 +870,7 @@ module rca_qp
     // pool when the oldest closes
     if (take_first) begin
       updated.head_first = request_psn;
-      updated.head_last_offset = request_last_offset;
+      updated.head_last = request_last;
       updated.head_bound = request_hit;
       updated.head_slot = request_slot;
       updated.head_generation = request_generation;
@@ -782,7 +879,7 @@ module rca_qp
       updated.head_retry = '0;
     end else if (pop_read) begin
       updated.head_first = next_first;
-      updated.head_last_offset = next_last_offset;
+      updated.head_last = next_last;
       updated.head_bound = next_bound;
       updated.head_slot = next_slot;
       updated.head_generation = next_generation;
@@ -823,7 +920,6 @@ module rca_qp
   always_ff @(posedge clk) begin
     if (s6.valid) begin
       written <= updated;
-      written_pair <= s6.pair[QP_BITS-1:0];
       written_select <= select_6;
     end
   end
@@ -871,7 +967,7 @@ module rca_qp
       if (take_later && allocate_select[e]) begin
         pool_pair[e] <= s6.pair;
         pool_first[e] <= request_psn;
-        pool_last_offset[e] <= request_last_offset;
+        pool_last[e] <= request_last;
         pool_bound[e] <= request_hit;
         pool_slot[e] <= request_slot;
         pool_generation[e] <= request_generation;
