@@ -45,8 +45,22 @@ module rca_lookup
   logic [8:0]           middle_below_low [WAYS];
   logic [8:0]           upper [WAYS];
   logic [8:0]           upper_below_low [WAYS];
-  logic [8:0]           middle_difference [WAYS];
-  logic [8:0]           upper_difference [WAYS];
+  logic [WAYS-1:0]      low_less;
+  logic [WAYS-1:0]      middle_less;
+  logic [WAYS-1:0]      middle_equal;
+  logic [WAYS-1:0]      middle_below_less;
+  logic [WAYS-1:0]      middle_below_equal;
+  logic [WAYS-1:0]      upper_less;
+  logic [WAYS-1:0]      upper_equal;
+  logic [WAYS-1:0]      upper_below_less;
+  logic [WAYS-1:0]      upper_below_equal;
+  logic [WAYS-1:0]      middle_borrow;
+  logic [WAYS-1:0]      upper_borrow;
+  logic [WAYS-1:0]      chosen_middle_less;
+  logic [WAYS-1:0]      chosen_middle_equal;
+  logic [WAYS-1:0]      chosen_upper_less;
+  logic [WAYS-1:0]      chosen_upper_equal;
+  logic [WAYS-1:0]      within_length;
   logic [WAYS-1:0]      high_equal;
   logic [WAYS-1:0]      high_above;
   logic [23:0]          length [WAYS];
@@ -131,13 +145,31 @@ module rca_lookup
 
   // STAGE 5 SELECT
   // Each byte's borrow picks the next byte's difference, and the sign of the
-  // upper byte is the borrow of the low 24 bits.
+  // upper byte is the borrow of the low 24 bits. Both differences of a byte
+  // are compared with the length's byte first, and the borrows then pick the
+  // results, so that no compare waits for a borrow.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      middle_difference[w] = low[w][8] ? middle_below_low[w] : middle[w];
-      upper_difference[w] = middle_difference[w][8] ? upper_below_low[w] : upper[w];
-      hit[w] = candidate[w] && (upper_difference[w][8] ? high_above[w] : high_equal[w])
-               && {upper_difference[w][7:0], middle_difference[w][7:0], low[w][7:0]} < length[w];
+      low_less[w] = low[w][7:0] < length[w][7:0];
+      middle_less[w] = middle[w][7:0] < length[w][15:8];
+      middle_equal[w] = middle[w][7:0] == length[w][15:8];
+      middle_below_less[w] = middle_below_low[w][7:0] < length[w][15:8];
+      middle_below_equal[w] = middle_below_low[w][7:0] == length[w][15:8];
+      upper_less[w] = upper[w][7:0] < length[w][23:16];
+      upper_equal[w] = upper[w][7:0] == length[w][23:16];
+      upper_below_less[w] = upper_below_low[w][7:0] < length[w][23:16];
+      upper_below_equal[w] = upper_below_low[w][7:0] == length[w][23:16];
+
+      middle_borrow[w] = low[w][8] ? middle_below_low[w][8] : middle[w][8];
+      upper_borrow[w] = middle_borrow[w] ? upper_below_low[w][8] : upper[w][8];
+      chosen_middle_less[w] = low[w][8] ? middle_below_less[w] : middle_less[w];
+      chosen_middle_equal[w] = low[w][8] ? middle_below_equal[w] : middle_equal[w];
+      chosen_upper_less[w] = middle_borrow[w] ? upper_below_less[w] : upper_less[w];
+      chosen_upper_equal[w] = middle_borrow[w] ? upper_below_equal[w] : upper_equal[w];
+
+      within_length[w] = chosen_upper_less[w] || (chosen_upper_equal[w] && (chosen_middle_less[w]
+                         || (chosen_middle_equal[w] && low_less[w])));
+      hit[w] = candidate[w] && (upper_borrow[w] ? high_above[w] : high_equal[w]) && within_length[w];
     end
   end
 
