@@ -67,13 +67,26 @@ module rca_format
 
   // COUNTERS
   // An event counter is loaded only with its event, so it adds a constant 1
-  // and the event stays off the carry chain.
+  // and the event stays off the carry chain. The increment is cut into bytes:
+  // a byte steps when every byte below it is all ones, which is known from
+  // the register alone, so no carry runs through more than one byte.
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [31:0] result;
+    logic        carry;
+    carry = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      result[8*k +: 8] = carry ? value[8*k +: 8] + 8'd1 : value[8*k +: 8];
+      carry = carry && value[8*k +: 8] == 8'hFF;
+    end
+    return result;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (i == COUNT_RECORDS_DROPPED) begin
         counter_next[i] = counter[i] + 32'(dropped);
       end else begin
-        counter_next[i] = counter[i] + 32'd1;
+        counter_next[i] = increment(counter[i]);
       end
     end
   end

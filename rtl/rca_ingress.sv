@@ -52,7 +52,10 @@ module rca_ingress
   logic [1:0]  weight_leaving;
   logic        command_10;
   logic        credit_ok;
+  logic        bank_full;
+  logic        bank_near;
   logic        buffer_ok;
+  logic [4:0]  queue_total;
   logic        queue_ok;
   logic        s1_valid;
   descriptor_t s1_desc;
@@ -202,14 +205,23 @@ module rca_ingress
 
   assign posting_total = 5'(posting_count) + 5'(s1_valid && s1_posting);
 
+  // Each bank is compared with the stall level and with one below it, and
+  // the descriptor in stage 1 picks the result, to keep its register off the
+  // adds.
   always_comb begin
-    buffer_ok = 1'b1;
+    bank_full = 1'b0;
+    bank_near = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      if (5'(bank_occupancy[b]) + posting_total >= 5'(BANK_STALL_LEVEL)) begin
-        buffer_ok = 1'b0;
+      if (5'(bank_occupancy[b]) + 5'(posting_count) >= 5'(BANK_STALL_LEVEL)) begin
+        bank_full = 1'b1;
+      end
+      if (5'(bank_occupancy[b]) + 5'(posting_count) >= 5'(BANK_STALL_LEVEL - 1)) begin
+        bank_near = 1'b1;
       end
     end
   end
+
+  assign buffer_ok = !(s1_valid && s1_posting ? bank_near : bank_full);
 
   // INTERVAL WRITE QUEUE
   // Writes still to be queued, less the drain cycle that each capsule's empty
@@ -233,7 +245,9 @@ module rca_ingress
     end
   end
 
-  assign queue_ok = 5'(queue_occupancy) + weight_count + 5'(s1_valid && s1_weight == 2'd2) < 5'(QUEUE_STALL_LEVEL);
+  assign queue_total = 5'(queue_occupancy) + weight_count;
+  assign queue_ok = s1_valid && s1_weight == 2'd2 ? queue_total < 5'(QUEUE_STALL_LEVEL - 1)
+                                                  : queue_total < 5'(QUEUE_STALL_LEVEL);
 
   // READY
   // The next hold is zero when no costly descriptor is accepted and the hold
