@@ -56,15 +56,10 @@ module rca_write_queue #(
 
   always_comb begin
     drain_addr = '0;
-    drain_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (head[i]) begin
         drain_addr = drain_addr | entry_addr[i];
-        drain_data = drain_data | entry_data[i];
       end
-    end
-    if (LATE_DATA && (pending & head) != '0) begin
-      drain_data = write_data;
     end
   end
 
@@ -116,6 +111,13 @@ module rca_write_queue #(
   assign write_place = written;
 
   if (LATE_DATA) begin : g_late
+    localparam int SLICES = 8;
+    localparam int SLICE_BITS = (DATA_BITS + SLICES - 1) / SLICES;
+
+    logic [DEPTH-1:0] head_moved;
+    logic             pending_stay;      // the head is pending in the next cycle
+    logic             pending_move;      // and if it drains now
+
     always_ff @(posedge clk) begin
       if (rst) begin
         pending <= '0;
@@ -123,8 +125,52 @@ module rca_write_queue #(
         pending <= written;
       end
     end
+
+    // The drain takes write_data while its entry is pending. That flag is
+    // registered for each slice of the word, from the entries that the write
+    // claims and the head of the next cycle, which keeps its fanout of a
+    // whole word off the path into the SRAM.
+    assign head_moved = {head[DEPTH-2:0], head[DEPTH-1]};
+    assign pending_stay = (written & head) != '0;
+    assign pending_move = (written & head_moved) != '0;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW = s * SLICE_BITS;
+      localparam int HIGH = (LOW + SLICE_BITS < DATA_BITS ? LOW + SLICE_BITS : DATA_BITS) - 1;
+
+      logic              head_pending;
+      logic [HIGH-LOW:0] stored;
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (rst) begin
+          head_pending <= 1'b0;
+        end else begin
+          head_pending <= drain_valid ? pending_move : pending_stay;
+        end
+      end
+
+      always_comb begin
+        stored = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (head[i]) begin
+            stored = stored | entry_data[i][HIGH:LOW];
+          end
+        end
+      end
+
+      assign drain_data[HIGH:LOW] = head_pending ? write_data[HIGH:LOW] : stored;
+    end
   end else begin : g_direct
     assign pending = written;
+
+    always_comb begin
+      drain_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (head[i]) begin
+          drain_data = drain_data | entry_data[i];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
