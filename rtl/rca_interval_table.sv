@@ -80,6 +80,11 @@ module rca_interval_table
     end
   end
 
+  // Whether a way is forwarded at all selects all 125 bits of its entry, so
+  // it is registered beside the select, once for each slice of the entry.
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = (INTERVAL_BITS + SLICES - 1) / SLICES;
+
   // WAYS
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     logic                     drain_here;
@@ -91,6 +96,7 @@ module rca_interval_table
     logic [127:0]             rdata;   // the entry fills 125 of 128 bits
     /* verilator lint_on UNUSEDSIGNAL */
     logic [INTERVAL_BITS-1:0] queued;
+    logic [INTERVAL_BITS-1:0] word;
 
     assign drain_here = drain_valid && drain_addr[1:0] == 2'(w);
     assign enable = sweep_valid || read_valid || drain_here;
@@ -117,7 +123,22 @@ module rca_interval_table
       end
     end
 
-    assign entry[w] = forward[w] != '0 ? interval_t'(queued) : interval_t'(rdata[INTERVAL_BITS-1:0]);
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW = s * SLICE_BITS;
+      localparam int HIGH = (LOW + SLICE_BITS < INTERVAL_BITS ? LOW + SLICE_BITS : INTERVAL_BITS) - 1;
+
+      logic forwarded;
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (read_valid) begin
+          forwarded <= forward_next[w] != '0;
+        end
+      end
+
+      assign word[HIGH:LOW] = forwarded ? queued[HIGH:LOW] : rdata[HIGH:LOW];
+    end
+
+    assign entry[w] = interval_t'(word);
   end
 
 endmodule
