@@ -126,10 +126,11 @@ module rca_write_queue #(
       end
     end
 
-    // The drain takes write_data while its entry is pending. That flag is
-    // registered for each slice of the word, from the entries that the write
-    // claims and the head of the next cycle, which keeps its fanout of a
-    // whole word off the path into the SRAM.
+    // The drain takes write_data while its entry is pending. Whether the
+    // head is pending is registered for each slice of the word, which keeps
+    // its fanout of a whole word off the path into the SRAM. Both heads that
+    // the next cycle can have are tried, and a registered drain flag picks
+    // one, so that the drain decision only reaches a flop.
     assign head_moved = {head[DEPTH-2:0], head[DEPTH-1]};
     assign pending_stay = (written & head) != '0;
     assign pending_move = (written & head_moved) != '0;
@@ -138,16 +139,25 @@ module rca_write_queue #(
       localparam int LOW = s * SLICE_BITS;
       localparam int HIGH = (LOW + SLICE_BITS < DATA_BITS ? LOW + SLICE_BITS : DATA_BITS) - 1;
 
+      logic              pending_if_stay;
+      logic              pending_if_move;
+      logic              moved;
       logic              head_pending;
       logic [HIGH-LOW:0] stored;
 
       (* keep *) always_ff @(posedge clk) begin
         if (rst) begin
-          head_pending <= 1'b0;
+          pending_if_stay <= 1'b0;
+          pending_if_move <= 1'b0;
+          moved <= 1'b0;
         end else begin
-          head_pending <= drain_valid ? pending_move : pending_stay;
+          pending_if_stay <= pending_stay;
+          pending_if_move <= pending_move;
+          moved <= drain_valid;
         end
       end
+
+      assign head_pending = moved ? pending_if_move : pending_if_stay;
 
       always_comb begin
         stored = '0;
