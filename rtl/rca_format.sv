@@ -17,6 +17,7 @@ module rca_format
 
   logic [31:0]         counter [COUNTERS];
   logic [31:0]         counter_next [COUNTERS];
+  logic                counter_rst;          // core reset, a cycle late
   logic [COUNTERS-1:0] event_flag;
   logic [1:0]          dropped;
   logic                data_class;
@@ -93,9 +94,16 @@ module rca_format
 
   // A CLEAR acts here, where the counters are updated, so that it clears the
   // counts of every descriptor accepted before it and of none after it.
+  // The counters take the core reset a cycle late from a register of their
+  // own, to keep the reset tree off their carry logic. No count is taken or
+  // read in the table sweep that follows every reset.
+  (* keep *) always_ff @(posedge clk) begin
+    counter_rst <= rst;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (rst || (s9.valid && s9.config_clear)) begin
+      if (counter_rst || (s9.valid && s9.config_clear)) begin
         counter[i] <= '0;
       end else if (event_flag[i] || (i == COUNT_RECORDS_DROPPED && dropped != '0)) begin
         counter[i] <= counter_next[i];

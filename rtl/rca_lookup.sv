@@ -146,18 +146,19 @@ module rca_lookup
   // STAGE 5 SELECT
   // Each byte's borrow picks the next byte's difference, and the sign of the
   // upper byte is the borrow of the low 24 bits. Both differences of a byte
-  // are compared with the length's byte first, and the borrows then pick the
-  // results, so that no compare waits for a borrow.
+  // are compared with the length's byte first, as trees rather than carry
+  // chains, and the borrows then pick the results, so that no compare waits
+  // for a borrow.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      low_less[w] = low[w][7:0] < length[w][7:0];
-      middle_less[w] = middle[w][7:0] < length[w][15:8];
+      low_less[w] = below(24'(low[w][7:0]), 24'(length[w][7:0]));
+      middle_less[w] = below(24'(middle[w][7:0]), 24'(length[w][15:8]));
       middle_equal[w] = middle[w][7:0] == length[w][15:8];
-      middle_below_less[w] = middle_below_low[w][7:0] < length[w][15:8];
+      middle_below_less[w] = below(24'(middle_below_low[w][7:0]), 24'(length[w][15:8]));
       middle_below_equal[w] = middle_below_low[w][7:0] == length[w][15:8];
-      upper_less[w] = upper[w][7:0] < length[w][23:16];
+      upper_less[w] = below(24'(upper[w][7:0]), 24'(length[w][23:16]));
       upper_equal[w] = upper[w][7:0] == length[w][23:16];
-      upper_below_less[w] = upper_below_low[w][7:0] < length[w][23:16];
+      upper_below_less[w] = below(24'(upper_below_low[w][7:0]), 24'(length[w][23:16]));
       upper_below_equal[w] = upper_below_low[w][7:0] == length[w][23:16];
 
       middle_borrow[w] = low[w][8] ? middle_below_low[w][8] : middle[w][8];

@@ -161,6 +161,34 @@ package rca_pkg;
 
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Unsigned a < b as a tree of pairwise steps, for compares that synthesis
+  // would otherwise map to a carry chain. Narrower operands are zero-extended.
+  function automatic logic below(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] less;
+    logic [23:0] equal;
+    logic [11:0] less_2;
+    logic [11:0] equal_2;
+    logic [5:0]  less_4;
+    logic [5:0]  equal_4;
+    logic [2:0]  less_8;
+    logic [2:0]  equal_8;
+    less = ~a & b;
+    equal = ~(a ^ b);
+    for (int i = 0; i < 12; i++) begin
+      less_2[i] = less[2*i+1] || (equal[2*i+1] && less[2*i]);
+      equal_2[i] = equal[2*i+1] && equal[2*i];
+    end
+    for (int i = 0; i < 6; i++) begin
+      less_4[i] = less_2[2*i+1] || (equal_2[2*i+1] && less_2[2*i]);
+      equal_4[i] = equal_2[2*i+1] && equal_2[2*i];
+    end
+    for (int i = 0; i < 3; i++) begin
+      less_8[i] = less_4[2*i+1] || (equal_4[2*i+1] && less_4[2*i]);
+      equal_8[i] = equal_4[2*i+1] && equal_4[2*i];
+    end
+    return less_8[2] || (equal_8[2] && (less_8[1] || (equal_8[1] && less_8[0])));
+  endfunction
+
   function automatic logic [7:0] key_set(input logic [31:0] key);
     return key[7:0] ^ key[15:8] ^ key[23:16] ^ key[31:24];
   endfunction

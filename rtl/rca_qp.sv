@@ -32,6 +32,8 @@ module rca_qp
   logic [23:0]       host_qpn [NUM_QP];
   logic [23:0]       target_qpn [NUM_QP];
   logic [2:0]        mtu_code;
+  logic              pair_rst;           // core reset, a cycle late
+  logic              sequence_rst;
 
   logic [23:0]       qpn;
   logic [NUM_QP-1:0] match_target;
@@ -104,9 +106,22 @@ module rca_qp
   assign config_pair_ok_2 = 32'(config_pair_2) < NUM_QP;
   assign readback_pair_2 = s2.desc[248:244];     // low bits of the readback index
 
+  // The pair registers and their sequence numbers take the core reset a
+  // cycle late, from registers of their own near them, to keep the reset
+  // tree off their write enables. Nothing reads them in the table sweep that
+  // follows every reset, and the descriptors that they could take in that
+  // cycle are cleared as well.
+  (* keep *) always_ff @(posedge clk) begin
+    pair_rst <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    sequence_rst <= rst;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_QP; i++) begin
-      if (rst) begin
+      if (pair_rst) begin
         pair_valid[i] <= 1'b0;
         host_qpn[i] <= '0;
         target_qpn[i] <= '0;
@@ -119,7 +134,7 @@ module rca_qp
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (pair_rst) begin
       mtu_code <= MTU_RESET;
     end else if (s2.valid && s2.config_global) begin
       mtu_code <= config_data_2[2:0];
@@ -205,8 +220,9 @@ module rca_qp
   logic              target_pending;
   logic [23:0]       host_psn_3;
   logic [23:0]       target_psn_3;
-  logic [23:0]       expected;
+  logic              psn_old;            // behind the expected PSN
   logic              behind;
+  logic              in_order;
   logic [23:0]       following;
   logic [23:0]       config_host_psn;
   logic [23:0]       config_target_psn;
@@ -254,10 +270,25 @@ module rca_qp
   assign host_psn_3 = host_pending ? psn_write_host_value : chosen_host_psn;
   assign target_psn_3 = target_pending ? psn_write_target_value : chosen_target_psn;
 
-  assign expected = host_side ? host_psn_3 : target_psn_3;
-
   // Sign of the 24-bit distance psn - expected, as a compare
-  assign behind = sequenced && (psn_3[23] ^ expected[23] ^ (psn_3[22:0] < expected[22:0]));
+  function automatic logic psn_behind(input logic [23:0] psn, input logic [23:0] expected_psn);
+    return psn[23] ^ expected_psn[23] ^ below(24'(psn[22:0]), 24'(expected_psn[22:0]));
+  endfunction
+
+  // The PSN is compared with each value that the expected PSN can take, and
+  // the side and the pending write then choose, so that no compare waits
+  // for the pair select.
+  always_comb begin
+    if (host_side) begin
+      psn_old = host_pending ? psn_behind(psn_3, psn_write_host_value) : psn_behind(psn_3, chosen_host_psn);
+      in_order = host_pending ? psn_3 == psn_write_host_value : psn_3 == chosen_host_psn;
+    end else begin
+      psn_old = target_pending ? psn_behind(psn_3, psn_write_target_value) : psn_behind(psn_3, chosen_target_psn);
+      in_order = target_pending ? psn_3 == psn_write_target_value : psn_3 == chosen_target_psn;
+    end
+  end
+
+  assign behind = sequenced && psn_old;
   assign following = psn_3 + s3.read_last_offset + 24'd1;
 
   // Configuration of a pair's sequence numbers
@@ -287,7 +318,7 @@ module rca_qp
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_QP; i++) begin
-      if (rst) begin
+      if (sequence_rst) begin
         host_psn[i] <= '0;
         target_psn[i] <= '0;
       end else if (psn_write_valid && psn_write_select[i]) begin
@@ -310,7 +341,7 @@ module rca_qp
     if (s3.valid) begin
       s4 <= s3;
       s4.behind <= behind;
-      s4.gap <= sequenced && !behind && psn_3 != expected;
+      s4.gap <= sequenced && !behind && !in_order;
       if (s3.kind_readback) begin
         s4.desc[115:0] <= '0;
         if (readback_pair) begin
@@ -415,6 +446,8 @@ module rca_qp
   logic                 at_last_5;
   logic                 gap_5;
 
+  logic                 decide_6;           // s6.valid again
+  logic                 read_6;
   logic [NUM_QP-1:0]    select_6;
   logic [23:0]          psn_following;
   logic [23:0]          request_psn;
@@ -547,14 +580,10 @@ module rca_qp
   // ahead of it: a read keeps its last PSN unwrapped (first plus count less
   // one, 25 bits), so its range is two magnitude compares and its end an
   // equality.
-  function automatic logic psn_behind(input logic [23:0] psn, input logic [23:0] expected_psn);
-    return psn[23] ^ expected_psn[23] ^ (psn[22:0] < expected_psn[22:0]);
-  endfunction
-
   function automatic logic psn_in_range(input logic [23:0] psn, input logic [23:0] first, input logic [24:0] last);
     logic up_to_last;
-    up_to_last = psn <= last[23:0];
-    return psn >= first ? last[24] || up_to_last : last[24] && up_to_last;
+    up_to_last = !below(last[23:0], psn);
+    return !below(psn, first) ? last[24] || up_to_last : last[24] && up_to_last;
   endfunction
 
   assign stored_behind = psn_behind(psn_5, stored_5.head_expected);
@@ -670,6 +699,16 @@ module rca_qp
   end
 
   // STAGE 6 CONTEXT
+  // The stage 6 valid is kept here too, once for the read and pool decisions
+  // and once for the table read, to keep the lookup's register off them.
+  (* keep *) always_ff @(posedge clk) begin
+    decide_6 <= !rst && valid_5;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    read_6 <= !rst && valid_5;
+  end
+
   assign select_6 = NUM_QP'(1) << s6.pair[QP_BITS-1:0];
   assign length_6 = 24'(desc_length(s6.desc));
   assign cid_6 = CID_BITS'(desc_cid(s6.desc));
@@ -758,12 +797,12 @@ module rca_qp
     end
   end
 
-  assign take_read = s6.valid && s6.cls_read_request && !s6.behind && !request_full;
+  assign take_read = decide_6 && s6.cls_read_request && !s6.behind && !request_full;
   assign take_first = take_read && current.read_count == '0;
   assign take_later = take_read && current.read_count != '0;
-  assign response_taken = s6.valid && s6.cls_read_response && response_accept;
+  assign response_taken = decide_6 && s6.cls_read_response && response_accept;
   assign pop_read = response_taken && response_closing;
-  assign clear_pair = s6.valid && clear_6;
+  assign clear_pair = decide_6 && clear_6;
 
   // Table read for every descriptor that may post. A read response reads
   // before it is known to close, to keep the bank port off the PSN compare.
@@ -797,6 +836,7 @@ module rca_qp
 
   for (genvar b = 0; b < BANKS; b++) begin : g_read_copy
     logic [3:0]           read_class;    // capsule, write last, write only, read response
+    logic [3:0]           read_class_low; // the same, for the low slot bits
     logic [SLOT_BITS-1:0] command_copy;
 
     (* keep *) always_ff @(posedge clk) begin
@@ -806,15 +846,25 @@ module rca_qp
       end
     end
 
-    assign table_read_copy[b] = ({SLOT_BITS{read_class[3]}} & command_copy)
-                                | ({SLOT_BITS{read_class[2]}} & current.message_slot)
-                                | ({SLOT_BITS{read_class[1]}} & s6.hit_slot)
-                                | ({SLOT_BITS{read_class[0]}} & current.head_slot);
+    (* keep *) always_ff @(posedge clk) begin
+      if (valid_5) begin
+        read_class_low <= read_class_5;
+      end
+    end
+
+    assign table_read_copy[b][9:5] = ({5{read_class[3]}} & command_copy[9:5])
+                                     | ({5{read_class[2]}} & current.message_slot[9:5])
+                                     | ({5{read_class[1]}} & s6.hit_slot[9:5])
+                                     | ({5{read_class[0]}} & current.head_slot[9:5]);
+    assign table_read_copy[b][4:0] = ({5{read_class_low[3]}} & command_copy[4:0])
+                                     | ({5{read_class_low[2]}} & current.message_slot[4:0])
+                                     | ({5{read_class_low[1]}} & s6.hit_slot[4:0])
+                                     | ({5{read_class_low[0]}} & current.head_slot[4:0]);
   end
 
   always_comb begin
     table_read_valid = 1'b0;
-    if (s6.valid && !s6.behind) begin
+    if (read_6 && !s6.behind) begin
       if (s6.cls_command || s6.cls_response) begin
         table_read_valid = 1'b1;
       end
