@@ -1333,6 +1333,145 @@ def outstanding_commands_one_pair(case, link):
     assert rise[m.UNINDEXED] == 0 and rise[m.READ_OVERFLOW] == 0
 
 
+# READ RESPONSE PSN CHECKS
+class ReadWindow:
+    """One outstanding read as the interface specification judges its responses: behind the next expected PSN,
+    inside the read's range, or outside it."""
+
+    def __init__(self, first, count):
+        self.first = first
+        self.count = count
+        self.expected = first
+        self.open = True
+
+    @property
+    def last(self):
+        return (self.first + self.count - 1) & m.MASK24
+
+    def judge(self, psn):
+        if m.psn_distance(psn, self.expected) >= m.HALF_PSN:
+            return "behind"
+        if m.psn_distance(psn, self.first) < self.count:
+            return "inside"
+        return "outside"
+
+    def take(self, psn, opcode):
+        if not self.open:
+            return "closed"
+        verdict = self.judge(psn)
+        if verdict == "inside":
+            self.expected = (psn + 1) & m.MASK24
+            closing = opcode in (m.READ_RESPONSE_LAST, m.READ_RESPONSE_ONLY)
+            if closing or m.psn_distance(psn, self.first) == self.count - 1:
+                self.open = False
+        return verdict
+
+
+def edge_probes(read):
+    """Both ends of the read's range, the next expected PSN, and the half of the PSN space that separates a response
+    ahead from a retransmission."""
+    expected = read.expected
+    values = (read.first - 1, read.first, read.last, read.last + 1, read.last + 2, expected - 1, expected + 1,
+              expected - 2, expected + m.HALF_PSN - 1, expected + m.HALF_PSN, expected + m.HALF_PSN + 1)
+    return [value & m.MASK24 for value in values]
+
+
+def refused(read, probes):
+    """The probes that leave the read as it is, apart from its retry count."""
+    return [psn for psn in probes if read.judge(psn) != "inside"]
+
+
+def respond(link, read, psn, opcode=m.READ_RESPONSE_MIDDLE, gap=0):
+    link.read_response(opcode, psn & m.MASK24, 64, gap=gap)
+    return read.take(psn & m.MASK24, opcode)
+
+
+def fresh_pair(case, link, target_psn):
+    """Moves the pair's target sequence to target_psn with a PAIR write, which also drops its reads, and gives it a
+    live command for its reads to bind to."""
+    link.target_psn = target_psn & m.MASK24
+    link.configure()
+    command = link.new_command(NVME_WRITE, m.MASK24)
+    link.capsule(command)
+    case.idle(VISIBILITY_CYCLES)
+    return command
+
+
+def open_read(link, command, count, first=None, **options):
+    """READ REQUEST for count responses, at first if given, which must be in order or ahead."""
+    if first is not None:
+        assert m.psn_distance(first, link.target_psn) < m.HALF_PSN
+        link.target_psn = first & m.MASK24
+    dma_length = min(count * link.case.mtu(), m.MASK32)
+    psn, count = link.read_request(command.address, command.key, dma_length, **options)
+    return ReadWindow(psn, count)
+
+
+def close_read(link, read, opcode=m.READ_RESPONSE_LAST, gap=0):
+    """Ends the read: a LAST at its next expected PSN, or a MIDDLE at its last PSN, which ends it as well."""
+    if opcode == m.READ_RESPONSE_MIDDLE and read.judge(read.last) == "behind":
+        # The last PSN of a read of more than 2^23 responses lies behind its first until a response moves past half.
+        respond(link, read, read.expected + m.HALF_PSN - 1, gap=gap)
+    psn = read.last if opcode == m.READ_RESPONSE_MIDDLE else read.expected
+    respond(link, read, psn, opcode, gap)
+    assert not read.open
+
+
+def read_ranges_across_zero(case, links):
+    """Reads whose PSN range runs from 2^24 - 1 through 0, with responses on both sides of the wrap, replays across
+    it and responses just past either end. Each read is checked right after its READ REQUEST, right after the pool
+    gives it to the pair, after an accepted response, back to back and from the pair's registers."""
+    assert case.model_state().reads_outstanding() == 0
+    ranges = ((0xFFFFFF, 2), (0xFFFFFE, 4), (0xFFFFF9, 8), (0xFFFFFC, 8), (0xFFFFC0, 0x80), (0xFFF000, 0x2000),
+              (0xFFF800, 0x1000), (0xC00000, 0x900000))
+    for number, (first, count) in enumerate(ranges):
+        link = links[number % len(links)]
+
+        # TAKEN INTO AN EMPTY LIST
+        command = fresh_pair(case, link, first)
+        read = open_read(link, command, count)
+        respond(link, read, read.last + 1)
+        for psn in refused(read, edge_probes(read)):
+            respond(link, read, psn)
+        respond(link, read, first)
+        respond(link, read, 0xFFFFFF)
+        respond(link, read, 0xFFFFFF)
+        respond(link, read, 0xFFFFFE, gap=2)
+        respond(link, read, read.last + 1, gap=1)
+        for psn in refused(read, edge_probes(read)):
+            respond(link, read, psn)
+        respond(link, read, 0)
+        if read.open:
+            respond(link, read, 0)
+            respond(link, read, 0xFFFFFF)
+            respond(link, read, read.last + 1, gap=2)
+            close_read(link, read, m.READ_RESPONSE_MIDDLE)
+
+        # GIVEN BY THE POOL
+        for closing in (m.READ_RESPONSE_LAST, m.READ_RESPONSE_MIDDLE):
+            link.target_psn = (first - 1) & m.MASK24
+            link.configure()
+            ahead = open_read(link, command, 1)
+            read = open_read(link, command, count)
+            close_read(link, ahead, m.READ_RESPONSE_ONLY)
+            if closing == m.READ_RESPONSE_MIDDLE:
+                close_read(link, read, closing)
+                continue
+            respond(link, read, read.last + 1)
+            respond(link, read, first - 1)
+            respond(link, read, 0)
+            respond(link, read, 0xFFFFFF)
+            respond(link, read, read.expected - 2, gap=2)
+            if read.open:
+                close_read(link, read, closing)
+
+        # THE SEQUENCE GOES ON PAST ZERO
+        read = open_read(link, command, 2)
+        respond(link, read, read.first - 1)
+        close_read(link, read, m.READ_RESPONSE_MIDDLE)
+        link.response(command.cid)
+
+
 # TESTS
 def workload_case():
     case = Case("workload", 101)
@@ -2010,6 +2149,13 @@ def recovery_case():
     bound_carries(case, links)
     read_pool_stale_entry(case, links)
     saturated_slot_posts(case, links[9])
+    case.readback_counters()
+    case.readback_pairs(range(m.NUM_QP))
+
+    # READ RESPONSE PSN CHECKS AT A PATH MTU OF 256 BYTES
+    case.config_global(0)
+    read_ranges_across_zero(case, links[4:12])
+    case.config_global(4)
     case.readback_counters()
     case.readback_pairs(range(m.NUM_QP))
     return case
