@@ -1367,6 +1367,42 @@ class ReadWindow:
         return verdict
 
 
+def bit_probes(reference):
+    """PSNs whose highest difference from reference lies at each bit in turn: that bit flipped alone, it and every
+    bit below it flipped, and the reference moved by that power of two either way."""
+    probes = []
+    for bit in range(24):
+        for psn in (reference ^ 1 << bit, reference ^ (2 << bit) - 1, reference + (1 << bit), reference - (1 << bit)):
+            psn &= m.MASK24
+            if psn != reference and psn not in probes:
+                probes.append(psn)
+    return probes
+
+
+def mixed_probes(reference):
+    """PSNs that differ from reference in both halves of one node of a pairwise compare tree, above it in one
+    direction and below it in the other, with every other bit equal, for each node of the 24-bit tree."""
+    halves = []
+    for size in (2, 4, 8):
+        for low in range(0, 24, size):
+            halves.append((range(low + size // 2, low + size), range(low, low + size // 2)))
+    halves += [(range(16, 24), range(0, 16)), (range(8, 16), range(0, 8))]
+    probes = []
+    for upper, lower in halves:
+        for rising in (0, 1):
+            upper_bits = [bit for bit in upper if (reference >> bit & 1) != rising]
+            lower_bits = [bit for bit in lower if (reference >> bit & 1) == rising]
+            if upper_bits and lower_bits:
+                psn = reference ^ 1 << max(upper_bits) ^ 1 << max(lower_bits)
+                if psn not in probes:
+                    probes.append(psn)
+    return probes
+
+
+def compare_probes(reference):
+    return bit_probes(reference) + [psn for psn in mixed_probes(reference) if psn not in bit_probes(reference)]
+
+
 def edge_probes(read):
     """Both ends of the read's range, the next expected PSN, and the half of the PSN space that separates a response
     ahead from a retransmission."""
@@ -1469,6 +1505,96 @@ def read_ranges_across_zero(case, links):
         read = open_read(link, command, 2)
         respond(link, read, read.first - 1)
         close_read(link, read, m.READ_RESPONSE_MIDDLE)
+        link.response(command.cid)
+
+
+def read_responses_far_from_expected(case, links):
+    """Responses far from the next expected PSN and just either side of the read's ends, whose highest difference
+    from the expected, first and last PSN lies at each bit in turn, on every path by which the check finds the read:
+    from the pair's registers, back to back, after an accepted response, right after the READ REQUEST and right after
+    the pool gives the read. Reads of more than 2^23 responses let a response lie below the first PSN without being
+    a retransmission."""
+    assert case.model_state().reads_outstanding() == 0
+    patterns = (0x555555, 0xAAAAAA, 0x333333, 0xCCCCCC, 0x0F0F0F, 0xF0F0F0)
+
+    # FROM THE PAIR'S REGISTERS AND BACK TO BACK
+    for number, pattern in enumerate(patterns):
+        link = links[number % len(links)]
+        command = fresh_pair(case, link, pattern)
+        for spaced in (False, True):
+            read = open_read(link, command, 4, first=pattern ^ (m.HALF_PSN if spaced else 0))
+            probes = compare_probes(read.first) + compare_probes(read.last) + edge_probes(read)
+            for order, psn in enumerate(dict.fromkeys(refused(read, probes))):
+                respond(link, read, psn, gap=1 + order % 2 if spaced else 0)
+            close_read(link, read, m.READ_RESPONSE_MIDDLE)
+        link.response(command.cid)
+
+    # AFTER AN ACCEPTED RESPONSE
+    for number, pattern in enumerate(patterns[:2]):
+        link = links[number % len(links)]
+        command = fresh_pair(case, link, pattern)
+        read = open_read(link, command, 512)
+        for index in range(len(compare_probes(pattern))):
+            respond(link, read, read.expected)
+            probes = compare_probes(read.expected)
+            if index < len(probes) and read.judge(probes[index]) != "inside":
+                respond(link, read, probes[index])
+        close_read(link, read)
+        link.response(command.cid)
+
+    # RIGHT AFTER THE READ REQUEST, AND RIGHT AFTER THE POOL GIVES THE READ
+    # Each read is probed once, at the same offset from its first PSN as the probe from the pattern. The reads start
+    # on the pattern and on the pattern with bit 23 flipped by turns, so that each is in order or ahead.
+    for number, pattern in enumerate(patterns[:2]):
+        link = links[number % len(links)]
+        command = fresh_pair(case, link, pattern)
+        for count in (4, m.HALF_PSN - 2):
+            sample = ReadWindow(pattern, count)
+            if count == 4:
+                probes = compare_probes(sample.first) + compare_probes(sample.last) + edge_probes(sample)
+            else:
+                probes = [psn for psn in compare_probes(sample.first) if sample.judge(psn) == "inside"]
+            for promoted in (False, True):
+                for psn in dict.fromkeys(probes):
+                    if promoted:
+                        ahead = open_read(link, command, 1)
+                    first = pattern
+                    if m.psn_distance(first, link.target_psn) >= m.HALF_PSN:
+                        first ^= m.HALF_PSN
+                    read = open_read(link, command, count, first=first)
+                    if promoted:
+                        close_read(link, ahead, m.READ_RESPONSE_ONLY)
+                    respond(link, read, read.first + m.psn_distance(psn, pattern))
+                    if read.open:
+                        close_read(link, read)
+        link.response(command.cid)
+
+    # BELOW THE FIRST PSN OF A READ OF MORE THAN 2^23 RESPONSES
+    for number, first in enumerate((0x3FFFFF, 0x555555, 0x2AAAAA)):
+        link = links[number % len(links)]
+        command = fresh_pair(case, link, first)
+        read = open_read(link, command, m.HALF_PSN + 0x100)
+        for psn in refused(read, compare_probes(read.first)):
+            respond(link, read, psn)
+        respond(link, read, first + m.HALF_PSN - 1)
+        below = [psn for psn in compare_probes(first) if psn < first and read.judge(psn) == "outside"]
+        for psn in below:
+            respond(link, read, psn)
+        for order, psn in enumerate(below):
+            respond(link, read, psn, gap=1 + order % 2)
+        for psn in below:
+            respond(link, read, read.expected)
+            respond(link, read, psn)
+
+        # ABOVE AND BELOW THE LAST PSN
+        for psn in refused(read, compare_probes(read.last)):
+            respond(link, read, psn)
+        for psn in sorted(psn for psn in compare_probes(read.last) if read.judge(psn) == "inside"):
+            if read.open and read.judge(psn) == "inside":
+                respond(link, read, psn)
+                respond(link, read, psn, gap=2)
+        if read.open:
+            close_read(link, read, m.READ_RESPONSE_MIDDLE)
         link.response(command.cid)
 
 
@@ -2155,6 +2281,7 @@ def recovery_case():
     # READ RESPONSE PSN CHECKS AT A PATH MTU OF 256 BYTES
     case.config_global(0)
     read_ranges_across_zero(case, links[4:12])
+    read_responses_far_from_expected(case, links[4:12])
     case.config_global(4)
     case.readback_counters()
     case.readback_pairs(range(m.NUM_QP))
