@@ -1598,6 +1598,59 @@ def read_responses_far_from_expected(case, links):
         link.response(command.cid)
 
 
+def read_pool_last_bits(case, links):
+    """Four pairs at 16 reads fill the read pool, each read's last PSN differing from the one before it in bit 14
+    and in higher bits, and one read of each pair running through zero. Every other read is probed just past its end
+    right after the pool gives it to its pair and then ended by a MIDDLE at its last PSN, and the rest are ended by
+    that MIDDLE at once, so that a wrong bit of a pool entry's last PSN moves the end of the read. The second round
+    gives every entry bit 14 the other way."""
+    rng = case.rng
+    group = links[:4]
+    assert case.model_state().reads_outstanding() == 0
+    for round_number in range(2):
+        commands = {link.index: fresh_pair(case, link, rng.randrange(1 << 24)) for link in group}
+        reads = {link.index: [] for link in group}
+
+        # Steps before the crossing read share out the distance to it, once more round the space if the distance is
+        # short, so that no step reaches 2^23.
+        distance = {}
+        for link in group:
+            distance[link.index] = m.psn_distance(-1 - link.index, link.target_psn)
+            if distance[link.index] < m.HALF_PSN:
+                distance[link.index] += 1 << 24
+
+        for number in range(m.READS_PER_PAIR):
+            for link in group:
+                count = (1, 2, 3, 5)[(number + link.index) % 4]
+                crossing = 7 + link.index
+                if number == crossing:
+                    count = 3 + link.index
+                    first = (-1 - link.index) & m.MASK24
+                else:
+                    share = distance[link.index] // (crossing - number + 1) if number < crossing else 1 << 21
+                    step = rng.randrange(share - share // 8, share + share // 8)
+                    last = link.target_psn + count - 1 + step
+                    if (last >> 14 & 1) != (number + link.index + round_number) % 2:
+                        last += 0x4000
+                    first = (last - count + 1) & m.MASK24
+                    distance[link.index] -= last + 1 - link.target_psn
+                reads[link.index].append(open_read(link, commands[link.index], count, first=first))
+
+        for link in (group if round_number == 0 else group[::-1]):
+            pending = reads[link.index]
+            close_read(link, pending[0])
+            for number, read in enumerate(pending[1:]):
+                if number % 2:
+                    close_read(link, read, m.READ_RESPONSE_MIDDLE)
+                    continue
+                respond(link, read, read.last + 1)
+                respond(link, read, read.last + (1 << 13 if read.last >> 14 & 1 else 1 << 14))
+                respond(link, read, read.first - 1, gap=2)
+                close_read(link, read, m.READ_RESPONSE_MIDDLE)
+        for link in group:
+            link.response(commands[link.index].cid)
+
+
 # TESTS
 def workload_case():
     case = Case("workload", 101)
@@ -2282,6 +2335,7 @@ def recovery_case():
     case.config_global(0)
     read_ranges_across_zero(case, links[4:12])
     read_responses_far_from_expected(case, links[4:12])
+    read_pool_last_bits(case, links)
     case.config_global(4)
     case.readback_counters()
     case.readback_pairs(range(m.NUM_QP))
