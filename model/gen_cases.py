@@ -1333,6 +1333,324 @@ def outstanding_commands_one_pair(case, link):
     assert rise[m.UNINDEXED] == 0 and rise[m.READ_OVERFLOW] == 0
 
 
+# READ RESPONSE PSN CHECKS
+class ReadWindow:
+    """One outstanding read as the interface specification judges its responses: behind the next expected PSN,
+    inside the read's range, or outside it."""
+
+    def __init__(self, first, count):
+        self.first = first
+        self.count = count
+        self.expected = first
+        self.open = True
+
+    @property
+    def last(self):
+        return (self.first + self.count - 1) & m.MASK24
+
+    def judge(self, psn):
+        if m.psn_distance(psn, self.expected) >= m.HALF_PSN:
+            return "behind"
+        if m.psn_distance(psn, self.first) < self.count:
+            return "inside"
+        return "outside"
+
+    def take(self, psn, opcode):
+        if not self.open:
+            return "closed"
+        verdict = self.judge(psn)
+        if verdict == "inside":
+            self.expected = (psn + 1) & m.MASK24
+            closing = opcode in (m.READ_RESPONSE_LAST, m.READ_RESPONSE_ONLY)
+            if closing or m.psn_distance(psn, self.first) == self.count - 1:
+                self.open = False
+        return verdict
+
+
+def bit_probes(reference):
+    """PSNs whose highest difference from reference lies at each bit in turn: that bit flipped alone, it and every
+    bit below it flipped, and the reference moved by that power of two either way."""
+    probes = []
+    for bit in range(24):
+        for psn in (reference ^ 1 << bit, reference ^ (2 << bit) - 1, reference + (1 << bit), reference - (1 << bit)):
+            psn &= m.MASK24
+            if psn != reference and psn not in probes:
+                probes.append(psn)
+    return probes
+
+
+def mixed_probes(reference):
+    """PSNs that differ from reference in both halves of one node of a pairwise compare tree, above it in one
+    direction and below it in the other, with every other bit equal, for each node of the 24-bit tree."""
+    halves = []
+    for size in (2, 4, 8):
+        for low in range(0, 24, size):
+            halves.append((range(low + size // 2, low + size), range(low, low + size // 2)))
+    halves += [(range(16, 24), range(0, 16)), (range(8, 16), range(0, 8))]
+    probes = []
+    for upper, lower in halves:
+        for rising in (0, 1):
+            upper_bits = [bit for bit in upper if (reference >> bit & 1) != rising]
+            lower_bits = [bit for bit in lower if (reference >> bit & 1) == rising]
+            if upper_bits and lower_bits:
+                psn = reference ^ 1 << max(upper_bits) ^ 1 << max(lower_bits)
+                if psn not in probes:
+                    probes.append(psn)
+    return probes
+
+
+def compare_probes(reference):
+    return bit_probes(reference) + [psn for psn in mixed_probes(reference) if psn not in bit_probes(reference)]
+
+
+def edge_probes(read):
+    """Both ends of the read's range, the next expected PSN, and the half of the PSN space that separates a response
+    ahead from a retransmission."""
+    expected = read.expected
+    values = (read.first - 1, read.first, read.last, read.last + 1, read.last + 2, expected - 1, expected + 1,
+              expected - 2, expected + m.HALF_PSN - 1, expected + m.HALF_PSN, expected + m.HALF_PSN + 1)
+    return [value & m.MASK24 for value in values]
+
+
+def refused(read, probes):
+    """The probes that leave the read as it is, apart from its retry count."""
+    return [psn for psn in probes if read.judge(psn) != "inside"]
+
+
+def respond(link, read, psn, opcode=m.READ_RESPONSE_MIDDLE, gap=0):
+    link.read_response(opcode, psn & m.MASK24, 64, gap=gap)
+    return read.take(psn & m.MASK24, opcode)
+
+
+def fresh_pair(case, link, target_psn):
+    """Moves the pair's target sequence to target_psn with a PAIR write, which also drops its reads, and gives it a
+    live command for its reads to bind to."""
+    link.target_psn = target_psn & m.MASK24
+    link.configure()
+    command = link.new_command(NVME_WRITE, m.MASK24)
+    link.capsule(command)
+    case.idle(VISIBILITY_CYCLES)
+    return command
+
+
+def open_read(link, command, count, first=None, **options):
+    """READ REQUEST for count responses, at first if given, which must be in order or ahead."""
+    if first is not None:
+        assert m.psn_distance(first, link.target_psn) < m.HALF_PSN
+        link.target_psn = first & m.MASK24
+    dma_length = min(count * link.case.mtu(), m.MASK32)
+    psn, count = link.read_request(command.address, command.key, dma_length, **options)
+    return ReadWindow(psn, count)
+
+
+def close_read(link, read, opcode=m.READ_RESPONSE_LAST, gap=0):
+    """Ends the read: a LAST at its next expected PSN, or a MIDDLE at its last PSN, which ends it as well."""
+    if opcode == m.READ_RESPONSE_MIDDLE and read.judge(read.last) == "behind":
+        # The last PSN of a read of more than 2^23 responses lies behind its first until a response moves past half.
+        respond(link, read, read.expected + m.HALF_PSN - 1, gap=gap)
+    psn = read.last if opcode == m.READ_RESPONSE_MIDDLE else read.expected
+    respond(link, read, psn, opcode, gap)
+    assert not read.open
+
+
+def read_ranges_across_zero(case, links):
+    """Reads whose PSN range runs from 2^24 - 1 through 0, with responses on both sides of the wrap, replays across
+    it and responses just past either end. Each read is checked right after its READ REQUEST, right after the pool
+    gives it to the pair, after an accepted response, back to back and from the pair's registers."""
+    assert case.model_state().reads_outstanding() == 0
+    ranges = ((0xFFFFFF, 2), (0xFFFFFE, 4), (0xFFFFF9, 8), (0xFFFFFC, 8), (0xFFFFC0, 0x80), (0xFFF000, 0x2000),
+              (0xFFF800, 0x1000), (0xC00000, 0x900000))
+    for number, (first, count) in enumerate(ranges):
+        link = links[number % len(links)]
+
+        # TAKEN INTO AN EMPTY LIST
+        command = fresh_pair(case, link, first)
+        read = open_read(link, command, count)
+        respond(link, read, read.last + 1)
+        for psn in refused(read, edge_probes(read)):
+            respond(link, read, psn)
+        respond(link, read, first)
+        respond(link, read, 0xFFFFFF)
+        respond(link, read, 0xFFFFFF)
+        respond(link, read, 0xFFFFFE, gap=2)
+        respond(link, read, read.last + 1, gap=1)
+        for psn in refused(read, edge_probes(read)):
+            respond(link, read, psn)
+        respond(link, read, 0)
+        if read.open:
+            respond(link, read, 0)
+            respond(link, read, 0xFFFFFF)
+            respond(link, read, read.last + 1, gap=2)
+            close_read(link, read, m.READ_RESPONSE_MIDDLE)
+
+        # GIVEN BY THE POOL
+        for closing in (m.READ_RESPONSE_LAST, m.READ_RESPONSE_MIDDLE):
+            link.target_psn = (first - 1) & m.MASK24
+            link.configure()
+            ahead = open_read(link, command, 1)
+            read = open_read(link, command, count)
+            close_read(link, ahead, m.READ_RESPONSE_ONLY)
+            if closing == m.READ_RESPONSE_MIDDLE:
+                close_read(link, read, closing)
+                continue
+            respond(link, read, read.last + 1)
+            respond(link, read, first - 1)
+            respond(link, read, 0)
+            respond(link, read, 0xFFFFFF)
+            respond(link, read, read.expected - 2, gap=2)
+            if read.open:
+                close_read(link, read, closing)
+
+        # THE SEQUENCE GOES ON PAST ZERO
+        read = open_read(link, command, 2)
+        respond(link, read, read.first - 1)
+        close_read(link, read, m.READ_RESPONSE_MIDDLE)
+        link.response(command.cid)
+
+
+def read_responses_far_from_expected(case, links):
+    """Responses far from the next expected PSN and just either side of the read's ends, whose highest difference
+    from the expected, first and last PSN lies at each bit in turn, on every path by which the check finds the read:
+    from the pair's registers, back to back, after an accepted response, right after the READ REQUEST and right after
+    the pool gives the read. Reads of more than 2^23 responses let a response lie below the first PSN without being
+    a retransmission."""
+    assert case.model_state().reads_outstanding() == 0
+    patterns = (0x555555, 0xAAAAAA, 0x333333, 0xCCCCCC, 0x0F0F0F, 0xF0F0F0)
+
+    # FROM THE PAIR'S REGISTERS AND BACK TO BACK
+    for number, pattern in enumerate(patterns):
+        link = links[number % len(links)]
+        command = fresh_pair(case, link, pattern)
+        for spaced in (False, True):
+            read = open_read(link, command, 4, first=pattern ^ (m.HALF_PSN if spaced else 0))
+            probes = compare_probes(read.first) + compare_probes(read.last) + edge_probes(read)
+            for order, psn in enumerate(dict.fromkeys(refused(read, probes))):
+                respond(link, read, psn, gap=1 + order % 2 if spaced else 0)
+            close_read(link, read, m.READ_RESPONSE_MIDDLE)
+        link.response(command.cid)
+
+    # AFTER AN ACCEPTED RESPONSE
+    for number, pattern in enumerate(patterns[:2]):
+        link = links[number % len(links)]
+        command = fresh_pair(case, link, pattern)
+        read = open_read(link, command, 512)
+        for index in range(len(compare_probes(pattern))):
+            respond(link, read, read.expected)
+            probes = compare_probes(read.expected)
+            if index < len(probes) and read.judge(probes[index]) != "inside":
+                respond(link, read, probes[index])
+        close_read(link, read)
+        link.response(command.cid)
+
+    # RIGHT AFTER THE READ REQUEST, AND RIGHT AFTER THE POOL GIVES THE READ
+    # Each read is probed once, at the same offset from its first PSN as the probe from the pattern. The reads start
+    # on the pattern and on the pattern with bit 23 flipped by turns, so that each is in order or ahead.
+    for number, pattern in enumerate(patterns[:2]):
+        link = links[number % len(links)]
+        command = fresh_pair(case, link, pattern)
+        for count in (4, m.HALF_PSN - 2):
+            sample = ReadWindow(pattern, count)
+            if count == 4:
+                probes = compare_probes(sample.first) + compare_probes(sample.last) + edge_probes(sample)
+            else:
+                probes = [psn for psn in compare_probes(sample.first) if sample.judge(psn) == "inside"]
+            for promoted in (False, True):
+                for psn in dict.fromkeys(probes):
+                    if promoted:
+                        ahead = open_read(link, command, 1)
+                    first = pattern
+                    if m.psn_distance(first, link.target_psn) >= m.HALF_PSN:
+                        first ^= m.HALF_PSN
+                    read = open_read(link, command, count, first=first)
+                    if promoted:
+                        close_read(link, ahead, m.READ_RESPONSE_ONLY)
+                    respond(link, read, read.first + m.psn_distance(psn, pattern))
+                    if read.open:
+                        close_read(link, read)
+        link.response(command.cid)
+
+    # BELOW THE FIRST PSN OF A READ OF MORE THAN 2^23 RESPONSES
+    for number, first in enumerate((0x3FFFFF, 0x555555, 0x2AAAAA)):
+        link = links[number % len(links)]
+        command = fresh_pair(case, link, first)
+        read = open_read(link, command, m.HALF_PSN + 0x100)
+        for psn in refused(read, compare_probes(read.first)):
+            respond(link, read, psn)
+        respond(link, read, first + m.HALF_PSN - 1)
+        below = [psn for psn in compare_probes(first) if psn < first and read.judge(psn) == "outside"]
+        for psn in below:
+            respond(link, read, psn)
+        for order, psn in enumerate(below):
+            respond(link, read, psn, gap=1 + order % 2)
+        for psn in below:
+            respond(link, read, read.expected)
+            respond(link, read, psn)
+
+        # ABOVE AND BELOW THE LAST PSN
+        for psn in refused(read, compare_probes(read.last)):
+            respond(link, read, psn)
+        for psn in sorted(psn for psn in compare_probes(read.last) if read.judge(psn) == "inside"):
+            if read.open and read.judge(psn) == "inside":
+                respond(link, read, psn)
+                respond(link, read, psn, gap=2)
+        if read.open:
+            close_read(link, read, m.READ_RESPONSE_MIDDLE)
+        link.response(command.cid)
+
+
+def read_pool_last_bits(case, links):
+    """Four pairs at 16 reads fill the read pool, each read's last PSN differing from the one before it in bit 14
+    and in higher bits, and one read of each pair running through zero. Every other read is probed just past its end
+    right after the pool gives it to its pair and then ended by a MIDDLE at its last PSN, and the rest are ended by
+    that MIDDLE at once, so that a wrong bit of a pool entry's last PSN moves the end of the read. The second round
+    gives every entry bit 14 the other way."""
+    rng = case.rng
+    group = links[:4]
+    assert case.model_state().reads_outstanding() == 0
+    for round_number in range(2):
+        commands = {link.index: fresh_pair(case, link, rng.randrange(1 << 24)) for link in group}
+        reads = {link.index: [] for link in group}
+
+        # Steps before the crossing read share out the distance to it, once more round the space if the distance is
+        # short, so that no step reaches 2^23.
+        distance = {}
+        for link in group:
+            distance[link.index] = m.psn_distance(-1 - link.index, link.target_psn)
+            if distance[link.index] < m.HALF_PSN:
+                distance[link.index] += 1 << 24
+
+        for number in range(m.READS_PER_PAIR):
+            for link in group:
+                count = (1, 2, 3, 5)[(number + link.index) % 4]
+                crossing = 7 + link.index
+                if number == crossing:
+                    count = 3 + link.index
+                    first = (-1 - link.index) & m.MASK24
+                else:
+                    share = distance[link.index] // (crossing - number + 1) if number < crossing else 1 << 21
+                    step = rng.randrange(share - share // 8, share + share // 8)
+                    last = link.target_psn + count - 1 + step
+                    if (last >> 14 & 1) != (number + link.index + round_number) % 2:
+                        last += 0x4000
+                    first = (last - count + 1) & m.MASK24
+                    distance[link.index] -= last + 1 - link.target_psn
+                reads[link.index].append(open_read(link, commands[link.index], count, first=first))
+
+        for link in (group if round_number == 0 else group[::-1]):
+            pending = reads[link.index]
+            close_read(link, pending[0])
+            for number, read in enumerate(pending[1:]):
+                if number % 2:
+                    close_read(link, read, m.READ_RESPONSE_MIDDLE)
+                    continue
+                respond(link, read, read.last + 1)
+                respond(link, read, read.last + (1 << 13 if read.last >> 14 & 1 else 1 << 14))
+                respond(link, read, read.first - 1, gap=2)
+                close_read(link, read, m.READ_RESPONSE_MIDDLE)
+        for link in group:
+            link.response(commands[link.index].cid)
+
+
 # TESTS
 def workload_case():
     case = Case("workload", 101)
@@ -2010,6 +2328,15 @@ def recovery_case():
     bound_carries(case, links)
     read_pool_stale_entry(case, links)
     saturated_slot_posts(case, links[9])
+    case.readback_counters()
+    case.readback_pairs(range(m.NUM_QP))
+
+    # READ RESPONSE PSN CHECKS AT A PATH MTU OF 256 BYTES
+    case.config_global(0)
+    read_ranges_across_zero(case, links[4:12])
+    read_responses_far_from_expected(case, links[4:12])
+    read_pool_last_bits(case, links)
+    case.config_global(4)
     case.readback_counters()
     case.readback_pairs(range(m.NUM_QP))
     return case

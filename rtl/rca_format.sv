@@ -17,6 +17,7 @@ module rca_format
 
   logic [31:0]         counter [COUNTERS];
   logic [31:0]         counter_next [COUNTERS];
+  logic                counter_rst;          // core reset, a cycle late
   logic [COUNTERS-1:0] event_flag;
   logic [1:0]          dropped;
   logic                data_class;
@@ -67,22 +68,42 @@ module rca_format
 
   // COUNTERS
   // An event counter is loaded only with its event, so it adds a constant 1
-  // and the event stays off the carry chain.
+  // and the event stays off the carry chain. The increment is cut into bytes:
+  // a byte steps when every byte below it is all ones, which is known from
+  // the register alone, so no carry runs through more than one byte.
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [31:0] result;
+    logic        carry;
+    carry = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      result[8*k +: 8] = carry ? value[8*k +: 8] + 8'd1 : value[8*k +: 8];
+      carry = carry && value[8*k +: 8] == 8'hFF;
+    end
+    return result;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (i == COUNT_RECORDS_DROPPED) begin
         counter_next[i] = counter[i] + 32'(dropped);
       end else begin
-        counter_next[i] = counter[i] + 32'd1;
+        counter_next[i] = increment(counter[i]);
       end
     end
   end
 
   // A CLEAR acts here, where the counters are updated, so that it clears the
   // counts of every descriptor accepted before it and of none after it.
+  // The counters take the core reset a cycle late from a register of their
+  // own, to keep the reset tree off their carry logic. No count is taken or
+  // read in the table sweep that follows every reset.
+  (* keep *) always_ff @(posedge clk) begin
+    counter_rst <= rst;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (rst || (s9.valid && s9.config_clear)) begin
+      if (counter_rst || (s9.valid && s9.config_clear)) begin
         counter[i] <= '0;
       end else if (event_flag[i] || (i == COUNT_RECORDS_DROPPED && dropped != '0)) begin
         counter[i] <= counter_next[i];
