@@ -126,6 +126,7 @@ the command table. After reset every pair is invalid and the path MTU code is 4.
 
 A configuration write applies when it reaches stage 2, and the block accepts no descriptor in the 11 cycles after it, so
 every descriptor accepted before the write is judged with the old configuration and every later one with the new.
+The sequence numbers of a PAIR write land one cycle after the rest of the pair's registers, inside those 11 cycles.
 
 Readback request
 ~~~~~~~~~~~~~~~~

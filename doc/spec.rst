@@ -169,6 +169,11 @@ RTL freeze
 The RTL is frozen at commit 22b0708, the RTL of run ``final-1``. From there on an RTL change needs a reason from a report,
 a review or a failing test, named in its commit and in runs/.
 
+The fourth timing round (commits 8454270 to 1b2d923) changed the RTL after the freeze, each change against a placed path
+of FULL that runs/place-4.rst names. It added no area that moves the outline (53.8% of the L placed, the same as at
+freeze). Runs ``final-2`` and ``final-3`` take the frozen RTL of 22b0708, and the fourth round has been taken through
+placement only.
+
 Floorplan
 ---------
 
