@@ -9,8 +9,10 @@ modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 
 ![Run final-1 routed: interval table along the north edge, command table in the south-east, record FIFO near the south edge, the notch empty](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 22b0708 (doc/spec.rst, RTL freeze), and run
-`final-1` takes that RTL through placement, the clock tree and its repair, and routing to GDS. It passes its bench, coverage and
+The design is **not signed off**. The RTL was frozen at commit 22b0708 (doc/spec.rst, RTL freeze), and run
+`final-1` takes that RTL through placement, the clock tree and its repair, and routing to GDS. A fourth timing round
+changed the RTL after the freeze against placed FULL paths (runs/place-4.rst) and has been taken through placement
+only. It passes its bench, coverage and
 mutant checks, HALF and SHIFT meet setup after the tree, and the clock trees meet their limits on placement estimates.
 FULL misses setup by 85 ps at global route, and hold after the tree was not repaired. The routed design has no router
 violations. The full sign-off run on it (`signoff-1`, runs/signoff-1.rst) gives a figure for every check in all three
@@ -25,10 +27,10 @@ crossings, slack, clocks and electrical are open. Every miss stands in `signoff/
 | Handshake to FIFO write | <= 14 core cycles | 11 cycles by construction, held by an RTL assertion | bench, 6c870cd |
 | Handshake to record at the ports | 14 core + 6 trc_clk cycles (19.4 ns in FULL) | 14.39 ns (workload), 19.07 ns worst run | bench, 6c870cd |
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off coverage, 6c870cd |
-| Mutants caught, all and control | >= 85% and 70% | 26 of 30, 19 of 20 | sign-off mutants, 6c870cd |
-| Cells | about 50,000 planned, 100,000 ceiling | 70,542 after synthesis (16 pairs) | sign-off size, 6c870cd |
-| FULL setup slack at SS, placed | >= -43 ps | -374.3 ps (miss) | final-1 placement, 22b0708 |
-| HALF setup slack at SS, placed | >= -64 ps | +39.5 ps | final-1 placement, 22b0708 |
+| Mutants caught, all and control | >= 85% and 70% | 28 of 30, 19 of 20 | sign-off mutants, d76ae8d |
+| Cells | about 50,000 planned, 100,000 ceiling | 70,364 after synthesis (16 pairs); 70,542 on the frozen RTL | rtl-timing-b2, 1b2d923; signoff-1 |
+| FULL setup slack at SS, placed | >= -43 ps | -350.7 ps, 1,278 endpoints (miss); -374.3 ps on the frozen RTL | rtl-timing-b2, 1b2d923; final-1, 22b0708 |
+| HALF setup slack at SS, placed | >= -64 ps | +63.2 ps; +39.5 ps on the frozen RTL | rtl-timing-b2, 1b2d923; final-1, 22b0708 |
 | FULL / HALF / SHIFT setup at SS after the tree and its repair | >= 0 | -62.7 ps (797 endpoints, miss) / +206.9 ps / +628.6 ps | final-1 tree, 22b0708 |
 | Utilization of the L | 53% | 53.8% (S = 259.2 um) | final-1 placement, 22b0708 |
 | Core insertion from the PLL pins, FULL and HALF | <= 380 ps | 305.1 to 366.3 ps, 303.7 to 364.9 ps | final-1 tree, `make clockcheck`, 22b0708 |
