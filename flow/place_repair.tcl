@@ -25,6 +25,15 @@ foreach {port cell name} $port_buffers {
 }
 puts "port buffers: [expr {[llength $port_buffers] / 3}] inserted"
 
+# The scan outputs take the last flop of their chain, which also drives its
+# own logic, so each gets a buffer of its own in front of the port.
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set port [get_ports "scan_out\[$chain\]"]
+  set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $port -buffer_name scan_out_buffer_$chain \
+    -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+}
+
 # ELECTRICAL REPAIR
 # scan_en and the wide enables are buffered on the global placement, so that
 # the database that CI holds to the utilization target carries the buffers.
