@@ -16,4 +16,9 @@ ci-place-2    6837154 detailed place -556 (pll_a)   -618             +11.5      
 route-base-1  abddf72 detailed route -155.6         -197.5           -130 (FF)  0 (GRT)        39,530     53.4% placed      First routing of the block
 rtl-timing-f3 ac99ef4 detailed place -362.5 (FULL)  -361.7           n/a        n/a            n/a        71,064 cells      Placement after the third timing round
 final-1       22b0708 GDS            -85.4 (GRT)    -48.9 (GRT)      -58.5 (FF) 0 (GRT)        0 (router) 57.0% routed      Full pass on the frozen RTL
+signoff-1     3036d67 sign-off       -93.0 (SS)     -33.95           -73.0      n/a            0 (deck)   final-1's         First full sign-off run
+rtl-timing-b2 1b2d923 detailed place -350.7 (FULL)  -161.8           n/a        n/a            n/a        70,364 cells      Placement after the fourth timing round
+eco-1         88dbb0d ECO, unrouted  -93.0 (SS)     -33.68           +10.0 (SS) n/a            n/a        +2,225 cells      First ECO on the routed database
+final-2       71b3691 GDS            -153.9 (SS)    -112.3 (SS)      -31.9      0 (GRT)        0 (router) 57.6% routed      Second full pass, with the sign-off fixes
+final-3       3aca405 hold at SS     -88.5 (tree)   -61.0 (tree)     +2.4 (SS)  n/a            n/a        n/a               Second full pass, with the sign-off fixes
 ============= ======= ============== ============== ================ ========== ============== ========== ================= ======================================

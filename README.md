@@ -7,17 +7,16 @@ capsule and streams 128-bit records to the trace writer through a two-clock FIFO
 70,500 cells after synthesis (16 queue pairs) and 12 SRAM macros in an L-shaped outline of side 259.2 um, with three
 modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 
-![Run final-1 routed: interval table along the north edge, command table in the south-east, record FIFO near the south edge, the notch empty](runs/layout.png)
+![Run final-2 routed: interval table along the north edge, command table in the south-east, record FIFO near the south edge, the notch empty](runs/layout.png)
 
-The design is **not signed off**. The RTL was frozen at commit 22b0708 (doc/spec.rst, RTL freeze), and run
-`final-1` takes that RTL through placement, the clock tree and its repair, and routing to GDS. A fourth timing round
-changed the RTL after the freeze against placed FULL paths (runs/place-4.rst) and has been taken through placement
-only. It passes its bench, coverage and
-mutant checks, HALF and SHIFT meet setup after the tree, and the clock trees meet their limits on placement estimates.
-FULL misses setup by 85 ps at global route, and hold after the tree was not repaired. The routed design has no router
-violations. The full sign-off run on it (`signoff-1`, runs/signoff-1.rst) gives a figure for every check in all three
-modes and corners: 24 checks pass, among them DRC, LVS, IR drop, power, equivalence and the netlist simulations, and
-crossings, slack, clocks and electrical are open. Every miss stands in `signoff/pending` with its cause.
+The design is **not signed off**. The RTL was frozen at commit 22b0708 (doc/spec.rst, RTL freeze). Runs `final-1` and
+`final-2` take that RTL through placement, the clock tree and its repair, and routing to GDS with no router violation,
+and the full sign-off run gives a figure for every check in all three modes and corners on each (runs/signoff-1.rst,
+runs/final-2.rst). On run `final-2`, 24 checks pass, among them crossings, DRC, LVS, IR drop, power, equivalence and
+the netlist simulations. Slack, clocks and electrical are open: FULL setup misses by 154 ps at SS, a few hold paths by
+up to 32 ps, 1,204 pins by slew and 140 clock pins by 4 ps of slew at TT. A fourth timing round changed the RTL after
+the freeze against placed FULL paths (runs/place-4.rst) and has been taken through placement only. Every miss stands in
+`signoff/pending` with its cause.
 
 ## Targets and results
 
@@ -41,17 +40,18 @@ crossings, slack, clocks and electrical are open. Every miss stands in `signoff/
 | Reset four-state run (R6) | no unknown control output | pass in FULL and HALF | own-checks-1, abddf72 |
 | Scan shift through 16 chains | every chain shifts | pass, chains 0 to 14 within 0.3% | own-checks-1, abddf72 |
 | Rate change, 20 switches, zero delay | no pulse < 426.7 ps, state intact | 427.0 ps, 0 mismatches | own-checks-1, abddf72 |
-| Rate change with delays | no pulse < 426.7 ps | 424 ps on a tree database (miss, estimate) | own-checks-1, abddf72 |
+| Rate change with delays | no pulse < 426.7 ps, state intact | 427.0 ps on routed SS delays, but records wrong from the 40th and no switch reached (miss, timing) | own-checks-2 on final-1 |
 | Hand-off LEF of the L (R8) | notch free, pins reachable | pass on the floorplan LEF | integration-1 |
-| Routing on M2 to M7 | no router violation | 0 violations after 18 passes, 835 mm of wire, no global overflow | final-1, 22b0708 |
+| Routing on M2 to M7 | no router violation | 0 violations, 848 mm of wire, no global overflow | final-2, 71b3691 |
 | FULL setup and hold at global route (SS; FF) | >= 0 | -85.4 ps (1,434 endpoints); hold -72.7 ps at SS, -58.5 ps at FF (miss) | final-1, 22b0708 |
-| Routed setup at SS, extracted (sign-off) | >= 0 | FULL -93.0 ps on 1,111 endpoints (miss); HALF +230.3 ps and SHIFT +656.1 ps | signoff-1 on final-1, 3036d67 |
-| Routed hold, extracted (sign-off) | >= 0 | -73.0 ps worst (shift, SS), -51.2 to -73.0 ps in every mode and corner (miss, not repaired) | signoff-1 on final-1, 3036d67 |
-| Sign-off checks | pass | 24 pass; crossings, slack, clocks, electrical open | signoff-1 on final-1, 3036d67 |
-| DRC | no violation | 0 in the judged rules (136 of 676 windows) | signoff-1 on final-1, 3036d67 |
-| IR drop | <= 3% | 2.99% (estimate: SRAM power from the configuration) | signoff-1 on final-1, 3036d67 |
-| Power, FULL workload | reported | 115.4 mW, 77.0 mW of it in the SRAMs (estimate) | signoff-1 on final-1, 3036d67 |
-| Clock-pin slew at TT | <= 60 ps | 68.1 ps on 76 pins (miss) | signoff-1 on final-1, 3036d67 |
+| Routed setup at SS, extracted (sign-off) | >= 0 | FULL -153.9 ps on 1,895 endpoints (miss); HALF +86.6 ps, SHIFT +642.7 ps | sign-off on final-2, 9b6de27 |
+| Routed hold, extracted (sign-off) | >= 0 | -31.9 ps worst (shift, SS), 3 to 39 endpoints at SS and TT, about 750 at FF (miss) | sign-off on final-2, 9b6de27 |
+| Sign-off checks | pass | 24 pass; slack, clocks, electrical open | sign-off on final-2, 9b6de27 |
+| DRC | no violation | 0 in the judged rules (136 of 676 windows) | sign-off on final-2, 9b6de27 |
+| IR drop | <= 3% | 2.99% (estimate: SRAM power from the configuration) | sign-off on final-2, 9b6de27 |
+| Power, FULL workload | reported | 114.9 mW, 77.0 mW of it in the SRAMs (estimate) | sign-off on final-2, 9b6de27 |
+| Clock-pin slew at TT | <= 60 ps | 64.1 ps on 140 pins (miss) | sign-off on final-2, 9b6de27 |
+| Slew, all pins at SS | <= 320 ps | 1,204 pins over, 458 ps worst (miss) | sign-off on final-2, 9b6de27 |
 
 The figures after the tree use placement parasitics. The runs are described in runs/, whose table lists every run with
 its stage, slack, overflow and area.
