@@ -66,7 +66,7 @@ count of passed and failed steps.
 |---|---|
 | `make ci` | the CI checks |
 | `make place` | synthesis, floorplan, scan insertion and placement into build/flow |
-| `make cts`, `make route`, `make gds` | the back end (GDS not yet built from a clean checkout) |
+| `make cts`, `make route`, `make gds` | the back end (run final-2 reached GDS from a clean clone, with its hold step run again by hand after a stall) |
 | `make eco` | a scripted hold, slew and capacitance ECO on the routed database, one corner a round, written as the flow variant `eco` (its first test stopped in detailed routing, runs/eco-1.rst) |
 | `make handoff` | the hand-off views: GDS, LEF of the L with OVERLAP, Liberty for each mode and corner, netlist, SPEF, SDCs, pin orders |
 | `make integration-check` | places a stand-in in the notch of the hand-off LEF and routes it to the notch pins |
