@@ -146,5 +146,7 @@ What each miss comes from:
 - Clock-pin slew at TT: the 16-register gates, which the next run sizes up (712f2c2).
 
 The floorplan check passes on the final database (utilization of the L 57.6% as a figure, SLVT 16.2%, trace root 2.2 um
-from its spot, every flop on a chain). The own checks on this database (``make checks-routed``), the hand-off views and
-the integration check were not run on it.
+from its spot, every flop on a chain). On this database ``make checks-routed`` passed the four-state
+reset run (FULL and HALF) and the scan shift through all 16 chains (chains 0 to 14 within 0.3%). Its rate-change and
+clock checks had not finished when this record was written, and the hand-off views and the integration check were not
+run on it.
