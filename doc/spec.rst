@@ -174,6 +174,11 @@ of FULL that runs/place-4.rst names. It added no area that moves the outline (53
 freeze). Runs ``final-2`` and ``final-3`` take the frozen RTL of 22b0708, and the fourth round has been taken through
 placement only.
 
+The descriptor input register loads its data fields in every cycle since the change after the fourth round. Its enable
+made desc_tvalid drive the register's 256 enable muxes, which missed setup by 136 ps at SS in FULL in the sign-off run on
+the final database of run ``final-2``. Stage 2 reads those fields only in the cycle after a handshake, which an assertion
+in the RTL holds in every bench run.
+
 Floorplan
 ---------
 

@@ -29,7 +29,6 @@ export SYNTH_SCRIPT = $(RCA_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
-export RCA_UNGATED_REGISTERS = u_ingress.s1_desc*
 
 # FLOORPLAN
 # Timing repair on the unplaced netlist ran over ten minutes without moving the

@@ -11,10 +11,9 @@ yosys rename -wire
 opt -purge
 
 # CLOCK GATES
-# The descriptor input register keeps its enable as a mux. Behind a gate of
-# its own it was clocked about 47 ps after the mean core arrival, from which
-# the port delays count, and missed hold on every descriptor input.
-dffunmap -ce-only {*}[lmap name $::env(RCA_UNGATED_REGISTERS) {string cat c: $name}]
+# The descriptor input register has no enable in the RTL and so no gate:
+# behind one it was clocked about 47 ps after the mean core arrival, from
+# which the port delays count, and missed hold on every descriptor input.
 # The test enable is tied low here and joined to scan_en on the database,
 # because the scan ports are not yet wired when Yosys runs.
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size 4

@@ -95,14 +95,17 @@ module rca_ingress
 
   // INPUT REGISTER
   // The pipeline never stalls, so an accepted descriptor always moves on and
-  // the input register needs no skid entry behind it.
+  // the input register needs no skid entry behind it. The data fields load
+  // every cycle: stage 2 takes them only in the cycle after a handshake, when
+  // s1_valid is set (asserted below), so a load without a handshake is never
+  // read. An enable here made desc_tvalid drive the 256 enable muxes of the
+  // register, which missed setup by 136 ps at SS in FULL in the sign-off run
+  // on the final database of run final-2.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      s1_desc <= desc_tdata;
-      s1_stamp <= now;
-      s1_posting <= posting;
-      s1_weight <= interval_weight;
-    end
+    s1_desc <= desc_tdata;
+    s1_stamp <= now;
+    s1_posting <= posting;
+    s1_weight <= interval_weight;
     s1_valid <= !rst && accept;
   end
 
@@ -277,8 +280,14 @@ module rca_ingress
   end
 
   // CHECKS
+  // s1_valid is set only in the cycle after a handshake, the one cycle in
+  // which the input register's data fields are read.
+  logic accepted;
+
   always_ff @(posedge clk) begin
+    accepted <= accept;
     if (!rst) begin
+      assert (!s1_valid || accepted);
       assert (!(desc_tready && sweep_valid));
       assert (posting_total <= 5'd8);
     end
