@@ -100,6 +100,12 @@ export HOLD_SLACK_MARGIN = 15
 # Hold is repaired in steps of at most 0.25% of the instances in buffers.
 export RCA_HOLD_STEPS = 20
 export RCA_HOLD_STEP_PERCENT = 0.25
+# Extra hold uncertainty (ps) at the FIFO SRAMs' write clock pins in the hold step.
+export RCA_FIFO_HOLD_EXTRA = 25
+# Fanout limit for the electrical repairs after the tree and on the global route,
+# and the slew margin (%) of the latter.
+export RCA_MAX_FANOUT = 24
+export RCA_GRT_SLEW_MARGIN = 30
 
 # ROUTING
 # M8 and M9 carry the power mesh alone.

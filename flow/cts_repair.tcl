@@ -21,10 +21,27 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {$::env(SCAN_STEP) eq "setup"} {
   # The clock gate copies share their gate's enable net, which then drives up
   # to 68 enable pins from the synthesized driver (1.4 ns of slew at SS), so
-  # slew and capacitance are repaired ahead of setup.
+  # slew and capacitance are repaired ahead of setup. Nets are also held to a
+  # fanout: the scan enable nets of the split gates (71 loads) read 226 ps of
+  # slew on placement parasitics and 458 ps in the sign-off run on the final
+  # database of run final-2, twice the estimate, where nets of a few loads
+  # read 1.2 to 1.5 times it.
+  set_max_fanout $::env(RCA_MAX_FANOUT) [current_design]
   repair_design_helper
   repair_timing_helper -setup -repair_tns 0
 } else {
+  # FIFO WRITE PORTS
+  # The FIFO SRAMs' write pins read 24 ps less hold slack at FF on the routed
+  # database of run final-2 (-23.8 ps on about 750 endpoints) than this step
+  # left on placement parasitics (+0.5 ps), so their write clock pins carry
+  # extra hold uncertainty in this session. The table SRAMs' write data miss
+  # setup and get none. A pin's uncertainty replaces its clock's (8 ps).
+  set fifo_clocks [get_pins -quiet {*.u_macro/wclk}]
+  if {[llength $fifo_clocks] != 4} {
+    error "expected the write clock pins of the 4 FIFO SRAMs, found [llength $fifo_clocks]"
+  }
+  set_clock_uncertainty -hold [expr {8 + $::env(RCA_FIFO_HOLD_EXTRA)}] $fifo_clocks
+
   # HOLD IN STEPS
   # The hold repair stalls on a few paths, where it adds a buffer each
   # iteration without moving their slack, and it does not honour an iteration

@@ -4,8 +4,13 @@
 # pins were over the limit. Slew and capacitance are repaired again on the
 # global route's parasitics. Timing is not repaired here, because this step
 # loads both corners and the generated clocks at the core root mix them.
+# On the final database of run final-2, pins that the placement estimate read
+# at 240 to 315 ps came out at 325 to 436 ps in the sign-off run, against its
+# limit of 320 ps, so the repair here keeps a slew margin, and holds nets to
+# the fanout of the tree step.
 estimate_parasitics -global_routing
-repair_design_helper
+set_max_fanout $::env(RCA_MAX_FANOUT) [current_design]
+log_cmd repair_design -verbose -slew_margin $::env(RCA_GRT_SLEW_MARGIN)
 
 global_route -start_incremental
 detailed_placement
