@@ -1,3 +1,5 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
 # Timing views are written one mode and one corner a session. With several
 # corners loaded the fast view takes the slow clock-to-output and hides hold
 # misses at the top.

@@ -21,4 +21,5 @@ rtl-timing-b2 1b2d923 detailed place -350.7 (FULL)  -161.8           n/a        
 eco-1         88dbb0d ECO, unrouted  -93.0 (SS)     -33.68           +10.0 (SS) n/a            n/a        +2,225 cells      First ECO on the routed database
 final-2       71b3691 GDS            -153.9 (SS)    -112.3 (SS)      -31.9      0 (GRT)        0 (router) 57.6% routed      Second full pass, with the sign-off fixes
 final-3       3aca405 hold at SS     -88.5 (tree)   -61.0 (tree)     +2.4 (SS)  n/a            n/a        n/a               Second full pass, with the sign-off fixes
+final-4       87cee39 GDS            -106.5 (SS)    -21.7 (SS)       -54.9 (FF) 0 (GRT)        0 (deck)   88,866 cells      Third full pass, make signoff from a clean clone
 ============= ======= ============== ============== ================ ========== ============== ========== ================= ======================================

@@ -1,0 +1,71 @@
+Third full pass, make signoff from a clean clone
+================================================
+
+Run ``final-4``: ``make signoff FLOW_CORES=12`` from a clean clone of commit 87cee39, with no hand step. It takes the RTL
+of the fourth timing round and the descriptor input register that loads every cycle (fe35aa4), with three flow fixes
+from the sign-off run of ``final-2``: extra hold uncertainty at the FIFO SRAMs' write clocks in the hold step, a fanout
+limit of 24 in the electrical repairs after the tree and on the global route, and a 30% slew margin on the global
+route. The run took 08:44 to 13:14 UTC. Figures are at SS with 5% OCV unless stated.
+
+Flow
+----
+
+======================================= ==================== ====================
+Item                                    final-2              final-4
+======================================= ==================== ====================
+setup after the tree's repair           -95.4 ps             -58.8 ps (TNS -4.3 ns)
+hold steps, SS and FF                   12 and 4             10 and 20 (cap)
+hold buffers                            not counted          6,689
+buffers of the global-route repair      192                  1,500 (749 slew misses)
+global route overflow                   0                    0
+detailed route                          85 min, 38.7 GB      62 min, 40.6 GB
+======================================= ==================== ====================
+
+The fanout limit first made the scan enable the worst path (-2.55 ns on an SE pin, from the buffer trees), which the
+setup repair then mended. The global route read 2 slew misses after its repair.
+
+Sign-off
+--------
+
+The sign-off run inside ``make signoff``: 25 checks pass, among them crossings, DRC (judged rules), LVS, IR, power,
+equivalence and the netlist simulations. Record fails because runs/signoff.csv held run final-2's figures.
+
+=============================== ======================== ==========================
+Item                            final-2                  final-4
+=============================== ======================== ==========================
+FULL setup, SS                  -153.9 ps, 1,895 endp.   -106.5 ps, 723 endp., 21.7 ns
+hold, worst                     -31.9 ps (SS), -23.8 FF  -29.7 ps (SS), -54.9 ps (FF)
+slew pins over, SS              1,204                    2
+clock-pin slew, TT              64.1 ps on 140 pins      89.3 ps on 5 pins
+port skew                       met                      59.9 ps on 1 register
+power, FULL                     114.9 mW                 115.9 mW
+=============================== ======================== ==========================
+
+Worst paths::
+
+    setup/full/SS: -0.1065 ns, u_reset.u_core_in_core.stage[0][1]$_DFF_P_/QN to clkgate_split_85/ENA
+    hold/full/FF: -0.054923 ns, u_table.g_bank[0].u_buffer.entry_data[290]$_DFFE_PP_/QN to
+                  u_table.g_bank[2].u_buffer.entry_data[1388]$_DFFE_PP_/SI; 382 of 52676 endpoints miss
+    slew/full/TT (clocks): 89.296 ps, u_table.g_bank[3].u_buffer.entry_data[1272]$_DFFE_PP_/CLK
+
+The descriptor path into the input register is gone from the list. The hold misses are scan paths into bank 2 and 3
+buffers whose clock comes late behind a gated branch with slow clock slew. The same branch gives the port-skew and
+clock-slew misses. It has not been read further.
+
+Own checks on the routed database
+---------------------------------
+
+- Four-state reset run: 55 of 55 pass. Scan shift: all 16 chains pass.
+- Rate change at zero delay: pass (427.0 ps, 40 switches, 0 mismatches). With SS delays: fails, 877 of the first
+  1,086 records wrong and no switch reached, from the timing misses.
+- Clock tree (``make clockcheck``): core insertion 422.2 ps and skew 124.4 ps in FULL and HALF (limits 380 ps and 80
+  ps), trace 302.1 ps and 50.2 ps (met).
+- Floorplan check on the final database: pass.
+- Hand-off views: stopped at the first session (a flow procedure used before its file was sourced, fixed after the
+  run and not run again), so the integration check had no LEF and failed.
+
+Not done
+--------
+
+The ECO round on this database, and a sign-off run with ``--record`` (started after the run, not finished at the time
+of writing).

@@ -18,6 +18,12 @@ up to 32 ps, 1,204 pins by slew and 140 clock pins by 4 ps of slew at TT. A four
 the freeze against placed FULL paths (runs/place-4.rst) and has been taken through placement only. Every miss stands in
 `signoff/pending` with its cause.
 
+Run `final-4` (runs/final-4.rst) is `make signoff` from a clean clone of commit 87cee39, with the RTL of the fourth
+timing round, to GDS and through the sign-off run without a hand step. It reads FULL setup -106.5 ps at SS on 723
+endpoints, hold -29.7 ps at SS and -54.9 ps at FF, 2 slew pins and 5 clock pins over their limits; 25 checks pass. Its
+core clock tree misses insertion (422 ps) and skew (124 ps), and the hand-off step stopped on a script error that is
+fixed but not yet run again.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
@@ -52,6 +58,8 @@ the freeze against placed FULL paths (runs/place-4.rst) and has been taken throu
 | Power, FULL workload | reported | 114.9 mW, 77.0 mW of it in the SRAMs (estimate) | sign-off on final-2, 9b6de27 |
 | Clock-pin slew at TT | <= 60 ps | 64.1 ps on 140 pins (miss) | sign-off on final-2, 9b6de27 |
 | Slew, all pins at SS | <= 320 ps | 1,204 pins over, 458 ps worst (miss) | sign-off on final-2, 9b6de27 |
+| Sign-off on a clean `make signoff` | pass | 25 pass; slack, clocks, electrical open; FULL setup -106.5 ps (723 endpoints), hold -54.9 ps (FF), 2 slew pins | final-4, 87cee39 |
+| Core insertion and skew on the routed tree | <= 380 ps, <= 80 ps | 422.2 ps, 124.4 ps (miss) | final-4, `make clockcheck`, 87cee39 |
 
 The figures after the tree use placement parasitics. The runs are described in runs/, whose table lists every run with
 its stage, slack, overflow and area.
@@ -66,7 +74,7 @@ count of passed and failed steps.
 |---|---|
 | `make ci` | the CI checks |
 | `make place` | synthesis, floorplan, scan insertion and placement into build/flow |
-| `make cts`, `make route`, `make gds` | the back end (run final-2 reached GDS from a clean clone, with its hold step run again by hand after a stall) |
+| `make cts`, `make route`, `make gds` | the back end (run final-4 reached GDS from a clean clone without a hand step) |
 | `make eco` | a scripted hold, slew and capacitance ECO on the routed database, one corner a round, written as the flow variant `eco` (its first test stopped in detailed routing, runs/eco-1.rst) |
 | `make handoff` | the hand-off views: GDS, LEF of the L with OVERLAP, Liberty for each mode and corner, netlist, SPEF, SDCs, pin orders |
 | `make integration-check` | places a stand-in in the notch of the hand-off LEF and routes it to the notch pins |
