@@ -67,5 +67,5 @@ Own checks on the routed database
 Not done
 --------
 
-The ECO round on this database, and a sign-off run with ``--record`` (started after the run, not finished at the time
-of writing).
+The ECO round on this database. A second sign-off run on it with ``--record`` (commit 87cee39, ``-j 8``) gave the same
+figures and wrote runs/signoff.csv: SIGNOFF OPEN, 25 passed, slack, clocks and electrical open.
