@@ -55,6 +55,11 @@ export PLACE_DENSITY = 0.62
 # each of its iterations, which CI cannot afford at 90,000 cells. The resizer
 # step after it repairs slew and capacitance once.
 export GPL_TIMING_DRIVEN = 0
+# Setup is repaired on the detailed placement at SS with ideal clocks, for all
+# failing endpoints (percent), in about 4 minutes at 90,000 cells. On the
+# placement of run final-4 it took the flow SDC from -304.8 to -63.2 ps (a
+# scan shift path) and FULL to +13.7 ps.
+export RCA_PLACE_REPAIR_TNS = 100
 export SCAN_CHAINS = 16
 
 # REPORTS

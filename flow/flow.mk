@@ -45,7 +45,11 @@ ci-place: floorplan
 	$(ORFS) SKIP_REPORT_METRICS=1 3_3_place_gp
 	$(call flow_edit,3_3_place_gp,scan.py clock_roots.py place_repair.tcl,stitch)
 
+# Setup is repaired at SS on the detailed placement (place_opt.tcl), and the
+# flow's copy to 3_place.odb is made again from the repaired database.
 place: ci-place
+	$(ORFS) place
+	$(call flow_edit,3_5_place_dp,place_opt.tcl::slow)
 	$(ORFS) place
 
 # Setup is repaired at SS and hold at SS and then FF, each in a session with
@@ -61,12 +65,21 @@ route: cts
 gds: route
 	$(ORFS) finish
 
-# Setup timing at the slow corner on the global and detailed placements.
+# Setup timing at the slow corner: the flow SDC on the global placement, and
+# the flow SDC and each mode's own on the detailed placement before its setup
+# repair (the flow's own 3_5_place_dp.odb, kept as .orfs) and after it.
+PLACE_TIMING_RUNS = 3_3_place_gp.odb:global:flow \
+	3_5_place_dp.odb.orfs:unrepaired:flow 3_5_place_dp.odb.orfs:unrepaired:full 3_5_place_dp.odb.orfs:unrepaired:half \
+	3_place.odb:placed:flow 3_place.odb:placed:full 3_place.odb:placed:half
+
 .PHONY: place-timing
 place-timing:
-	for stage in 3_3_place_gp 3_place; do \
-	  $(ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=$${stage}_timing \
-	    FLOW_ODB=$(FLOW_RESULTS)/$$stage.odb run || exit 1; \
+	for entry in $(PLACE_TIMING_RUNS); do \
+	  IFS=: read -r odb name sdc <<< "$$entry"; \
+	  $(ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_timing_$${name}_$$sdc \
+	    FLOW_ODB=$(FLOW_RESULTS)/$$odb \
+	    RCA_TIMING_SDC=$$([ $$sdc = flow ] && echo $(FLOW_RESULTS)/2_floorplan.sdc || echo $(CURDIR)/constraints/rca_$$sdc.sdc) \
+	    run || exit 1; \
 	done
 
 # HAND-OFF VIEWS

@@ -1,5 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [file tail $::env(FLOW_ODB)] 2_floorplan.sdc
+
+# DESIGN AND CONSTRAINTS
+# RCA_TIMING_SDC is the flow's merged SDC as the placement step read it, or a
+# mode's own sign-off SDC. The database is read by its path, since the
+# unrepaired placement is kept under another extension.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(FLOW_ODB)
+set sdc $::env(RCA_TIMING_SDC)
+read_sdc $sdc
+source $::env(LAYER_PARASITICS_FILE)
+puts "timing of $::env(FLOW_ODB) with $sdc"
 estimate_parasitics -placement
 
 # SLOW CORNER SUMMARY
