@@ -48,9 +48,30 @@ Worst paths::
                   u_table.g_bank[2].u_buffer.entry_data[1388]$_DFFE_PP_/SI; 382 of 52676 endpoints miss
     slew/full/TT (clocks): 89.296 ps, u_table.g_bank[3].u_buffer.entry_data[1272]$_DFFE_PP_/CLK
 
-The descriptor path into the input register is gone from the list. The hold misses are scan paths into bank 2 and 3
-buffers whose clock comes late behind a gated branch with slow clock slew. The same branch gives the port-skew and
-clock-slew misses. It has not been read further.
+The descriptor path into the input register is gone from the list.
+
+Clock arrivals read on the final database with its SPEF and the FULL SDC at SS (a script outside the repository, after
+the run): of 22,760 core clock pins, 21,900 arrive between 310 and 370 ps and 826 after 385 ps. The late ones all hang
+below one level-5 tree buffer, ``clkbuf_5_10_0_core_clk`` at (226, 34) um, which the builder hangs 43 um east of its
+parent ``clkbuf_4_5_0_core_clk`` (183, 42) and which drives, among seven leaves beside it, ``clkbuf_leaf_150_core_clk``
+back at (178, 41), next to that parent::
+
+    clkbuf_4_5_0_core_clk/Y     arr 225.2  slew 26.3
+    clkbuf_5_10_0_core_clk/Y    arr 327.7  slew 41.8  fanout 8
+    clkbuf_leaf_150_core_clk/Y  arr 379.2  slew 56.4  fanout 20
+    clkgate_split_2123/GCLK     arr 420.7  slew 42.6  (u_table.g_bank[2].u_buffer.entry_data[1264] to [1267])
+
+That one level takes 102 ps where its neighbours take about 35 ps, and it is the cause of:
+
+- the core insertion (422.2 ps) and skew (124.4 ps) misses of ``make clockcheck``;
+- the hold misses: the worst launches from ``g_bank[0].u_buffer.entry_data[290]`` (clock at 334.7 ps, below
+  ``clkbuf_5_8_0``) into ``g_bank[2].u_buffer.entry_data[1388]/SI`` (421.8 ps, below leaf 150), 87 ps of skew on a
+  scan shift path;
+- the port-skew miss on ``g_bank[3].u_buffer.entry_data[278]`` (406.3 ps, below ``clkbuf_leaf_142``, the same branch).
+
+The clock-pin slew miss has another cause: the split gate ``clkgate_split_2623`` (ICGx2 at (148.6, 53.7) um) drives
+two registers 23 um apart, ``g_bank[3].u_buffer.entry_data[1290]`` beside it and ``entry_data[1272]`` at (171, 54),
+with 98.9 ps of slew at SS on its output. The gate splitting allows 25 um of half-perimeter for a group.
 
 Own checks on the routed database
 ---------------------------------
@@ -61,8 +82,15 @@ Own checks on the routed database
 - Clock tree (``make clockcheck``): core insertion 422.2 ps and skew 124.4 ps in FULL and HALF (limits 380 ps and 80
   ps), trace 302.1 ps and 50.2 ps (met).
 - Floorplan check on the final database: pass.
-- Hand-off views: stopped at the first session (a flow procedure used before its file was sourced, fixed after the
-  run and not run again), so the integration check had no LEF and failed.
+- Hand-off views: stopped at the first session (a flow procedure used before its file was sourced), so the
+  integration check had no LEF and failed. With the script fixed (commit ad46a2e), ``make -o gds handoff`` and ``make
+  integration-check`` on the same final database wrote every view (Liberty for three modes at SS and FF, the LEF of the
+  L, GDS, netlist, SPEF, SDCs, pin orders) and the integration check passed::
+
+      integration: 2 OVERLAP rectangles cover 75.0% of the 259.2 um square
+      CHECK route_drc_markers 0 0 pass
+      CHECK route_open_nets 0 0 pass
+      CHECK integration 0 0 pass
 
 Not done
 --------

@@ -21,8 +21,9 @@ the freeze against placed FULL paths (runs/place-4.rst) and has been taken throu
 Run `final-4` (runs/final-4.rst) is `make signoff` from a clean clone of commit 87cee39, with the RTL of the fourth
 timing round, to GDS and through the sign-off run without a hand step. It reads FULL setup -106.5 ps at SS on 723
 endpoints, hold -29.7 ps at SS and -54.9 ps at FF, 2 slew pins and 5 clock pins over their limits; 25 checks pass. Its
-core clock tree misses insertion (422 ps) and skew (124 ps), and the hand-off step stopped on a script error that is
-fixed but not yet run again.
+core clock tree misses insertion (422 ps) and skew (124 ps), from one tree buffer that the builder placed 43 um from
+its parent, and the hold and port-skew misses come from the same branch. Its hand-off step stopped on a script error;
+with the script fixed, the hand-off views written on the same database pass the integration check.
 
 ## Targets and results
 
@@ -47,7 +48,7 @@ fixed but not yet run again.
 | Scan shift through 16 chains | every chain shifts | pass, chains 0 to 14 within 0.3% | own-checks-1, abddf72 |
 | Rate change, 20 switches, zero delay | no pulse < 426.7 ps, state intact | 427.0 ps, 0 mismatches | own-checks-1, abddf72 |
 | Rate change with delays | no pulse < 426.7 ps, state intact | 427.0 ps on routed SS delays, but records wrong from the 40th and no switch reached (miss, timing) | own-checks-2 on final-1 |
-| Hand-off LEF of the L (R8) | notch free, pins reachable | pass on the floorplan LEF | integration-1 |
+| Hand-off LEF of the L (R8) | notch free, pins reachable | pass on the floorplan LEF; pass on the routed LEF | integration-1; final-4 hand-off, 4a555bd |
 | Routing on M2 to M7 | no router violation | 0 violations, 848 mm of wire, no global overflow | final-2, 71b3691 |
 | FULL setup and hold at global route (SS; FF) | >= 0 | -85.4 ps (1,434 endpoints); hold -72.7 ps at SS, -58.5 ps at FF (miss) | final-1, 22b0708 |
 | Routed setup at SS, extracted (sign-off) | >= 0 | FULL -153.9 ps on 1,895 endpoints (miss); HALF +86.6 ps, SHIFT +642.7 ps | sign-off on final-2, 9b6de27 |
