@@ -171,8 +171,8 @@ a review or a failing test, named in its commit and in runs/.
 
 The fourth timing round (commits 8454270 to 1b2d923) changed the RTL after the freeze, each change against a placed path
 of FULL that runs/place-4.rst names. It added no area that moves the outline (53.8% of the L placed, the same as at
-freeze). Runs ``final-2`` and ``final-3`` take the frozen RTL of 22b0708, and the fourth round has been taken through
-placement only.
+freeze). Runs ``final-2`` and ``final-3`` take the frozen RTL of 22b0708, and run ``final-4`` takes the fourth round to
+GDS.
 
 The descriptor input register loads its data fields in every cycle since the change after the fourth round. Its enable
 made desc_tvalid drive the register's 256 enable muxes, which missed setup by 136 ps at SS in FULL in the sign-off run on

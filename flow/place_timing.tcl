@@ -20,8 +20,13 @@ puts "setup endpoints failing: [sta::endpoint_violation_count max]"
 
 # WORST PATH OF EACH CLOCK
 # Before the tree every core register sees pll_a and pll_b, so the bound
-# between them covers the whole core as well.
+# between them covers the whole core as well. A mode's SDC defines only the
+# clocks of that mode.
 foreach clock {pll_a pll_b trc_clk scan_clk} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    puts "clock $clock not defined"
+    continue
+  }
   puts "clock $clock to $clock"
   report_checks -path_delay max -from [get_clocks $clock] -to [get_clocks $clock] -format end -digits 1
 }

@@ -15,8 +15,13 @@ and the full sign-off run gives a figure for every check in all three modes and 
 runs/final-2.rst). On run `final-2`, 24 checks pass, among them crossings, DRC, LVS, IR drop, power, equivalence and
 the netlist simulations. Slack, clocks and electrical are open: FULL setup misses by 154 ps at SS, a few hold paths by
 up to 32 ps, 1,204 pins by slew and 140 clock pins by 4 ps of slew at TT. A fourth timing round changed the RTL after
-the freeze against placed FULL paths (runs/place-4.rst) and has been taken through placement only. Every miss stands in
+the freeze against placed FULL paths (runs/place-4.rst); run `final-4` takes it to GDS. Every miss stands in
 `signoff/pending` with its cause.
+
+Since commit 7027655 the flow repairs setup at SS on the detailed placement, which it did not before: the placement
+of run `ci-place-5` reads FULL +13.7 ps and HALF +306.9 ps after that repair, against -277.1 ps and +136.8 ps before it
+(runs/place-5.rst). Run `final-5`, from the same commit, takes that flow to GDS; its figures are not yet in this
+table.
 
 Run `final-4` (runs/final-4.rst) is `make signoff` from a clean clone of commit 87cee39, with the RTL of the fourth
 timing round, to GDS and through the sign-off run without a hand step. It reads FULL setup -106.5 ps at SS on 723
@@ -35,8 +40,8 @@ with the script fixed, the hand-off views written on the same database pass the 
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off coverage, 6c870cd |
 | Mutants caught, all and control | >= 85% and 70% | 28 of 30, 19 of 20 | sign-off mutants, d76ae8d |
 | Cells | about 50,000 planned, 100,000 ceiling | 70,364 after synthesis (16 pairs); 70,542 on the frozen RTL | rtl-timing-b2, 1b2d923; signoff-1 |
-| FULL setup slack at SS, placed | >= -43 ps | -350.7 ps, 1,278 endpoints (miss); -374.3 ps on the frozen RTL | rtl-timing-b2, 1b2d923; final-1, 22b0708 |
-| HALF setup slack at SS, placed | >= -64 ps | +63.2 ps; +39.5 ps on the frozen RTL | rtl-timing-b2, 1b2d923; final-1, 22b0708 |
+| FULL setup slack at SS, placed | >= -43 ps | +13.7 ps after the placement step's setup repair; -277.1 ps before it | ci-place-5, 7027655 |
+| HALF setup slack at SS, placed | >= -64 ps | +306.9 ps after the repair; +136.8 ps before it | ci-place-5, 7027655 |
 | FULL / HALF / SHIFT setup at SS after the tree and its repair | >= 0 | -62.7 ps (797 endpoints, miss) / +206.9 ps / +628.6 ps | final-1 tree, 22b0708 |
 | Utilization of the L | 53% | 53.8% (S = 259.2 um) | final-1 placement, 22b0708 |
 | Core insertion from the PLL pins, FULL and HALF | <= 380 ps | 305.1 to 366.3 ps, 303.7 to 364.9 ps | final-1 tree, `make clockcheck`, 22b0708 |
