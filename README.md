@@ -79,7 +79,8 @@ count of passed and failed steps.
 | Command | Does |
 |---|---|
 | `make ci` | the CI checks |
-| `make place` | synthesis, floorplan, scan insertion and placement into build/flow |
+| `make place` | synthesis, floorplan, scan insertion, placement and its setup repair at SS into build/flow |
+| `make place-timing` | setup at SS on the global placement and on the detailed placement before and after its repair, with the flow SDC and each mode's SDC |
 | `make cts`, `make route`, `make gds` | the back end (run final-4 reached GDS from a clean clone without a hand step) |
 | `make eco` | a scripted hold, slew and capacitance ECO on the routed database, one corner a round, written as the flow variant `eco` (its first test stopped in detailed routing, runs/eco-1.rst) |
 | `make handoff` | the hand-off views: GDS, LEF of the L with OVERLAP, Liberty for each mode and corner, netlist, SPEF, SDCs, pin orders |
