@@ -61,7 +61,12 @@ back at (178, 41), next to that parent::
     clkbuf_leaf_150_core_clk/Y  arr 379.2  slew 56.4  fanout 20
     clkgate_split_2123/GCLK     arr 420.7  slew 42.6  (u_table.g_bank[2].u_buffer.entry_data[1264] to [1267])
 
-That one level takes 102 ps where its neighbours take about 35 ps, and it is the cause of:
+That one level takes 102 ps where its neighbours take about 35 ps. The time is in the parent's net: its routed wire
+(read from the final database) is 165 um long, 100 um of it on M5, with 52 vias, about twice the distance between the
+buffers, and it delivers the rising edge 52 ps after the parent's output with 158.6 ps of slew at ``clkbuf_5_10_0``'s
+input. The placement estimate of the same tree (run ``final-5``'s tree database, which has the same tree) gives that
+wire 9 ps and 35 ps of slew, so neither the tree builder nor the balancing after it could see the miss. The branch is
+the cause of:
 
 - the core insertion (422.2 ps) and skew (124.4 ps) misses of ``make clockcheck``;
 - the hold misses: the worst launches from ``g_bank[0].u_buffer.entry_data[290]`` (clock at 334.7 ps, below
