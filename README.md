@@ -126,7 +126,11 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   output of the chain that ends on the mux flops against the core tree in HALF, so the repair pads that one path, as
   the mode constraints need.
 - The tree builder stops on an assertion when the trace-domain clock gates are split too, so only the core gates are
-  split. The core tree meets its limits by 17 ps (insertion) and 11 ps (skew) on placement estimates.
+  split. The core tree meets its limits by 17 ps (insertion) and 11 ps (skew) on placement estimates, but a routed
+  upper tree net can be twice its estimated length (run `final-4`: 52 ps where the estimate gave 9 ps), and nothing in
+  the flow looks for that before sign-off.
+- The placed FULL figure meets its limit only after the placement step's setup repair: the RTL as synthesized reads
+  -277.1 ps on the same placement (runs/place-5.rst).
 - The hand-off LEF carries no antenna data, and OpenROAD's placement check compares no block against another block, so
   a clock generator delivered as a macro needs the geometric test of `make integration-check`.
 
