@@ -65,7 +65,10 @@ That one level takes 102 ps where its neighbours take about 35 ps. The time is i
 (read from the final database) is 165 um long, 100 um of it on M5, with 52 vias, about twice the distance between the
 buffers, and it delivers the rising edge 52 ps after the parent's output with 158.6 ps of slew at ``clkbuf_5_10_0``'s
 input. The placement estimate of the same tree (run ``final-5``'s tree database, which has the same tree) gives that
-wire 9 ps and 35 ps of slew, so neither the tree builder nor the balancing after it could see the miss. The branch is
+wire 9 ps and 35 ps of slew, so neither the tree builder nor the balancing after it could see the miss. The two
+buffers stand in the channels on either side of the table SRAMs of banks 1 and 2 (x 186.5 to 223.9 um, y 0.6 to 84.6
+um), whose obstructions cover M1 to M4, and the global route's guides for the net run north to y = 91 um, round the
+SRAMs' north end, and back. The branch is
 the cause of:
 
 - the core insertion (422.2 ps) and skew (124.4 ps) misses of ``make clockcheck``;
