@@ -68,7 +68,22 @@ input. The placement estimate of the same tree (run ``final-5``'s tree database,
 wire 9 ps and 35 ps of slew, so neither the tree builder nor the balancing after it could see the miss. The two
 buffers stand in the channels on either side of the table SRAMs of banks 1 and 2 (x 186.5 to 223.9 um, y 0.6 to 84.6
 um), whose obstructions cover M1 to M4, and the global route's guides for the net run north to y = 91 um, round the
-SRAMs' north end, and back. The branch is
+SRAMs' north end, and back.
+
+Two global routes of the same tree database, outside the flow (a script outside the repository, 4 threads, without the
+step's electrical repair and incremental route), read the clock arrivals on global-route parasitics with the FULL SDC.
+With the flow's clock layers (M4 to M7) the parent net gives ``clkbuf_5_10_0`` its edge 9.5 ps after the parent, as the
+placement estimate does, so the detour of the final database came later, in the incremental route after the step's
+repair or in detailed routing. Over all core pins the two read:
+
+=========================== ================= ================= ============================
+Clock layers                earliest          latest            pins at 380 ps or later
+=========================== ================= ================= ============================
+M4 to M7 (the flow's)       289.1 ps          412.1 ps          937
+M5 to M7                    286.9 ps          403.9 ps          126
+=========================== ================= ================= ============================
+
+Both still miss the skew limit on a few pins at either end; neither was taken further. The branch is
 the cause of:
 
 - the core insertion (422.2 ps) and skew (124.4 ps) misses of ``make clockcheck``;
