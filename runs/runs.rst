@@ -23,4 +23,5 @@ final-2       71b3691 GDS            -153.9 (SS)    -112.3 (SS)      -31.9      
 final-3       3aca405 hold at SS     -88.5 (tree)   -61.0 (tree)     +2.4 (SS)  n/a            n/a        n/a               Second full pass, with the sign-off fixes
 final-4       87cee39 GDS            -106.5 (SS)    -21.7 (SS)       -54.9 (FF) 0 (GRT)        0 (deck)   88,866 cells      Third full pass, make signoff from a clean clone
 ci-place-5    7027655 detailed place +13.7 (FULL)   0 (FULL)         n/a        n/a            n/a        53.9%             Placement with setup repair
+final-5       7027655 GDS            -138.9 (SS)    -6.85 (SS)       -30.4 (FF) 0 (GRT)        0 (deck)   16,936 um2 cells Fourth full pass, with the placement repair
 ============= ======= ============== ============== ================ ========== ============== ========== ================= ======================================

@@ -7,7 +7,7 @@ capsule and streams 128-bit records to the trace writer through a two-clock FIFO
 70,500 cells after synthesis (16 queue pairs) and 12 SRAM macros in an L-shaped outline of side 259.2 um, with three
 modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 
-![Run final-2 routed: interval table along the north edge, command table in the south-east, record FIFO near the south edge, the notch empty](runs/layout.png)
+![Run final-5 routed: interval table along the north edge, command table in the south-east, record FIFO near the south edge, the notch empty](runs/layout.png)
 
 The design is **not signed off**. The RTL was frozen at commit 22b0708 (doc/spec.rst, RTL freeze). Runs `final-1` and
 `final-2` take that RTL through placement, the clock tree and its repair, and routing to GDS with no router violation,
@@ -20,8 +20,11 @@ the freeze against placed FULL paths (runs/place-4.rst); run `final-4` takes it 
 
 Since commit 7027655 the flow repairs setup at SS on the detailed placement, which it did not before: the placement
 of run `ci-place-5` reads FULL +13.7 ps and HALF +306.9 ps after that repair, against -277.1 ps and +136.8 ps before it
-(runs/place-5.rst). Run `final-5`, from the same commit, takes that flow to GDS; its figures are not yet in this
-table.
+(runs/place-5.rst). Run `final-5` (runs/final-5.rst) is `make signoff` from a clean clone of that commit: setup after
+the tree's repair comes to -26.4 ps (-58.8 ps in `final-4`), and its sign-off run reads FULL setup -138.9 ps at SS on
+397 endpoints (6.85 ns in all, against 21.7 ns), HALF -5.4 ps on one endpoint, hold -30.4 ps at FF, 4 slew pins and 2
+clock pins over their limits; 25 checks pass, and the record check fails because runs/signoff.csv still holds the
+figures of `final-4`. Its core tree reads 396.4 ps of insertion and 99.2 ps of skew.
 
 Run `final-4` (runs/final-4.rst) is `make signoff` from a clean clone of commit 87cee39, with the RTL of the fourth
 timing round, to GDS and through the sign-off run without a hand step. It reads FULL setup -106.5 ps at SS on 723
@@ -65,7 +68,9 @@ with the script fixed, the hand-off views written on the same database pass the 
 | Clock-pin slew at TT | <= 60 ps | 64.1 ps on 140 pins (miss) | sign-off on final-2, 9b6de27 |
 | Slew, all pins at SS | <= 320 ps | 1,204 pins over, 458 ps worst (miss) | sign-off on final-2, 9b6de27 |
 | Sign-off on a clean `make signoff` | pass | 25 pass; slack, clocks, electrical open; FULL setup -106.5 ps (723 endpoints), hold -54.9 ps (FF), 2 slew pins | final-4, 87cee39 |
+| Sign-off on a clean `make signoff`, with the placement repair | pass | 25 pass; slack, clocks, electrical open, record fails; FULL setup -138.9 ps (397 endpoints, 6.85 ns), HALF -5.4 ps, hold -30.4 ps (FF), 4 slew pins, 2 clock pins; power 115.95 mW | final-5, 7027655 |
 | Core insertion and skew on the routed tree | <= 380 ps, <= 80 ps | 422.2 ps, 124.4 ps (miss) | final-4, `make clockcheck`, 87cee39 |
+| Core insertion and skew on the routed tree | <= 380 ps, <= 80 ps | 396.4 ps, 99.2 ps (miss) | final-5, `make clockcheck`, 7027655 |
 
 The figures after the tree use placement parasitics. The runs are described in runs/, whose table lists every run with
 its stage, slack, overflow and area.
