@@ -2,6 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/rca.toml
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci bench signoff-fast early floorplan-check model signoff clean picture
 
@@ -33,11 +34,13 @@ ci:
 	bash scripts/ci_steps.sh
 
 # FULL SIGN-OFF, OUTSIDE CI
+# SIGNOFF_ARGS=--record makes the sign-off run write its figures to
+# runs/signoff.csv, for a run whose figures are to be committed.
 # Every step runs even when an earlier one fails, so that one run gives a
 # figure for every check; the target fails if any of them did.
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
 	openroad -python -exit scripts/check_floorplan.py --stage final $(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -1,8 +1,9 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
-# and above, so the estimate takes M5's resistance and capacitance instead.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
+# to M7 (pre_global_route.tcl), so the estimate takes M5's resistance and
+# capacitance instead.
 set_wire_rc -clock -layer M5
 
 # POWER MESH
