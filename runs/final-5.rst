@@ -88,6 +88,11 @@ Own checks on the routed database
   and 51.3 ps (met). ``final-4`` read 422.2 ps and 124.4 ps. The latest pins are still below leaf 150 of
   ``clkbuf_5_10_0_core_clk``, whose input now reads 78.9 ps of slew and 25 ps of wire delay (52 ps and 158.6 ps in
   ``final-4``); 472 pins arrive at 370 ps or later.
+- Four-state reset runs on the routed netlist (``make checks-routed``): pass. Scan shift through all 16 chains: pass,
+  chain lengths within 0.3% of each other on the core tree.
+- Not finished: the rate-change runs (the zero-delay run was still running), the floorplan check on the final
+  database, the hand-off views and the integration check. The machine that held the run was replaced before they
+  ended, and its database went with it, so this run has no figures for them; ``final-4`` has (runs/final-4.rst).
 
 The layout picture in the README is this run's final database, drawn by ``make picture`` with
 ``PICTURE_ODB=build/flow/results/asap7/rca/base/6_final.odb``.
