@@ -72,13 +72,13 @@ export SKIP_REPORT_METRICS = 1
 # gate, 60 ps of the 100 ps that the mux may take.
 export RCA_MUX_CELLS = u_clock.u_gate_a.u_cell ICGx2_ASAP7_75t_SL u_clock.u_gate_b.u_cell ICGx2_ASAP7_75t_SL \
 	u_clock.u_root AO222x2_ASAP7_75t_SL
-# Core clock gates are split to groups of at most 16 registers within 15 um
+# Core clock gates are split to groups of at most 16 registers within 25 um
 # (half perimeter), each an ICGx2 in SLVT driving its registers directly.
-# With 25 um, the clock-pin slew miss of run final-4 was a split gate driving
-# two registers 23 um apart (98.9 ps at SS), and that of run final-5 again
-# stood behind a split gate (105.4 ps at SS).
+# At 15 um the tree step of run final-6 made 7,343 copies of 250 gates, its
+# registers came out at 415 to 548 ps, the leaf padding took 7,789 leaves,
+# and detailed placement failed on 292 cells (DPL-0036).
 export RCA_GATE_SINKS = 16
-export RCA_GATE_SPAN = 15
+export RCA_GATE_SPAN = 25
 export RCA_GATE_CELL = ICGx2_ASAP7_75t_SL
 export RCA_GATE_LARGE_SINKS = 8
 export RCA_GATE_LARGE_CELL = ICGx3_ASAP7_75t_SL
