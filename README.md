@@ -26,6 +26,12 @@ the tree's repair comes to -26.4 ps (-58.8 ps in `final-4`), and its sign-off ru
 clock pins over their limits; 25 checks pass, and the record check fails because runs/signoff.csv still holds the
 figures of `final-4`. Its core tree reads 396.4 ps of insertion and 99.2 ps of skew.
 
+Run `final-6` (runs/final-6.rst) routes the clock nets on M5 to M7 (commit f804d7e; M4 to M7 before). Its routed
+database reads FULL setup -98.1 ps at SS on 389 endpoints (6.41 ns in all), HALF -9.1 ps on one endpoint, hold -24.1
+ps at FF, 12 slew pins and 5 clock pins over their limits, and a core tree of 392.0 ps insertion and 99.4 ps skew; its
+sign-off run had not ended when the figures were taken, so it has no verdict and runs/signoff.csv still holds
+`final-4`'s figures. A trial of clock gate groups within 15 um in the same run failed the tree step's placement.
+
 Run `final-4` (runs/final-4.rst) is `make signoff` from a clean clone of commit 87cee39, with the RTL of the fourth
 timing round, to GDS and through the sign-off run without a hand step. It reads FULL setup -106.5 ps at SS on 723
 endpoints, hold -29.7 ps at SS and -54.9 ps at FF, 2 slew pins and 5 clock pins over their limits; 25 checks pass. Its
@@ -71,6 +77,8 @@ with the script fixed, the hand-off views written on the same database pass the 
 | Sign-off on a clean `make signoff`, with the placement repair | pass | 25 pass; slack, clocks, electrical open, record fails; FULL setup -138.9 ps (397 endpoints, 6.85 ns), HALF -5.4 ps, hold -30.4 ps (FF), 4 slew pins, 2 clock pins; power 115.95 mW | final-5, 7027655 |
 | Core insertion and skew on the routed tree | <= 380 ps, <= 80 ps | 422.2 ps, 124.4 ps (miss) | final-4, `make clockcheck`, 87cee39 |
 | Core insertion and skew on the routed tree | <= 380 ps, <= 80 ps | 396.4 ps, 99.2 ps (miss) | final-5, `make clockcheck`, 7027655 |
+| Sign-off with clock nets on M5 to M7 (run not ended) | pass | FULL setup -98.1 ps (389 endpoints, 6.41 ns), HALF -9.1 ps, hold -24.1 ps (FF), 12 slew pins, 5 clock pins; 22 checks passed before the figures were taken | final-6, f804d7e |
+| Core insertion and skew on the routed tree | <= 380 ps, <= 80 ps | 392.0 ps, 99.4 ps (miss) | final-6, `make clockcheck`, f804d7e |
 
 The figures after the tree use placement parasitics. The runs are described in runs/, whose table lists every run with
 its stage, slack, overflow and area.
