@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/rca.toml
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci bench signoff-fast early floorplan-check model signoff clean picture
+.PHONY: all ci bench signoff-fast early floorplan-check model signoff clean picture mtimes
 
 all: ci
 
@@ -51,6 +51,13 @@ signoff: gds
 
 clean:
 	rm -rf build/flow build/signoff
+
+# KEPT BUILD FOLDER
+# A fresh checkout dates every file now, which would make the flow redo every
+# stage of a build folder kept from before. Dating each file by its last
+# commit makes a stage run again only where a later commit changed its inputs.
+mtimes:
+	python3 scripts/restore_mtimes.py
 
 # LAYOUT PICTURE
 PICTURE_ODB ?= $(PLACED_ODB)

@@ -90,6 +90,7 @@ count of passed and failed steps.
 | `make xcheck`, `make scancheck`, `make ratecheck`, `make clockcheck` | the project's own checks: four-state reset run, scan shift through every chain, the 20-switch rate change, clock skew and insertion |
 | `make signoff` | every result from a clean checkout to GDS, the ECO, then the sign-off run, the own checks on the ECO's database, the floorplan check and the hand-off views (outside CI, hours); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make picture` | the layout picture above (PICTURE_ODB chooses the database) |
+| `make mtimes` | dates each file by its last commit, so that a build folder kept from an earlier checkout redoes only the stages whose inputs a later commit changed |
 
 Required tools, as installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform; Yosys with read_slang; Verilator; Icarus Verilog; KLayout's Python
