@@ -239,6 +239,9 @@ check_placement -verbose
 # site of a changed cell are routed again too. Run eco-2 did so against the
 # DRT-1231 stop of run eco-1, and its route still stopped on a scan enable pin
 # whose cell had no new neighbour, so it is off.
+# With ECO_REROUTE_SCAN_ENABLE, every net on a scan flop's SE pin is routed
+# again as well. Both DRT-1231 stops (eco-1, eco-2) were on such a pin whose
+# net had kept its wire and was torn up in a later pass of the router.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -303,6 +306,10 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     set name [$inst getName]
     lappend pins "$name/[[$iterm getMTerm] getName]"
+    if {$::env(ECO_REROUTE_SCAN_ENABLE) && [[$iterm getMTerm] getName] eq "SE"
+        && [string match SDF* [[$inst getMaster] getName]]} {
+      set stale 1
+    }
     if {![info exists placed($name)]
         || $placed($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
       set stale 1
