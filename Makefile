@@ -39,14 +39,18 @@ ci:
 # Every step runs even when an earlier one fails, so that one run gives a
 # figure for every check; the target fails if any of them did. The ECO on
 # the routed database comes first, and everything after it reads its output.
+# The own checks on the routed database take about 2.5 hours, so they run
+# beside the sign-off run and the hand-off, with their log in build/logs.
 signoff: gds
 	@$(MAKE) --no-print-directory eco || exit 1; \
-	status=0; \
+	mkdir -p build/logs; status=0; \
+	$(MAKE) --no-print-directory checks-routed > build/logs/checks-routed.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks-routed || status=1; \
 	openroad -python -exit scripts/check_floorplan.py --stage final $(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory integration-check || status=1; \
+	wait $$checks || status=1; \
+	grep -E '^(CHECK|rate:|clock|scan:)' build/logs/checks-routed.log; \
 	exit $$status
 
 clean:

@@ -84,6 +84,8 @@ clockcheck:
 
 # ROUTED DATABASE
 # Every own check on the final database, each run whatever the others gave.
+# The four rate-change runs take up to 2.5 hours each and run side by side,
+# each with its own log under CHECKS_WORK/routed, beside the other checks.
 # The database is the one the hand-off takes, by default the sign-off
 # configuration's results folder.
 ROUTED_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
@@ -94,15 +96,24 @@ ROUTED_SPEF ?= $(HANDOFF_RESULTS)/6_final.spef
 ROUTED_RATE_SCALE ?= 1.25
 
 checks-routed:
-	@status=0; \
+	@mkdir -p $(CHECKS_WORK)/routed; status=0; runs=""; \
+	for run in "zero" "sdf_FF RATE_SPEF=$(ROUTED_SPEF) RATE_CORNER=FF" \
+	    "sdf_SS_pulses RATE_SPEF=$(ROUTED_SPEF) RATE_PULSE_ONLY=1" \
+	    "sdf_SS_relaxed RATE_SPEF=$(ROUTED_SPEF) RATE_SCALE=$(ROUTED_RATE_SCALE)"; do \
+	  set -- $$run; name=$$1; shift; \
+	  target=$$([ $$name = zero ] && echo ratecheck || echo ratecheck-sdf); \
+	  $(MAKE) --no-print-directory $$target RATE_ODB=$(ROUTED_ODB) "$$@" > $(CHECKS_WORK)/routed/$$name.log 2>&1 & \
+	  runs="$$runs $$name:$$!"; \
+	done; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ROUTED_ODB) || status=1; \
 	$(MAKE) --no-print-directory scancheck SCAN_ODB=$(ROUTED_ODB) || status=1; \
-	$(MAKE) --no-print-directory ratecheck RATE_ODB=$(ROUTED_ODB) || status=1; \
-	$(MAKE) --no-print-directory ratecheck-sdf RATE_ODB=$(ROUTED_ODB) RATE_SPEF=$(ROUTED_SPEF) RATE_CORNER=FF || status=1; \
-	$(MAKE) --no-print-directory ratecheck-sdf RATE_ODB=$(ROUTED_ODB) RATE_SPEF=$(ROUTED_SPEF) RATE_PULSE_ONLY=1 || status=1; \
-	$(MAKE) --no-print-directory ratecheck-sdf RATE_ODB=$(ROUTED_ODB) RATE_SPEF=$(ROUTED_SPEF) RATE_SCALE=$(ROUTED_RATE_SCALE) || status=1; \
 	$(MAKE) --no-print-directory pulsecheck PULSE_ODB=$(ROUTED_ODB) PULSE_SPEF=$(ROUTED_SPEF) || status=1; \
 	$(MAKE) --no-print-directory clockcheck CTS_ODB=$(ROUTED_ODB) CTS_SPEF=$(ROUTED_SPEF) || status=1; \
+	for entry in $$runs; do \
+	  name=$${entry%%:*}; \
+	  if wait $${entry##*:}; then grep -E '^(CHECK|rate:)' $(CHECKS_WORK)/routed/$$name.log; \
+	  else status=1; echo "rate: $$name failed, last lines of its log:"; tail -n 20 $(CHECKS_WORK)/routed/$$name.log; fi; \
+	done; \
 	exit $$status
 
 # INTEGRATION CHECK

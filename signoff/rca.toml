@@ -1,5 +1,7 @@
 include = "signoff/rca.limits.toml"
 design = "design.json"
+# The own checks run beside the sign-off run in make signoff, so every time-out is doubled.
+patience = 2
 
 [vars]
 results = "build/flow/results/asap7/rca/eco"
