@@ -32,4 +32,5 @@ tree-closure-1 917d701 clock tree     -42.3 (SS)     -0.78 (SS)       +13.5 (FF)
 rate-change-1  0ef1575 sim and STA    final-6's      final-6's        final-6's  n/a            n/a        final-6's         Rate change on the routed database of final-6
 handoff-2      a7d5be3 hand-off views final-6's      final-6's        final-6's  n/a            n/a        final-6's         Hand-off views of final-6
 eco-2          4aa5199 ECO, unrouted  +4.2 (flow)    0 (flow)         +5.0 (FF)  n/a            DRT-1231   +1,428 cells      ECO on the routed database of run final-6
+final-7        304396a detailed route +11.0 (GRT)    0 (GRT)          +11.8 (FF) 0 (GRT)        0 (router) 53.6% placed      Sixth full pass, the tree from the floorplan
 ============== ======= ============== ============== ================ ========== ============== ========== ================= ======================================

@@ -21,11 +21,15 @@ hold +10.6 ps at SS and +5.0 ps at FF, and a core tree of 375.4 ps and 72.4 ps i
 the incremental route. That route stopped in its second pass on a pin without an access point (DRT-1231), so the
 ECO has no routed database or sign-off figure yet.
 
-Since `final-6` the flow has changed in every stage after placement, and no full pass has yet been made with all of it:
-the core upper tree is built from the floorplan with three equal trunks (runs/tree-closure-1.rst), the scan chains are
-stitched again in the tree's leaf order, the flow constraints time the core on one clock before the tree, setup is
-repaired on every failing endpoint after the tree and again on the global route (runs/flow-closure-1.rst), and the
-RTL carries 16 copies of the record skid flag and a read pool of 61 entries (runs/rtl-closure-1.rst).
+Since `final-6` the flow has changed in every stage after placement: the core upper tree is built from the floorplan
+with three equal trunks (runs/tree-closure-1.rst), the scan chains are stitched again in the tree's leaf order, the
+flow constraints time the core on one clock before the tree, setup is repaired on every failing endpoint after the
+tree and again on the global route (runs/flow-closure-1.rst), and the RTL carries 16 copies of the record skid flag and
+a read pool of 61 entries (runs/rtl-closure-1.rst). Run `final-7` (commit 304396a, runs/final-7.rst) is the first full
+pass with all of it, from a clean clone into an empty build folder. It read +12.8 ps of setup after the tree and
++11.0 ps on the global route in the flow constraints at SS, with 3,488 hold buffers against 6,700, and its detailed
+route ended with no violation after 21 passes. Its ECO, sign-off run and own checks have not run yet, so the figures
+below are still those of `final-6`.
 
 ## Targets and results
 
@@ -41,8 +45,8 @@ typical-only SRAM models are estimates too.
 | Mutants caught, all and control | >= 85% and 70% | 29 of 30, 20 of 20 | sign-off mutants, 37b8e27 |
 | Cells | about 50,000 planned, 100,000 ceiling | 70,274 after synthesis, 89,128 routed (doc/spec.rst, *Planned size*) | final-6, f804d7e |
 | Die area (bounding square of the L) | 67,184 to 67,185 um2 | 67,184.64 um2 (side 259.2 um) | every run since 22b0708 |
-| Utilization of the L | 53% +- 1% | 53.9% | flow-place-1, 28d9541 |
-| SLVT share of cells | <= 28% | 7.7% placed | flow-place-1, 28d9541 |
+| Utilization of the L | 53% +- 1% | 53.6% placed | final-7, 304396a |
+| SLVT share of cells | <= 28% | 7.6% placed | final-7, 304396a |
 | FULL setup, placed | >= -43 ps | -8.2 ps | flow-place-1, 28d9541 |
 | HALF setup, placed | >= -64 ps | +260.1 ps | flow-place-1, 28d9541 |
 | FULL setup, routed (sign-off) | >= 0 | -98.1 ps, 389 endpoints, 6.41 ns (miss) | final-6, f804d7e |
@@ -88,7 +92,7 @@ count of passed and failed steps.
 | `make integration-check` | places a stand-in in the notch of the hand-off LEF and routes it to the notch pins |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `make xcheck`, `make scancheck`, `make ratecheck`, `make clockcheck` | the project's own checks: four-state reset run, scan shift through every chain, the 20-switch rate change, clock skew and insertion |
-| `make signoff` | every result from a clean checkout to GDS, the ECO, then the sign-off run, the own checks on the ECO's database, the floorplan check and the hand-off views (outside CI, hours); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make signoff` | every result from a clean checkout to GDS, the ECO, then the sign-off run, the floorplan check and the hand-off views, with the own checks on the ECO's database beside them (outside CI, hours); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make picture` | the layout picture above (PICTURE_ODB chooses the database) |
 | `make mtimes` | dates each file by its last commit, so that a build folder kept from an earlier checkout redoes only the stages whose inputs a later commit changed |
 
@@ -133,11 +137,23 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   path, as the mode constraints need.
 - The placement estimate reads 25 ps (median) less slack than the sign-off extraction at the critical endpoints of
   run `final-6`, and the global-route estimate 3 ps more. The setup repairs after the tree and on the global route
-  carry margins of 25 and 11 ps from those figures; no routed run has yet been made with them.
+  carry margins of 25 and 11 ps from those figures. Run `final-7` is the first routed run with them, and its sign-off
+  has not run yet.
 - The core tree from the floorplan (three trunks from the root to a tap in each quarter) meets its limits on placement
-  estimates only (365.8 ps and 64.3 ps); no route of it has been made, and nothing holds the trunks to M6 and M7, since
-  the flow sets one layer range for every clock net. A routed upper tree net has come out at twice its estimate
-  (run `final-4`).
+  estimates only (365.8 ps and 64.3 ps on `final-6`'s placement, 314.0 to 378.8 ps in the flow constraints on
+  `final-7`'s). Run `final-7` routed it, but the clock check has not read it yet. Nothing holds the trunks to M6 and
+  M7, since the flow sets one layer range for every clock net. A routed upper tree net has come out at twice its
+  estimate (run `final-4`).
+- Stitching the chains again in the tree's leaf order doubled the half-perimeter of the scan-input nets (123,820 um on
+  `final-6`'s tree database, 242,800 um on `final-7`'s), and the global route of `final-7` came out 11% longer and
+  needed all of its 30 overflow passes. Ordering the registers of each leaf and the next sibling by distance would
+  shorten the links; it has not been tried.
+- The flow constraints leave scan_en free, so the scan enable pins are timed at the core clock, which no mode does.
+  After the global route's slew repair they read -758.2 ps on `final-7`, and the setup repair spent its first passes on
+  them (runs/final-7.rst).
+- Both ECO routes so far stopped on a pin without an access point (DRT-1231), each on the scan enable pin of a flop
+  whose net kept its wire. The ECO now routes every scan enable net again, and a stop restarts the route with the named
+  net taken up, but neither has yet been seen to complete a route.
 - The ECO's clock edits read arrivals in the flow constraints, which place every core pin 61.5 ps later than the mode
   constraints on run `final-6`; its target of 436 ps rests on that offset.
 - The placed FULL figure meets its limit only after the placement step's setup repair: the RTL as synthesized reads
