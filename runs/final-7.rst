@@ -91,11 +91,34 @@ the second beside a CI dry run pinned to 4 cores. From its 20th pass::
     eolKeepOut           1
     Total wire length = 1018629 um.
 
+ECO, first lines
+----------------
+
+The ECO's slow-corner session on the routed database and its extraction (flow constraints, SS) read, before any edit::
+
+    eco before (slow): setup -22.4 ps, tns -213.2 ps, hold 3.1 ps, tns 0.0 ps, 16 slew, 0 capacitance, 92589 instances
+    eco clock before: 4841 leaves, arrival 281.2 to 416.4 ps, skew 135.2 ps, 7 leaves over 55 ps of slew
+
+Against ``final-6`` (-125.4 ps, TNS -20.87 ns, hold -19.9 ps, 12 slew pins in the same terms, runs/eco-2.rst), the
+setup repairs after the tree and on the global route left a fifth of the worst miss and a hundredth of its total. The
+core tree is another matter: its latest pin reads 37 ps earlier than ``final-6``'s (416.4 ps against 453.5 ps), but
+its earliest reads 281.2 ps, so the skew is 135.2 ps against the 64.8 ps of the estimate after balancing. Which leaves
+arrive early was not read before the landing. The ECO's clock step, which slows early leaves by flavour and size, did
+not converge on it::
+
+    eco clock pass 1, 3455 leaves slower: 4841 leaves, arrival 286.5 to 416.4 ps, skew 129.8 ps, 23 leaves over 55 ps of slew
+    eco clock: clkgate_split_2698 ICGx6p67DC_ASAP7_75t_SL has no slower master
+    eco clock pass 3, 1216 leaves slower: 4841 leaves, arrival 291.9 to 416.4 ps, skew 124.5 ps, 746 leaves over 55 ps of slew
+
+It slowed most of the leaves instead of the few early ones, and raised the leaves over 55 ps of slew from 7 to 746, so
+the early pins sit behind something that leaf sizing cannot reach (the earliest gate, ``clkgate_split_2698``, is
+already the slowest flavour of its size). The session was stopped with the landing, before its setup and hold repair.
+
 Not run or not checked
 ----------------------
 
-- The ECO, the sign-off run, the own checks and the hand-off views on this database had not run when this record was
-  written, so no figure here is a sign-off figure. Every slack above is in the flow constraints at SS on the flow's
-  own parasitic estimates.
+- The ECO had not finished, and the sign-off run, the own checks and the hand-off views on this database had not run
+  when this record was written, so no figure here is a sign-off figure. Every slack above is in the flow constraints at
+  SS, on the flow's own parasitic estimates except the ECO's first lines, which read the final report's extraction.
 - The SE-net rule of the ECO has not yet been seen in a route.
 - The clock check (insertion and skew in the mode constraints) was not run on the routed tree.

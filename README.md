@@ -28,8 +28,11 @@ tree and again on the global route (runs/flow-closure-1.rst), and the RTL carrie
 a read pool of 61 entries (runs/rtl-closure-1.rst). Run `final-7` (commit 304396a, runs/final-7.rst) is the first full
 pass with all of it, from a clean clone into an empty build folder. It read +12.8 ps of setup after the tree and
 +11.0 ps on the global route in the flow constraints at SS, with 3,488 hold buffers against 6,700, and its detailed
-route ended with no violation after 21 passes. Its ECO, sign-off run and own checks have not run yet, so the figures
-below are still those of `final-6`.
+route ended with no violation after 21 passes. On its extraction the ECO's first session read -22.4 ps of setup
+(TNS -0.21 ns) and +3.1 ps of hold at SS in the flow constraints, against -125.4 ps (TNS -20.87 ns) and -19.9 ps for
+`final-6`, but a core skew of 135.2 ps in the same terms, which the ECO's leaf sizing did not bring down (124.5 ps
+after three passes, with 746 leaves over its slew target). Its ECO, sign-off run and own checks have not finished, so
+the figures below are still those of `final-6`.
 
 ## Targets and results
 
