@@ -103,7 +103,7 @@ Against ``final-6`` (-125.4 ps, TNS -20.87 ns, hold -19.9 ps, 12 slew pins in th
 setup repairs after the tree and on the global route left a fifth of the worst miss and a hundredth of its total. The
 core tree is another matter: its latest pin reads 37 ps earlier than ``final-6``'s (416.4 ps against 453.5 ps), but
 its earliest reads 281.2 ps, so the skew is 135.2 ps against the 64.8 ps of the estimate after balancing. Which leaves
-arrive early was not read before the landing. The ECO's clock step, which slows early leaves by flavour and size, did
+arrive early was not read. The ECO's clock step, which slows early leaves by flavour and size, did
 not converge on it::
 
     eco clock pass 1, 3455 leaves slower: 4841 leaves, arrival 286.5 to 416.4 ps, skew 129.8 ps, 23 leaves over 55 ps of slew
@@ -112,7 +112,7 @@ not converge on it::
 
 It slowed most of the leaves instead of the few early ones, and raised the leaves over 55 ps of slew from 7 to 746, so
 the early pins sit behind something that leaf sizing cannot reach (the earliest gate, ``clkgate_split_2698``, is
-already the slowest flavour of its size). The session was stopped with the landing, before its setup and hold repair.
+already the slowest flavour of its size). The session was stopped before its setup and hold repair.
 
 Not run or not checked
 ----------------------
