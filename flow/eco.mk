@@ -27,11 +27,18 @@ ECO_SETUP ?= 1
 ECO_SETUP_MARGIN ?= 10
 ECO_SETUP_ITERATIONS ?= 2000
 # Clock arrivals in the flow SDC read 61.5 ps later than in the mode
-# constraints (run final-6), so 436 ps here is 375 ps against the limit of 380.
+# constraints (run final-6), so 392 ps here is about 330 ps against the limit
+# of 380. On run final-7's extraction the core pins spread from 281.2 to
+# 416.4 ps, and 63% of them lie between 320 and 350 ps: the tree itself
+# spreads its bulk over about 70 ps, so the ECO's target of 90 ps pads the
+# early tail and leaves the limit of 80 ps to the tree stage.
 ECO_CLOCK ?= 1
-ECO_CLOCK_LATE ?= 436
-ECO_CLOCK_SKEW ?= 72
+ECO_CLOCK_LATE ?= 392
+ECO_CLOCK_SKEW ?= 90
 ECO_CLOCK_SLEW ?= 55
+# One delay buffer in front of a leaf, at SS: the balance buffers of run
+# final-7's tree read 17.9 ps from input to output.
+ECO_CLOCK_PAD_DELAY ?= 18
 
 # Windows, in um, around new and resized cells in which unchanged cells may
 # move during legalization, tried in turn.
@@ -69,7 +76,7 @@ $(ECO_RESULTS)/eco_1_grt.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.t
 	@mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_1_repair \
 	  ECO_INPUT=$< ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_OUTPUT=$@ \
-	  ECO_DESIGN=1 ECO_CLOCK=$(ECO_CLOCK) ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SETUP=$(ECO_SETUP) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_DESIGN=1 ECO_CLOCK=$(ECO_CLOCK) ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_PAD_DELAY=$(ECO_CLOCK_PAD_DELAY) ECO_SETUP=$(ECO_SETUP) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_SLOW_HOLD_MARGIN)
 	test -s $@
 

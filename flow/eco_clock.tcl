@@ -2,9 +2,8 @@
 # Arrivals are read in the flow SDC on the extracted parasitics, where every
 # core pin reads a fixed offset later than in the mode constraints that the
 # clock check reads (61.5 ps on run final-6: 453.5 ps here against 392.0).
-# Late pins sit behind clock gates that drive their registers at up to 115 ps
-# of slew, so late or slow paths get larger cells, and early leaves then get
-# slower ones.
+# Late or slow paths get a larger cell where their delay is, and early
+# leaves then get a delay buffer in front of them.
 set clock_late $::env(ECO_CLOCK_LATE)
 set clock_skew $::env(ECO_CLOCK_SKEW)
 set clock_slew $::env(ECO_CLOCK_SLEW)
@@ -125,13 +124,28 @@ proc clock_path {pin} {
   return $cells
 }
 
+# The worst slew at the loads of a cell's output
+proc clock_load_slew {cell} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
 # LATE AND SLOW LEAVES
-# A pin over the slew target gets a larger driver. A late pin gets the first
-# cell on its path up to the root that can still be made larger, so a gate at
-# its largest size passes the step to its leaf buffer and then upwards.
+# A pin over the slew target gets a larger driver. A late pin gets a larger
+# cell at the stage of its path with the slowest loads: on run final-7 the
+# latest pins (416 ps) sat behind a tree buffer whose 83 um net reached its
+# leaf buffers at 168 ps of slew and 85 ps after its output, so the leaf
+# driver is not where the delay is.
 set leaves [clock_report "before"]
 for {set pass 1} {$pass <= 8} {incr pass} {
   set chosen [dict create]
+  set seen [dict create]
   foreach pin [clock_sinks] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
@@ -145,55 +159,100 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     if {$slew > $clock_slew} {
       set path [lrange $path 0 0]
     }
+    set best ""
+    set best_slew -1
     foreach cell $path {
       set name [get_full_name $cell]
       if {[dict exists $chosen $name]} {
+        set best ""
         break
       }
       set master [clock_step [get_property $cell ref_name] larger]
-      if {$master ne "" && [get_lib_cells -quiet */$master] ne ""} {
-        dict set chosen $name $master
-        break
+      if {$master eq "" || [get_lib_cells -quiet */$master] eq ""} {
+        continue
+      }
+      if {![dict exists $seen $name]} {
+        dict set seen $name [clock_load_slew $cell]
+      }
+      if {[dict get $seen $name] > $best_slew} {
+        set best $name
+        set best_slew [dict get $seen $name]
+        set best_master $master
       }
     }
+    if {$best ne ""} {
+      dict set chosen $best $best_master
+    }
   }
+  set before [dict create]
   dict for {name master} $chosen {
+    puts [format "eco clock: %s %s -> %s, loads at %.1f ps of slew" $name [get_property [get_cells $name] ref_name] $master [dict get $seen $name]]
+    dict set before $name [get_property [get_cells $name] ref_name]
     replace_cell [get_cells $name] [get_lib_cells */$master]
   }
-  set leaves [clock_report "pass $pass, [dict size $chosen] cells larger"]
   if {[dict size $chosen] == 0} {
     break
   }
+  set late_before [lindex [clock_spread $leaves] 1]
+  set trial [clock_leaves]
+  # A larger cell loads its own driver more, and on a net whose delay is in
+  # the wire it can make the latest pin later: such a pass is undone.
+  if {[lindex [clock_spread $trial] 1] > $late_before} {
+    dict for {name master} $before {
+      replace_cell [get_cells $name] [get_lib_cells */$master]
+    }
+    clock_report "pass $pass undone, the latest pin came later"
+    break
+  }
+  set leaves [clock_report "pass $pass, [dict size $chosen] cells larger"]
 }
 
 # EARLY LEAVES
-# A leaf driver whose first pin is early gets a slower flavour, then a smaller
-# size, as long as its last pin stays inside the latest arrival.
+# A leaf driver whose first pin is early gets delay buffers in front of its
+# clock input, placed at that input, as many as bring its first pin inside
+# the skew target while its last pin stays inside the latest arrival.
+# Slower or smaller leaf drivers, tried on run final-7, raised the slew at
+# 746 leaves and moved the earliest pin by 11 ps only. The count comes from
+# the delay of one buffer and not from timing the result: the new pins read
+# no extracted wire, so the timing after the edit shows each padded leaf
+# earlier by the wire to its input (21 ps at the earliest leaf of run
+# final-7), which the extraction after the route puts back.
+set pad_delay $::env(ECO_CLOCK_PAD_DELAY)
+set delay_cell [get_lib_cells */$::env(RCA_DELAY_CELL)]
+set block [ord::get_db_block]
+set padded 0
+set padded_leaves 0
 lassign [clock_spread $leaves] early late
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set slowed 0
-  dict for {name figures} $leaves {
-    lassign $figures first last
-    if {$first >= $late - $clock_skew || $last > $late - 10} {
-      continue
-    }
-    set cell [get_cells $name]
-    set master [clock_step [get_property $cell ref_name] slower]
-    if {$master eq "" || [get_lib_cells -quiet */$master] eq ""} {
-      set master [clock_step [get_property $cell ref_name] smaller]
-    }
-    if {$master eq "" || [get_lib_cells -quiet */$master] eq ""} {
-      puts "eco clock: $name [get_property $cell ref_name] has no slower master"
-      continue
-    }
-    replace_cell $cell [get_lib_cells */$master]
-    incr slowed
+set goal_early $late
+dict for {name figures} $leaves {
+  lassign $figures first last
+  set count [expr {min(3, int(ceil(($late - $clock_skew - $first) / $pad_delay)), int(floor(($late - $last) / $pad_delay)))}]
+  if {$count <= 0} {
+    set goal_early [expr {min($goal_early, $first)}]
+    continue
   }
-  set leaves [clock_report "pass $pass, $slowed leaves slower"]
-  if {$slowed == 0} {
-    break
+  set goal_early [expr {min($goal_early, $first + $count * $pad_delay)}]
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm A]
   }
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set pin [get_pins $name/[[$iterm getMTerm] getName]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins $pin -buffer_cell $delay_cell \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_clock_pad_$padded -net_name eco_clock_pad_net_$padded
+    incr padded
+  }
+  incr padded_leaves
 }
+puts [format "eco clock: %d delay buffers in front of %d leaves, earliest pin %.1f ps by their count at %.0f ps a buffer" \
+        $padded $padded_leaves $goal_early $pad_delay]
+set leaves [clock_report "after the delay buffers, their wires unread"]
 
 dict for {name figures} $leaves {
   if {[lindex $figures 2] > $clock_slew} {
