@@ -26,9 +26,12 @@ ECO_HOLD_STEPS ?= 30
 ECO_SETUP ?= 1
 ECO_SETUP_MARGIN ?= 10
 ECO_SETUP_ITERATIONS ?= 2000
-# Clock arrivals in the flow SDC read 61.5 ps later than in the mode
-# constraints (run final-6), so 392 ps here is about 330 ps against the limit
-# of 380. On run final-7's extraction the core pins spread from 281.2 to
+# The clock step works in the flow SDC. On run final-6 its arrivals read
+# 61.5 ps later than the mode constraints that the clock check reads, but not
+# on run final-7's flow constraints: there the latest core pin read 409.8 ps
+# in the ECO and 393.6 ps (413.3 ps with the 5% derate) in the clock check
+# after the route (run eco-3), so the target of 392 ps does not meet the
+# limit of 380 ps. On final-7's extraction the core pins spread from 281.2 to
 # 416.4 ps, and 63% of them lie between 320 and 350 ps: the tree itself
 # spreads its bulk over about 70 ps, so the ECO's target of 90 ps pads the
 # early tail and leaves the limit of 80 ps to the tree stage.

@@ -361,9 +361,18 @@ def curve_key(inst):
 
 def chain_from(index):
     """Flops of one chain from its scan_out port back to scan_in, and the pin that takes its last flop's output."""
+    # The tail is the first pin on the way to scan_out from which the path
+    # serves the chain alone. A buffer between the last flop and scan_out
+    # can also drive the flop's functional loads (the placement's repair puts
+    # such buffers on the output net), and the tail must not be its input,
+    # or joining the tail to another flop moves those loads with it: run
+    # final-7's tree stage did so at four chain ends, and its equivalence
+    # check failed from that step on (u_format.held[30] and
+    # u_format.counter[1][126]).
     bterm = block.findBTerm(f"scan_out[{index}]")
     net, sink, flops = bterm.getNet(), bterm, []
     tail = head_net = None
+    scan_only, shared = sink, False
     while net is not None:
         source = driver(net)
         if not isinstance(source, odb.dbITerm):
@@ -372,7 +381,7 @@ def chain_from(index):
         master = inst.getMaster().getName()
         if master.startswith("SDF"):
             if tail is None:
-                tail = sink
+                tail = scan_only
             flops.append(inst)
             sink = inst.findITerm("SI")
             head_net = sink.getNet()
@@ -380,10 +389,15 @@ def chain_from(index):
             tail = None
             flops = []
             sink = inst.findITerm("D")
+            scan_only, shared = sink, False
         else:
+            loads = [t for t in net.getITerms() if t.isInputSignal()] + list(net.getBTerms())
+            shared = shared or len(loads) > 1
             sink = single_input(inst)
             if sink is None:
                 fail(f"chain {index} passes {inst.getName()}, which is no buffer")
+            if tail is None and not shared:
+                scan_only = sink
         net = sink.getNet()
     head = [b.getName() for b in net.getBTerms()] if net is not None else []
     if f"scan_in[{index}]" not in head:
