@@ -100,8 +100,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_grt.odb flow/eco_route.tcl
 # FINAL VIEWS
 # The final report extracts the routed database again and writes the DEF,
 # netlist and SPEF, and the GDS is merged from that DEF. Sign-off reads the
-# synthesized netlist from the same folder.
+# synthesized netlist from the same folder, and the floorplan check the
+# module paths of the canonical RTLIL (its run on eco-3 stopped without it).
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	$(ECO_ORFS) do-6_report do-gds

@@ -7,32 +7,20 @@ capsule and streams 128-bit records to the trace writer through a two-clock FIFO
 70,300 cells after synthesis (16 queue pairs) and 12 SRAM macros in an L-shaped outline of side 259.2 um, with three
 modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 
-![Run final-5 routed: interval table along the north edge, command table in the south-east, record FIFO near the south edge, the notch empty](runs/layout.png)
+![Run eco-3's final database (run final-7 after the ECO): SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
 
 The design is **not signed off**, and release 1.0 has not been declared. The best routed database is that of run
-`final-6` (commit f804d7e, runs/final-6.rst). Its sign-off run reads FULL setup -98.1 ps at SS, HALF -9.1 ps, hold
--24.1 ps at FF, 12 slew pins and 5 clock pins over their limits, and its core clock tree misses insertion and skew
-(392.0 ps and 99.4 ps). Every miss stands in `signoff/pending` with its cause.
-
-The ECO on the routed database (`make eco`, the last stage of `make signoff`) edits the clock tree and repairs setup,
-hold and slew on the extracted parasitics, one corner a round, with the merged flow constraints only, so no round is
-mode-specific. On `final-6` (run `eco-2`, runs/eco-2.rst) its repair sessions read FULL-dominated setup +4.2 ps at SS,
-hold +10.6 ps at SS and +5.0 ps at FF, and a core tree of 375.4 ps and 72.4 ps in the mode constraints' terms, before
-the incremental route. That route stopped in its second pass on a pin without an access point (DRT-1231), so the
-ECO has no routed database or sign-off figure yet.
-
-Since `final-6` the flow has changed in every stage after placement: the core upper tree is built from the floorplan
-with three equal trunks (runs/tree-closure-1.rst), the scan chains are stitched again in the tree's leaf order, the
-flow constraints time the core on one clock before the tree, setup is repaired on every failing endpoint after the
-tree and again on the global route (runs/flow-closure-1.rst), and the RTL carries 16 copies of the record skid flag and
-a read pool of 61 entries (runs/rtl-closure-1.rst). Run `final-7` (commit 304396a, runs/final-7.rst) is the first full
-pass with all of it, from a clean clone into an empty build folder. It read +12.8 ps of setup after the tree and
-+11.0 ps on the global route in the flow constraints at SS, with 3,488 hold buffers against 6,700, and its detailed
-route ended with no violation after 21 passes. On its extraction the ECO's first session read -22.4 ps of setup
-(TNS -0.21 ns) and +3.1 ps of hold at SS in the flow constraints, against -125.4 ps (TNS -20.87 ns) and -19.9 ps for
-`final-6`, but a core skew of 135.2 ps in the same terms, which the ECO's leaf sizing did not bring down (124.5 ps
-after three passes, with 746 leaves over its slew target). Its ECO, sign-off run and own checks have not finished, so
-the figures below are still those of `final-6`.
+`eco-3`: the ECO on run `final-7`'s routed database (commits 304396a and aedf86d, runs/final-7.rst, runs/eco-3.rst),
+the first ECO whose incremental route finished (0 violations after 12 passes). Its sign-off run (`make signoff
+SIGNOFF_ARGS=--record`, runs/signoff.csv) reads FULL setup -69.6 ps at SS on 16 endpoints, all on one port path that
+the ECO's FF round padded for hold without a check at SS; HALF and SHIFT setup are met. Hold misses by 2.5 ps at TT
+and 22.3 ps at FF (84 endpoints, into the record FIFO's SRAM write data), 6 scan enable pins of split clock gates
+exceed the slew limit, one clock pin reads 63.2 ps at TT, and the static drop is 3.0097% against 3%. The equivalence
+and RTL checks fail: the tree stage's scan restitch of run `final-7` moved a buffer that also served functional loads
+at a chain's end. That fault is fixed in the flow (commit f3f8f27, checked on the restitched tree database) but the
+routed database still carries it, so the next pass starts at the tree stage. The core tree misses insertion and skew
+(413.3 ps and 105.3 ps in the mode constraints): the tree builder's upper nets are long, narrow and unbuffered, and
+the balancing on estimates padded the latest branch. Every miss stands in `signoff/pending` with its cause.
 
 ## Targets and results
 
@@ -46,32 +34,33 @@ typical-only SRAM models are estimates too.
 | Handshake to record at the ports | 14 core + 6 trc_clk cycles (19.4 ns in FULL) | 14.387 ns worst | sign-off bench, 37b8e27 |
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off coverage, 37b8e27 |
 | Mutants caught, all and control | >= 85% and 70% | 29 of 30, 20 of 20 | sign-off mutants, 37b8e27 |
-| Cells | about 50,000 planned, 100,000 ceiling | 70,274 after synthesis, 89,128 routed (doc/spec.rst, *Planned size*) | final-6, f804d7e |
+| Cells | about 50,000 planned, 100,000 ceiling | 69,647 in the synthesized netlist (sign-off's count), 93,263 instances after the ECO before fill (doc/spec.rst, *Planned size*) | eco-3, aedf86d |
 | Die area (bounding square of the L) | 67,184 to 67,185 um2 | 67,184.64 um2 (side 259.2 um) | every run since 22b0708 |
 | Utilization of the L | 53% +- 1% | 53.6% placed | final-7, 304396a |
 | SLVT share of cells | <= 28% | 7.6% placed | final-7, 304396a |
 | FULL setup, placed | >= -43 ps | -8.2 ps | flow-place-1, 28d9541 |
 | HALF setup, placed | >= -64 ps | +260.1 ps | flow-place-1, 28d9541 |
-| FULL setup, routed (sign-off) | >= 0 | -98.1 ps, 389 endpoints, 6.41 ns (miss) | final-6, f804d7e |
-| HALF setup, routed (sign-off) | >= 0 | -9.1 ps, 1 endpoint (miss) | final-6, f804d7e |
-| SHIFT setup, routed (sign-off) | >= 0 | met | final-6, f804d7e |
-| Hold at SS / TT / FF, routed (sign-off) | >= 0 | -19.9 / -23.7 / -24.1 ps, 315 endpoints at FF (miss) | final-6, f804d7e |
-| Slew, all pins (sign-off) | <= 320 ps | 12 pins over, 350.8 ps worst (miss) | final-6, f804d7e |
-| Clock-pin slew at TT (sign-off) | <= 60 ps | 90.1 ps on 5 pins (miss) | final-6, f804d7e |
-| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 392.0 ps, 390.9 ps (miss) | final-6, `make clockcheck`, f804d7e |
-| Core skew, FULL and HALF, routed | <= 80 ps | 99.4 ps (miss) | final-6, `make clockcheck`, f804d7e |
+| FULL setup, routed (sign-off) | >= 0 | -69.6 ps, 16 endpoints, 0.42 ns, one port path (miss) | eco-3, aedf86d |
+| HALF setup, routed (sign-off) | >= 0 | met | eco-3, aedf86d |
+| SHIFT setup, routed (sign-off) | >= 0 | met | eco-3, aedf86d |
+| Hold at SS / TT / FF, routed (sign-off) | >= 0 | met / -2.5 / -22.3 ps, 84 endpoints at FF (miss) | eco-3, aedf86d |
+| Slew, all pins (sign-off) | <= 320 ps | 6 pins over, 354.8 ps worst, scan enable pins of split clock gates (miss) | eco-3, aedf86d |
+| Clock-pin slew at TT (sign-off) | <= 60 ps | 63.2 ps on 1 pin (miss) | eco-3, aedf86d |
+| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 413.3 ps, 411.8 ps (miss) | eco-3, `make clockcheck`, aedf86d |
+| Core skew, FULL and HALF, routed | <= 80 ps | 105.3 ps (miss) | eco-3, `make clockcheck`, aedf86d |
 | Core insertion and skew, tree from the floorplan | <= 380 ps, <= 80 ps | 365.8 ps, 64.3 ps (estimate) | tree-closure-1, 9656857 |
-| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 302.3 ps, 51.6 ps | final-6, `make clockcheck`, f804d7e |
+| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 271.6 ps, 25.4 ps | eco-3, `make clockcheck`, aedf86d |
 | Mux cells on the core path (R7) | <= 100 ps | 58.5 ps (FULL), 57.4 ps (HALF) | cts-probe-2, 2bc058c |
-| Routing on M2 to M7 | no router violation | 0 violations after 18 passes, no global overflow | final-6, f804d7e |
-| DRC, LVS, IR drop, power (sign-off) | pass | pass; IR 3.00% on VDD | final-6, f804d7e |
-| Reset four-state run on the routed netlist (R6) | no unknown control output | pass | final-5, 7027655 |
-| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,515 to 1,520 flops | final-5, 7027655 |
+| Routing on M2 to M7 | no router violation | 0 violations after 21 passes (final-7) and after 12 passes of the ECO's route, no global overflow | eco-3, aedf86d |
+| DRC, LVS, IR drop, power (sign-off) | pass | DRC, LVS and power pass (118.9 mW); IR 3.0097% on VDD against 3% (miss) | eco-3, aedf86d |
+| Reset four-state run on the routed netlist (R6) | no unknown control output | pass | eco-3, `make checks-routed`, aedf86d |
+| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | eco-3, `make checks-routed`, aedf86d |
 | Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 427.0 ps, 46,499 records right | rate-change-1, 0ef1575 |
 | Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.2 ps at SS, 420.9 ps at FF (miss); static timing agrees within 0.05 ps | rate-change-1, 0ef1575 |
 | Hand-off views and integration check | pass | pass; the planted faults fail | handoff-2 on final-6, a7d5be3 |
-| Record of the signed-off run | runs/signoff.csv from a --record run | holds run final-4's figures (miss) | final-4, 87cee39 |
-| SIGNOFF PASS from a clean `make signoff` | pass | not reached | final-6, f804d7e |
+| Equivalence with the synthesized netlist and the RTL (sign-off) | pass | fail: 2 registers and 1 macro input against the synthesized netlist, from the tree stage's restitch (fixed in f3f8f27, not yet routed) | eco-3, aedf86d |
+| Record of the signed-off run | runs/signoff.csv from a --record run | holds run eco-3's figures, which are not signed off | eco-3, aedf86d |
+| SIGNOFF PASS from a clean `make signoff` | pass | not reached: 22 checks pass; equiv, rtl, ir fail; slack, clocks, electrical open | eco-3, aedf86d |
 
 The runs are described in runs/, whose table lists every run with its stage, slack, overflow and area.
 
@@ -89,7 +78,7 @@ count of passed and failed steps.
 | `make sdc-compare` | the flow SDC against each mode's SDC, endpoint by endpoint, on the placed database (fails where the flow SDC is looser) |
 | `make parasitics-gap` | the flow's placement and global-route parasitic estimates against a sign-off extraction, by net length and per endpoint |
 | `make cts`, `make route`, `make gds` | the back end (run final-4 reached GDS from a clean clone without a hand step) |
-| `make eco` | the ECO on the routed database: clock tree edits, slew, setup and hold at SS, hold at FF, one incremental route, written as the flow variant `eco` that sign-off reads (runs/eco-2.rst) |
+| `make eco` | the ECO on the routed database: clock tree edits, slew, setup and hold at SS, hold at FF, one incremental route, written as the flow variant `eco` that sign-off reads (runs/eco-3.rst) |
 | `make pulsecheck`, `make ratecheck-sdf` | static timing of the core_clk phases at the mux output, and the rate change with each arc's own rise and fall delay |
 | `make handoff` | the hand-off views: GDS, LEF of the L with OVERLAP, Liberty for each mode and corner, netlist, SPEF, SDCs, pin orders |
 | `make integration-check` | places a stand-in in the notch of the hand-off LEF and routes it to the notch pins |
@@ -140,25 +129,36 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   path, as the mode constraints need.
 - The placement estimate reads 25 ps (median) less slack than the sign-off extraction at the critical endpoints of
   run `final-6`, and the global-route estimate 3 ps more. The setup repairs after the tree and on the global route
-  carry margins of 25 and 11 ps from those figures. Run `final-7` is the first routed run with them, and its sign-off
-  has not run yet.
+  carry margins of 25 and 11 ps from those figures. On run `eco-3` (`final-7` with the ECO) every core register path
+  meets FULL setup at SS; the 16 misses are one port path (below).
 - The core tree from the floorplan (three trunks from the root to a tap in each quarter) meets its limits on placement
   estimates only (365.8 ps and 64.3 ps on `final-6`'s placement, 314.0 to 378.8 ps in the flow constraints on
-  `final-7`'s). Run `final-7` routed it, but the clock check has not read it yet. Nothing holds the trunks to M6 and
-  M7, since the flow sets one layer range for every clock net. A routed upper tree net has come out at twice its
-  estimate (run `final-4`).
+  `final-7`'s). Routed, it reads 413.3 ps and 105.3 ps after the ECO (run `eco-3`). The tree builder's upper nets in
+  two quarters run 165 to 241 um with the default rule and reach their leaf buffers at up to 168 ps of slew, 85 ps
+  after their driver, and the balancing padded the latest branch with five buffers on estimates that leave that wire
+  out. The ECO's delay buffers lifted the earliest pins, and larger cells on that branch made it later, so the fix is
+  at the tree stage (wire bound and wide rule on the builder's upper levels, balancing on delays with their wire); it
+  has not been tried.
 - Stitching the chains again in the tree's leaf order doubled the half-perimeter of the scan-input nets (123,820 um on
   `final-6`'s tree database, 242,800 um on `final-7`'s), and the global route of `final-7` came out 11% longer and
   needed all of its 30 overflow passes. Ordering the registers of each leaf and the next sibling by distance would
   shorten the links; it has not been tried.
 - The flow constraints leave scan_en free, so the scan enable pins are timed at the core clock, which no mode does.
   After the global route's slew repair they read -758.2 ps on `final-7`, and the setup repair spent its first passes on
-  them (runs/final-7.rst).
-- Both ECO routes so far stopped on a pin without an access point (DRT-1231), each on the scan enable pin of a flop
-  whose net kept its wire. The ECO now routes every scan enable net again, and a stop restarts the route with the named
-  net taken up, but neither has yet been seen to complete a route.
-- The ECO's clock edits read arrivals in the flow constraints, which place every core pin 61.5 ps later than the mode
-  constraints on run `final-6`; its target of 436 ps rests on that offset.
+  them (runs/final-7.rst). Their slew is still missed on 6 split gates' scan enable pins at SS (354.8 ps, run `eco-3`).
+- The first two ECO routes stopped on a pin without an access point (DRT-1231), each on the scan enable pin of a flop
+  whose net kept its wire. The ECO now routes every scan enable net again, and the route of run `eco-3` finished
+  without a stop; one route does not show that the rule is the cause's fix.
+- The ECO's clock target (392 ps in the flow constraints) came from run `final-6`'s offset of 61.5 ps between the flow
+  and mode constraints, which does not hold for `final-7`'s flow constraints; the clock step times its delay buffers
+  with no wire and counts them at 18 ps each instead.
+- The ECO's FF round pads input port paths for hold without reading SS: on run `eco-3` three such buffers on
+  `desc_tdata[251]` made the only FULL setup misses (-69.6 ps into `u_ingress`).
+- Run `final-7`'s scan restitch joined a new flop to a buffer that also drove the old last flop's functional loads, and
+  the equivalence and RTL checks of `eco-3` fail on it. The restitch is fixed and the fixed step passes the
+  equivalence check on the tree builder's database, but no routed database has the fix yet.
+- The static drop reads 3.0097% on VDD at the record FIFO's slice 2 SRAM against 3% (run `eco-3`; 3.00% on
+  `final-6`); more straps over the FIFO's SRAMs have not been tried.
 - The placed FULL figure meets its limit only after the placement step's setup repair: the RTL as synthesized reads
   -277.1 ps on the same placement (runs/place-5.rst).
 - The hand-off LEF carries no antenna data, and OpenROAD's placement check compares no block against another block, so
