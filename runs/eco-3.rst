@@ -140,7 +140,9 @@ found the cause: at a chain's end the restitch took the input of the first buffe
 tail and joined it to the new last flop, and where that buffer also drove the old last flop's functional loads
 (``load_slew5063``, on the output of ``u_format.counter[1][126]``, with two logic loads beside the scan path) those
 loads moved to another flop. The tail is now the first pin from which the path to ``scan_out`` serves the chain alone
-(commit f3f8f27); the tree builder's database restitched with it passes the check (6 of 6). The routed database of
+(commit f3f8f27); the tree builder's database restitched with it passes the check (6 of 6), and so does the RTL
+check (``--only rtl``, 6 of 6, as on the tree builder's database before the restitch), which on this run's database
+reads 1,008 registers of ``u_format.counter`` and 32 FIFO write-data pins differing from the RTL. The routed database of
 this run still carries the fault, so a pass from the tree stage on is needed. The ECO changed nothing in the three
 points' cones but one buffer's flavour and a hold buffer on ``scan_en`` (a comparison of the two final netlists).
 
@@ -193,6 +195,4 @@ Not run or not checked
 
 - The four delayed rate-change runs and the hand-off views on this database had not finished when this record was
   written; their figures are not here.
-- The RTL check on the tree builder's database restitched with the fix had not finished either, so that the RTL
-  check's 1,008 registers come from the restitch fault is likely but not shown.
 - The clock step's delay buffers were counted, not timed; the clock check above is the only measure of them.

@@ -156,7 +156,7 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   `desc_tdata[251]` made the only FULL setup misses (-69.6 ps into `u_ingress`).
 - Run `final-7`'s scan restitch joined a new flop to a buffer that also drove the old last flop's functional loads, and
   the equivalence and RTL checks of `eco-3` fail on it. The restitch is fixed and the fixed step passes the
-  equivalence check on the tree builder's database, but no routed database has the fix yet.
+  equivalence and RTL checks on the tree builder's database, but no routed database has the fix yet.
 - The static drop reads 3.0097% on VDD at the record FIFO's slice 2 SRAM against 3% (run `eco-3`; 3.00% on
   `final-6`); more straps over the FIFO's SRAMs have not been tried.
 - The placed FULL figure meets its limit only after the placement step's setup repair: the RTL as synthesized reads
