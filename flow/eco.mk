@@ -18,6 +18,10 @@ ECO_FAST_HOLD_MARGIN ?= 5
 # Port paths are padded with slow buffers, at most this many a port.
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_PORT_BUFFERS ?= 12
+# What one such buffer costs at SS (27.9 to 35.4 ps in run eco-3's sign-off),
+# and the setup slack at SS that a port path keeps.
+ECO_PORT_BUFFER_SS_DELAY ?= 35
+ECO_PORT_SETUP_MARGIN ?= 10
 # The hold repair runs in steps of this share of the instances, at most this
 # many steps a round. At FF on run final-1, 15 steps left 1,173 endpoints
 # inside the margin.
@@ -51,7 +55,7 @@ ECO_REROUTE_SCAN_ENABLE ?= 1
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) ECO_PORT_BUFFER_SS_DELAY=$(ECO_PORT_BUFFER_SS_DELAY) ECO_PORT_SETUP_MARGIN=$(ECO_PORT_SETUP_MARGIN) \
 	ECO_HOLD_STEP_PERCENT=$(ECO_HOLD_STEP_PERCENT) ECO_HOLD_STEPS=$(ECO_HOLD_STEPS) ECO_LEGAL_WINDOWS='$(ECO_LEGAL_WINDOWS)' ECO_REROUTE_NEIGHBOURS=$(ECO_REROUTE_NEIGHBOURS) ECO_REROUTE_SCAN_ENABLE=$(ECO_REROUTE_SCAN_ENABLE) $(FLOW_ARGS)
 ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/rca/$(ECO_VARIANT)
 # The sign-off run, the own checks and the hand-off read the ECO's output.

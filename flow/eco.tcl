@@ -96,6 +96,34 @@ if {$::env(ECO_SETUP)} {
 # buffers here instead, one at a time behind the input buffer, until their
 # paths meet their own margin.
 set port_margin $::env(ECO_PORT_MARGIN)
+# The fast round cannot see what a buffer costs at SS: on run eco-3 it put
+# three on desc_tdata[251] (27.9 to 35.4 ps each at SS), which made every
+# FULL setup miss of that run's sign-off. So the slow round writes each input
+# port's setup slack after its own padding, and a port gets no more buffers
+# than keep that slack above the setup margin at ECO_PORT_BUFFER_SS_DELAY a
+# buffer.
+set setup_file [file join [file dirname $::env(ECO_OUTPUT)] eco_port_setup.txt]
+set buffer_ss_delay $::env(ECO_PORT_BUFFER_SS_DELAY)
+set setup_margin $::env(ECO_PORT_SETUP_MARGIN)
+set port_setup [dict create]
+if {$corner ne "slow"} {
+  if {![file exists $setup_file]} {
+    error "no setup slack of the ports from the slow round: $setup_file"
+  }
+  set file [open $setup_file]
+  set port_setup [read $file]
+  close $file
+}
+proc port_setup_slack {probe} {
+  set worst 1e9
+  foreach pin $probe {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -120,9 +148,21 @@ foreach port [get_ports -filter "direction == input"] {
     }
   }
   set net [$net getName]
+  if {$corner eq "slow"} {
+    set setup [port_setup_slack $probe]
+  } elseif {[dict exists $port_setup $name]} {
+    set setup [dict get $port_setup $name]
+  } else {
+    error "no setup slack of port $name from the slow round"
+  }
+  set allowed [expr {min($::env(ECO_PORT_BUFFERS), int(floor(($setup - $setup_margin) / $buffer_ss_delay)))}]
   for {set count 0} {$count < $::env(ECO_PORT_BUFFERS)} {incr count} {
     set slack [tcl::mathfunc::min {*}[lmap pin $probe {get_property $pin slack_min}]]
     if {$slack >= $port_margin} {
+      break
+    }
+    if {$count >= $allowed} {
+      puts [format "eco: %s hold left at %.1f ps, its setup slack at SS (%.1f ps) takes no more buffers" $name $slack $setup]
       break
     }
     insert_buffer -net $net -buffer_cell $::env(ECO_PORT_BUFFER) \
@@ -132,8 +172,16 @@ foreach port [get_ports -filter "direction == input"] {
   if {$count > 0} {
     puts "eco: $name $count buffers, hold [format %.1f [tcl::mathfunc::min {*}[lmap pin $probe {get_property $pin slack_min}]]] ps"
   }
+  if {$corner eq "slow"} {
+    dict set port_setup $name [port_setup_slack $probe]
+  } else {
+    dict set port_setup $name [expr {$setup - $count * $buffer_ss_delay}]
+  }
 }
 puts "eco: $port_buffers buffers on port paths"
+set file [open $setup_file w]
+puts $file $port_setup
+close $file
 
 # HOLD REPAIR IN STEPS
 # On this database the hold repair also stalls on a few register paths, on

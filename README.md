@@ -152,8 +152,11 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
 - The ECO's clock target (392 ps in the flow constraints) came from run `final-6`'s offset of 61.5 ps between the flow
   and mode constraints, which does not hold for `final-7`'s flow constraints; the clock step times its delay buffers
   with no wire and counts them at 18 ps each instead.
-- The ECO's FF round pads input port paths for hold without reading SS: on run `eco-3` three such buffers on
-  `desc_tdata[251]` made the only FULL setup misses (-69.6 ps into `u_ingress`).
+- The ECO's FF round padded input port paths for hold without reading SS: on run `eco-3` three such buffers on
+  `desc_tdata[251]` made the only FULL setup misses (-69.6 ps into `u_ingress`). The slow round now writes each port's
+  setup slack and no round pads a port below 10 ps of it at 35 ps a buffer; a repair-only trial on `final-7`'s
+  database left `desc_tdata[251]` at 32.0 ps of setup (SS) and +4.7 ps of hold (FF) in the ECO's own sessions, which
+  no route or sign-off has checked.
 - Run `final-7`'s scan restitch joined a new flop to a buffer that also drove the old last flop's functional loads, and
   the equivalence and RTL checks of `eco-3` fail on it. The restitch is fixed and the fixed step passes the
   equivalence and RTL checks on the tree builder's database, but no routed database has the fix yet.
