@@ -176,7 +176,11 @@ TT clock-pin slew 90.1 ps on 5 pins to 63.2 ps on 1. Power reads 118.9 mW (115.9
 
 - All 16 setup misses start at ``desc_tdata[251]``. Its path carries two hold buffers of the tree stage and three
   (``eco_hold_*``, BUFx2) that the ECO's FF round added to meet its port margin at FF; that round does not load SS,
-  so it cannot see what the buffers cost there (about 92 ps on this path).
+  so it cannot see what the buffers cost there (about 92 ps on this path). After this run the slow round writes each
+  input port's setup slack at SS, and no round pads a port below 10 ps of it at 35 ps a buffer (commit ea49956). Both
+  repair rounds run again with that rule on ``final-7``'s database (variant ``ecotest``, no route) left
+  ``desc_tdata[251]`` at 32.0 ps of setup at SS and +4.7 ps of hold at FF, and four other ports short of the 20 ps
+  hold margin but above zero, in the sessions' own timing; the fast round added 44 port buffers instead of 52.
 - The hold misses end on the record FIFO's SRAM write data, whose model is typical only with a doubled derate.
 - The six slew pins are the scan enable pins of split clock gates; the ECO's repair read no slew pin over on its
   session's parasitics.
