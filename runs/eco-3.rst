@@ -197,6 +197,8 @@ TT clock-pin slew 90.1 ps on 5 pins to 63.2 ps on 1. Power reads 118.9 mW (115.9
 Not run or not checked
 ----------------------
 
-- The four delayed rate-change runs and the hand-off views on this database had not finished when this record was
-  written; their figures are not here.
+- ``make handoff`` built the views from this database and ``make integration-check`` passed on them (21 checks), but
+  doc/integration.rst still compares the models of run ``final-6``'s views, and the planted faults were not run again.
+- The four delayed rate-change runs on this database had not finished when this record was written; their figures
+  are not here.
 - The clock step's delay buffers were counted, not timed; the clock check above is the only measure of them.

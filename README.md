@@ -57,7 +57,7 @@ typical-only SRAM models are estimates too.
 | Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | eco-3, `make checks-routed`, aedf86d |
 | Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 427.0 ps, 46,499 records right | rate-change-1, 0ef1575 |
 | Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.2 ps at SS, 420.9 ps at FF (miss); static timing agrees within 0.05 ps | rate-change-1, 0ef1575 |
-| Hand-off views and integration check | pass | pass; the planted faults fail | handoff-2 on final-6, a7d5be3 |
+| Hand-off views and integration check | pass | pass on run eco-3's views (21 checks in `make signoff`); the planted faults were seen to fail on final-6's (handoff-2) | eco-3, aedf86d |
 | Equivalence with the synthesized netlist and the RTL (sign-off) | pass | fail: 2 registers and 1 macro input against the synthesized netlist, from the tree stage's restitch (fixed in f3f8f27, not yet routed) | eco-3, aedf86d |
 | Record of the signed-off run | runs/signoff.csv from a --record run | holds run eco-3's figures, which are not signed off | eco-3, aedf86d |
 | SIGNOFF PASS from a clean `make signoff` | pass | not reached: 22 checks pass; equiv, rtl, ir fail; slack, clocks, electrical open | eco-3, aedf86d |
