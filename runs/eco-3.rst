@@ -199,6 +199,9 @@ Not run or not checked
 
 - ``make handoff`` built the views from this database and ``make integration-check`` passed on them (21 checks), but
   doc/integration.rst still compares the models of run ``final-6``'s views, and the planted faults were not run again.
-- The four delayed rate-change runs on this database had not finished when this record was written; their figures
-  are not here.
+- Rate change on this database (``make checks-routed``): the zero-delay run passes (shortest pulse 426.667 ps, 40
+  switches, 46,499 records, 0 mismatches), and the SS run with each arc's own delays reads a shortest pulse of
+  412.123 ps (fail, 40 switches). The FF run and the relaxed SS run with records had not finished when this record was
+  written. The zero-delay run found no mismatch on a netlist that the equivalence check shows to be wrong at two
+  registers, so its comparison did not expose the restitch fault.
 - The clock step's delay buffers were counted, not timed; the clock check above is the only measure of them.

@@ -55,8 +55,8 @@ typical-only SRAM models are estimates too.
 | DRC, LVS, IR drop, power (sign-off) | pass | DRC, LVS and power pass (118.9 mW); IR 3.0097% on VDD against 3% (miss) | eco-3, aedf86d |
 | Reset four-state run on the routed netlist (R6) | no unknown control output | pass | eco-3, `make checks-routed`, aedf86d |
 | Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | eco-3, `make checks-routed`, aedf86d |
-| Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 427.0 ps, 46,499 records right | rate-change-1, 0ef1575 |
-| Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.2 ps at SS, 420.9 ps at FF (miss); static timing agrees within 0.05 ps | rate-change-1, 0ef1575 |
+| Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 426.667 ps, 46,499 records right | eco-3, `make checks-routed`, aedf86d |
+| Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.1 ps at SS on eco-3 (miss); 420.9 ps at FF on final-6 (rate-change-1, 0ef1575); static timing on eco-3 410.6 and 419.9 ps | eco-3, `make checks-routed`, aedf86d |
 | Hand-off views and integration check | pass | pass on run eco-3's views (21 checks in `make signoff`); the planted faults were seen to fail on final-6's (handoff-2) | eco-3, aedf86d |
 | Equivalence with the synthesized netlist and the RTL (sign-off) | pass | fail: 2 registers and 1 macro input against the synthesized netlist, from the tree stage's restitch (fixed in f3f8f27, not yet routed) | eco-3, aedf86d |
 | Record of the signed-off run | runs/signoff.csv from a --record run | holds run eco-3's figures, which are not signed off | eco-3, aedf86d |
