@@ -13,7 +13,7 @@ The design is **not signed off**, and release 1.0 has not been declared. The bes
 `eco-3`: the ECO on run `final-7`'s routed database (commits 304396a and aedf86d, runs/final-7.rst, runs/eco-3.rst),
 the first ECO whose incremental route finished (0 violations after 12 passes). Its sign-off run (`make signoff
 SIGNOFF_ARGS=--record`, runs/signoff.csv) reads FULL setup -69.6 ps at SS on 16 endpoints, all on one port path that
-the ECO's FF round padded for hold without a check at SS; HALF and SHIFT setup are met. Hold misses by 2.5 ps at TT
+the ECO's FF round padded for hold without a check at SS (changed since, commit ea49956); HALF and SHIFT setup are met. Hold misses by 2.5 ps at TT
 and 22.3 ps at FF (84 endpoints, into the record FIFO's SRAM write data), 6 scan enable pins of split clock gates
 exceed the slew limit, one clock pin reads 63.2 ps at TT, and the static drop is 3.0097% against 3%. The equivalence
 and RTL checks fail: the tree stage's scan restitch of run `final-7` moved a buffer that also served functional loads
