@@ -152,6 +152,26 @@ export POST_GLOBAL_ROUTE_TCL = $(RCA_ROOT)/flow/post_global_route.tcl
 # that covered 90% of the critical endpoints' loss from the global-route
 # estimate to the sign-off extraction on run final-6.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Before that repair, the core tree is corrected on the global route's
+# parasitics (grt_clock.tcl): tree nets whose slowest load is over
+# RCA_GRT_CLOCK_NET_SLEW ps are split into groups of at most
+# RCA_GRT_CLOCK_GROUP_LOADS loads within RCA_GRT_CLOCK_GROUP_SPAN um, delay
+# buffers of the tree stage come out of branches later than
+# RCA_GRT_CLOCK_LATE ps, and the ECO's clock step (eco_clock.tcl) runs with
+# that goal, a skew goal of RCA_GRT_CLOCK_SKEW ps, a pin slew goal of
+# RCA_GRT_CLOCK_PIN_SLEW ps and RCA_GRT_CLOCK_PAD_DELAY ps a delay buffer.
+# On run final-7 the global route read each core pin 14 to 35 ps later than
+# the extraction of the routed database (5% to 95%, median 26 ps): the latest
+# pin 15 ps, the earliest 36 ps, so the spread grows by about 20 ps from the
+# global route to the extraction, and the skew goal here is 60 ps for the
+# 80 ps limit.
+export RCA_GRT_CLOCK_LATE = 380
+export RCA_GRT_CLOCK_SKEW = 60
+export RCA_GRT_CLOCK_NET_SLEW = 100
+export RCA_GRT_CLOCK_GROUP_LOADS = 4
+export RCA_GRT_CLOCK_GROUP_SPAN = 30
+export RCA_GRT_CLOCK_PIN_SLEW = 75
+export RCA_GRT_CLOCK_PAD_DELAY = 18
 export RCA_GRT_SETUP_MARGIN = 11
 
 # FILL

@@ -14,127 +14,15 @@ set clock_ladders {
 }
 set clock_flavours {SL L R}
 
-proc clock_sinks {} {
-  set pins {}
-  foreach clock {core_full} {
-    foreach pin [all_registers -clock_pins -clock $clock -edge_triggered] {
-      if {![string match u_clock* [get_full_name $pin]]} {
-        lappend pins $pin
-      }
-    }
-  }
-  return [concat $pins [get_pins -quiet {*/clk */wclk}]]
+# After each edit: nothing where the parasitics are read from a file (the
+# ECO); the global route step defines its own, which legalizes the edit and
+# routes its nets again, since parasitics estimated on the global route are
+# not updated for an edited net until it is routed.
+if {[info procs eco_clock_edited] eq ""} {
+  proc eco_clock_edited {} {}
 }
 
-proc clock_driver {pin} {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    return ""
-  }
-  return [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
-}
-
-# Leaf drivers with the earliest and latest arrival and worst slew of their pins
-proc clock_leaves {} {
-  set leaves [dict create]
-  foreach pin [clock_sinks] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      continue
-    }
-    set slew [get_property $pin slew_max_rise]
-    set driver [clock_driver $pin]
-    if {$driver eq ""} {
-      continue
-    }
-    set name [get_full_name $driver]
-    if {[dict exists $leaves $name]} {
-      lassign [dict get $leaves $name] early late worst
-      dict set leaves $name [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}] [expr {max($worst, $slew)}]]
-    } else {
-      dict set leaves $name [list $arrival $arrival $slew]
-    }
-  }
-  return $leaves
-}
-
-proc clock_spread {leaves} {
-  set early 1e9
-  set late -1e9
-  dict for {name figures} $leaves {
-    set early [expr {min($early, [lindex $figures 0])}]
-    set late [expr {max($late, [lindex $figures 1])}]
-  }
-  return [list $early $late]
-}
-
-# The next master on a ladder, of the same flavour, or an empty string
-proc clock_step {master direction} {
-  global clock_ladders clock_flavours
-  if {![regexp {^([A-Za-z]+x[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} $master -> size flavour]} {
-    return ""
-  }
-  if {$direction eq "slower"} {
-    set index [lsearch -exact $clock_flavours $flavour]
-    if {$index < 0 || $index + 1 >= [llength $clock_flavours]} {
-      return ""
-    }
-    return ${size}_ASAP7_75t_[lindex $clock_flavours [expr {$index + 1}]]
-  }
-  set offset [expr {$direction eq "smaller" ? -1 : 1}]
-  foreach ladder $clock_ladders {
-    set index [lsearch -exact $ladder $size]
-    set next [expr {$index + $offset}]
-    if {$index >= 0 && $next >= 0 && $next < [llength $ladder]} {
-      return [lindex $ladder $next]_ASAP7_75t_$flavour
-    }
-  }
-  return ""
-}
-
-proc clock_report {label} {
-  set leaves [clock_leaves]
-  lassign [clock_spread $leaves] early late
-  set slow 0
-  dict for {name figures} $leaves {
-    if {[lindex $figures 2] > $::clock_slew} {
-      incr slow
-    }
-  }
-  puts [format "eco clock %s: %d leaves, arrival %.1f to %.1f ps, skew %.1f ps, %d leaves over %.0f ps of slew" \
-          $label [dict size $leaves] $early $late [expr {$late - $early}] $slow $::clock_slew]
-  return $leaves
-}
-
-# The clock cells from a sink's driver up to the core root
-proc clock_path {pin} {
-  set cells {}
-  set driver [clock_driver $pin]
-  while {$driver ne "" && ![string match u_clock* [get_full_name $driver]] && [llength $cells] < 16} {
-    lappend cells $driver
-    set input [get_pins -quiet [get_full_name $driver]/CLK]
-    if {$input eq ""} {
-      set input [get_pins -quiet [get_full_name $driver]/A]
-    }
-    if {$input eq ""} {
-      break
-    }
-    set driver [clock_driver $input]
-  }
-  return $cells
-}
-
-# The worst slew at the loads of a cell's output
-proc clock_load_slew {cell} {
-  set worst 0
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]] -filter "direction == input"] {
-    set slew [get_property $pin slew_max_rise]
-    if {[string is double -strict $slew]} {
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  return $worst
-}
+source [file join [file dirname [file normalize [info script]]] clock_procs.tcl]
 
 # LATE AND SLOW LEAVES
 # A pin over the slew target gets a larger driver. A late pin gets a larger
@@ -193,6 +81,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   if {[dict size $chosen] == 0} {
     break
   }
+  eco_clock_edited
   set late_before [lindex [clock_spread $leaves] 1]
   set trial [clock_leaves]
   # A larger cell loads its own driver more, and on a net whose delay is in
@@ -201,6 +90,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     dict for {name master} $before {
       replace_cell [get_cells $name] [get_lib_cells */$master]
     }
+    eco_clock_edited
     clock_report "pass $pass undone, the latest pin came later"
     break
   }
@@ -218,41 +108,107 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 # earlier by the wire to its input (21 ps at the earliest leaf of run
 # final-7), which the extraction after the route puts back.
 set pad_delay $::env(ECO_CLOCK_PAD_DELAY)
-set delay_cell [get_lib_cells */$::env(RCA_DELAY_CELL)]
+set delay_master [[ord::get_db] findMaster $::env(RCA_DELAY_CELL)]
+# New cells are named after the step that makes them (eco_clock in the ECO).
+set clock_prefix [expr {[info exists ::clock_prefix] ? $::clock_prefix : "eco_clock"}]
 set block [ord::get_db_block]
 set padded 0
 set padded_leaves 0
+set padded_pins 0
+
+# A chain of count delay buffers in front of an input pin, placed at it.
+# Made in the database, as clock_balance.tcl does: insert_buffer stops on
+# the global route step's estimated parasitics (EST-0104).
+proc clock_pad {iterm count} {
+  global block delay_master clock_prefix padded
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $delay_master ${clock_prefix}_pad_$padded]
+    set net [odb::dbNet_create $block ${clock_prefix}_pad_net_$padded]
+    if {$buffer eq "NULL" || $net eq "NULL"} {
+      error "eco clock: ${clock_prefix}_pad_$padded exists already"
+    }
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr padded
+  }
+}
+
+proc clock_pad_count {first last} {
+  global late clock_skew pad_delay
+  return [expr {min(3, int(ceil(($late - $clock_skew - $first) / $pad_delay)), int(floor(($late - $last) / $pad_delay)))}]
+}
+
 lassign [clock_spread $leaves] early late
 set goal_early $late
 dict for {name figures} $leaves {
   lassign $figures first last
-  set count [expr {min(3, int(ceil(($late - $clock_skew - $first) / $pad_delay)), int(floor(($late - $last) / $pad_delay)))}]
-  if {$count <= 0} {
+  if {$first >= $late - $clock_skew} {
     set goal_early [expr {min($goal_early, $first)}]
     continue
   }
-  set goal_early [expr {min($goal_early, $first + $count * $pad_delay)}]
+  # A driver of sinks that also drives tree cells is no leaf: a buffer in
+  # front of it would delay its whole subtree (on run final-7's global route
+  # one such buffer, in front of an upper tree buffer that also clocked two
+  # registers, made the latest pins 15 ps later). Its early sinks, and those
+  # of a leaf whose pins spread too far for a buffer in front of it, get
+  # delay buffers of their own.
   set inst [$block findInst $name]
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} {
     set iterm [$inst findITerm A]
   }
-  if {$iterm eq "NULL"} {
+  if {$output eq "NULL" || $iterm eq "NULL" || [$output getNet] eq "NULL"} {
+    set goal_early [expr {min($goal_early, $first)}]
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  set pin [get_pins $name/[[$iterm getMTerm] getName]]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -load_pins $pin -buffer_cell $delay_cell \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_clock_pad_$padded -net_name eco_clock_pad_net_$padded
-    incr padded
+  set sinks {}
+  set drives_tree 0
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+      set drives_tree 1
+    } else {
+      lappend sinks $load
+    }
   }
-  incr padded_leaves
+  set count [clock_pad_count $first $last]
+  if {!$drives_tree && $count > 0} {
+    clock_pad $iterm $count
+    set goal_early [expr {min($goal_early, $first + $count * $pad_delay)}]
+    incr padded_leaves
+    continue
+  }
+  foreach load $sinks {
+    set arrival [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set count [clock_pad_count $arrival $arrival]
+    if {$count > 0} {
+      clock_pad $load $count
+      incr padded_pins
+      set goal_early [expr {min($goal_early, $arrival + $count * $pad_delay)}]
+    } else {
+      set goal_early [expr {min($goal_early, $arrival)}]
+    }
+  }
 }
-puts [format "eco clock: %d delay buffers in front of %d leaves, earliest pin %.1f ps by their count at %.0f ps a buffer" \
-        $padded $padded_leaves $goal_early $pad_delay]
-set leaves [clock_report "after the delay buffers, their wires unread"]
+puts [format "eco clock: %d delay buffers in front of %d leaves and %d sink pins, earliest pin %.1f ps by their count at %.0f ps a buffer" \
+        $padded $padded_leaves $padded_pins $goal_early $pad_delay]
+eco_clock_edited
+set leaves [clock_report "after the delay buffers (in the ECO their wires unread)"]
 
 dict for {name figures} $leaves {
   if {[lindex $figures 2] > $clock_slew} {

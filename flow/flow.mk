@@ -32,16 +32,48 @@ define flow_edit
 endef
 
 .PHONY: synth floorplan place ci-place cts route gds
+# SCRIPT CONTENT
+# ORFS runs a step again when its input database is newer, and the edit steps
+# above run again when their ORFS step has run; neither sees a changed script.
+# So each stage's own scripts are hashed, and where the hash kept beside the
+# stage's first database (STAGE.scripts) differs from theirs, that database
+# goes, and the stage and every later one run again. A stage without a kept
+# hash (a fresh build folder, or one made before this rule) takes the present
+# scripts as its own once it has run. Variables in config.mk are not hashed:
+# a stage whose variables change is run again by removing its first database.
+define stage_scripts
+	@mkdir -p $(FLOW_RESULTS); stamp=$(FLOW_RESULTS)/$(1).scripts; \
+	sum=$$(cd $(CURDIR)/flow && sha1sum $(2)) || exit 1; \
+	if [ -e $$stamp ] && [ "$$(cat $$stamp)" != "$$sum" ]; then \
+	  echo "$(1): its scripts changed, so the stage runs again"; \
+	  rm -f $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).odb.edited; \
+	fi; \
+	echo "$$sum" > $$stamp.next
+endef
+define stage_done
+	@mv $(FLOW_RESULTS)/$(1).scripts.next $(FLOW_RESULTS)/$(1).scripts
+endef
+SYNTH_SCRIPTS = synth.tcl
+FLOORPLAN_SCRIPTS = floorplan.py scan.py pdn.tcl pins/desc_order.txt pins/rec_order.txt
+PLACE_SCRIPTS = scan.py clock_roots.py place_repair.tcl place_opt.tcl wire_rc.tcl
+CTS_SCRIPTS = pre_cts.tcl clock_trunk.tcl clock_balance.tcl post_cts.tcl scan.py cts_repair.tcl cts_setup.tcl hold_steps.tcl
+ROUTE_SCRIPTS = pre_global_route.tcl post_global_route.tcl grt_session.tcl grt_clock.tcl clock_procs.tcl eco_clock.tcl grt_repair.tcl grt_hold.tcl hold_steps.tcl
+
 
 synth:
+	$(call stage_scripts,1_2_yosys,$(SYNTH_SCRIPTS))
 	$(ORFS) synth
+	$(call stage_done,1_2_yosys)
 
 floorplan: synth
+	$(call stage_scripts,2_1_floorplan,$(FLOORPLAN_SCRIPTS))
 	$(ORFS) 2_1_floorplan
 	$(call flow_edit,2_1_floorplan,floorplan.py scan.py,swap)
 	$(ORFS) floorplan
+	$(call stage_done,2_1_floorplan)
 
 ci-place: floorplan
+	$(call stage_scripts,3_3_place_gp,$(PLACE_SCRIPTS))
 	$(ORFS) SKIP_REPORT_METRICS=1 3_3_place_gp
 	$(call flow_edit,3_3_place_gp,scan.py clock_roots.py place_repair.tcl,stitch)
 
@@ -51,21 +83,27 @@ place: ci-place
 	$(ORFS) place
 	$(call flow_edit,3_5_place_dp,place_opt.tcl::slow)
 	$(ORFS) place
+	$(call stage_done,3_3_place_gp)
 
 # The core chains are stitched again in the tree's leaf order, then setup is
 # repaired at SS and hold at SS and then FF, each in a session with its own
 # corner loaded. Each step starts from the one before. The second setup step
 # repairs every failing endpoint with a margin.
 cts: place
+	$(call stage_scripts,4_1_cts,$(CTS_SCRIPTS))
 	$(ORFS) cts
 	$(call flow_edit,4_1_cts,scan.py:restitch cts_repair.tcl:setup:slow cts_setup.tcl::slow cts_repair.tcl:hold:slow cts_repair.tcl:hold:fast)
 	$(ORFS) cts
+	$(call stage_done,4_1_cts)
 
-# Setup is repaired again on the global route, with the slow corner alone.
+# On the global route, with the slow corner alone, the core tree is corrected
+# on the route's parasitics, then setup is repaired.
 route: cts
+	$(call stage_scripts,5_1_grt,$(ROUTE_SCRIPTS))
 	$(ORFS) grt
-	$(call flow_edit,5_1_grt,grt_repair.tcl::slow)
+	$(call flow_edit,5_1_grt,grt_clock.tcl::slow grt_repair.tcl::slow grt_hold.tcl::fast)
 	$(ORFS) route
+	$(call stage_done,5_1_grt)
 
 gds: route
 	$(ORFS) finish

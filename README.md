@@ -77,7 +77,7 @@ count of passed and failed steps.
 | `make place-timing` | setup at SS on the global placement and on the detailed placement before and after its repair, with the flow SDC and each mode's SDC |
 | `make sdc-compare` | the flow SDC against each mode's SDC, endpoint by endpoint, on the placed database (fails where the flow SDC is looser) |
 | `make parasitics-gap` | the flow's placement and global-route parasitic estimates against a sign-off extraction, by net length and per endpoint |
-| `make cts`, `make route`, `make gds` | the back end (run final-4 reached GDS from a clean clone without a hand step) |
+| `make cts`, `make route`, `make gds` | the back end (run final-4 reached GDS from a clean clone without a hand step); `make route` corrects the core tree on the global route, then repairs setup at SS and hold at FF there |
 | `make eco` | the ECO on the routed database: clock tree edits, slew, setup and hold at SS, hold at FF, one incremental route, written as the flow variant `eco` that sign-off reads (runs/eco-3.rst) |
 | `make pulsecheck`, `make ratecheck-sdf` | static timing of the core_clk phases at the mux output, and the rate change with each arc's own rise and fall delay |
 | `make handoff` | the hand-off views: GDS, LEF of the L with OVERLAP, Liberty for each mode and corner, netlist, SPEF, SDCs, pin orders |
@@ -86,7 +86,7 @@ count of passed and failed steps.
 | `make xcheck`, `make scancheck`, `make ratecheck`, `make clockcheck` | the project's own checks: four-state reset run, scan shift through every chain, the 20-switch rate change, clock skew and insertion |
 | `make signoff` | every result from a clean checkout to GDS, the ECO, then the sign-off run, the floorplan check and the hand-off views, with the own checks on the ECO's database beside them (outside CI, hours); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make picture` | the layout picture above (PICTURE_ODB chooses the database) |
-| `make mtimes` | dates each file by its last commit, so that a build folder kept from an earlier checkout redoes only the stages whose inputs a later commit changed |
+| `make mtimes` | dates each file by its last commit, so that a build folder kept from an earlier checkout redoes only the stages whose inputs a later commit changed; each stage also keeps a hash of its own scripts and runs again when they change (config.mk's variables are not hashed) |
 
 Required tools, as installed on the build machine: the `signoff` command, which is the project's sign-off; OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform; Yosys with read_slang; Verilator; Icarus Verilog; KLayout's Python
