@@ -73,7 +73,11 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 if {$::env(ECO_DESIGN)} {
-  log_cmd repair_design -verbose
+  # With a slew margin: the scan enable nets are routed again after this
+  # round (ECO_REROUTE_SCAN_ENABLE), and on run eco-3 six split gates' scan
+  # enable pins then read 321.7 to 354.8 ps at SS in sign-off against the
+  # 320 ps limit, where this round had read none over.
+  log_cmd repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN)
   eco_report "after repair_design"
 }
 if {[env_var_exists_and_non_empty ECO_CLOCK] && $::env(ECO_CLOCK)} {

@@ -144,7 +144,12 @@ proc clock_pad_count {first last} {
   return [expr {min(3, int(ceil(($late - $clock_skew - $first) / $pad_delay)), int(floor(($late - $last) / $pad_delay)))}]
 }
 
+# The buffers aim at the latest pin or the late target, whichever is earlier:
+# on run final-8's global route a latest pin of 422.7 ps, 43 ps over the
+# target, had every leaf below 362.7 ps padded (3,524 buffers), which only
+# made the tree longer.
 lassign [clock_spread $leaves] early late
+set late [expr {min($late, $clock_late)}]
 set goal_early $late
 dict for {name figures} $leaves {
   lassign $figures first last

@@ -102,11 +102,15 @@ detailed_placement
 global_route -start_incremental
 
 # SLOW TREE NETS
-# A tree buffer whose loads are all tree cells (buffers and gates) and whose
-# slowest load input is over RCA_GRT_CLOCK_NET_SLEW gets its loads split into
-# groups of at most RCA_GRT_CLOCK_GROUP_LOADS within RCA_GRT_CLOCK_GROUP_SPAN
-# um, each behind a new tree buffer at its centre. The trunk buffers are left
-# alone, since the three trunks are equal by construction.
+# A tree buffer that drives tree cells (buffers and gates), and sinks too on
+# some nets, and whose slowest load input is over RCA_GRT_CLOCK_NET_SLEW gets
+# its loads split into groups of at most RCA_GRT_CLOCK_GROUP_LOADS within
+# RCA_GRT_CLOCK_GROUP_SPAN um, each behind a new tree buffer at its centre.
+# Leaf nets, which drive sinks alone, are left to the sizing below, and the
+# trunk buffers are left alone, since the three trunks are equal by
+# construction. On run final-8's global route the latest pins (429.2 ps)
+# hung under a net of eight loads, one of them no tree cell, that reached a
+# leaf buffer at 184.5 ps of slew.
 set tree_cells [dict create]
 dict for {leaf cells} $paths {
   foreach name [lrange $cells 1 end] {
@@ -126,12 +130,10 @@ dict for {name unused} $tree_cells {
   set output [get_pins -of_objects $cell -filter "direction == output"]
   set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
   set worst 0
-  set tree_loads 1
+  set tree_loads 0
   foreach load $loads {
-    set load_cell [get_cells -of_objects $load]
-    if {![string match BUF* [get_property $load_cell ref_name]] && ![string match ICG* [get_property $load_cell ref_name]]} {
-      set tree_loads 0
-      break
+    if {[regexp {^(BUF|ICG)} [get_property [get_cells -of_objects $load] ref_name]]} {
+      set tree_loads 1
     }
     set slew [get_property $load slew_max_rise]
     if {[string is double -strict $slew]} {
@@ -148,7 +150,7 @@ dict for {name unused} $tree_cells {
     lappend placed [list $load $x $y]
   }
   set groups [grt_groups $placed $group_loads $group_span]
-  puts [format "grt clock: %s drives %d tree cells at up to %.1f ps of slew, split into %d groups" \
+  puts [format "grt clock: %s drives %d loads at up to %.1f ps of slew, split into %d groups" \
           $name [llength $loads] $worst [llength $groups]]
   foreach group $groups {
     set sum_x 0
