@@ -133,25 +133,35 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   meets FULL setup at SS; the 16 misses are one port path (below).
 - The core tree from the floorplan (three trunks from the root to a tap in each quarter) meets its limits on placement
   estimates only (365.8 ps and 64.3 ps on `final-6`'s placement, 314.0 to 378.8 ps in the flow constraints on
-  `final-7`'s). Routed, it reads 413.3 ps and 105.3 ps after the ECO (run `eco-3`). The tree builder's upper nets in
-  two quarters run 165 to 241 um with the default rule and reach their leaf buffers at up to 168 ps of slew, 85 ps
-  after their driver, and the balancing padded the latest branch with five buffers on estimates that leave that wire
-  out. The ECO's delay buffers lifted the earliest pins, and larger cells on that branch made it later, so the fix is
-  at the tree stage (wire bound and wide rule on the builder's upper levels, balancing on delays with their wire); it
-  has not been tried.
+  `final-7`'s). Routed, it reads 413.3 ps and 105.3 ps after the ECO (run `eco-3`). The placement estimate misses the
+  tree builder's slow upper nets (83 to 166 um, reaching their leaf buffers at 125 to 184 ps of slew on the global
+  route), so the tree stage's balancing padded the branch that routing made latest. The global route step now
+  corrects the tree on the global route's parasitics: it splits those nets, takes the tree stage's delay buffers off
+  late branches, sizes late paths and pads early leaves (runs/tree-closure-2.rst). On `final-7`'s global route it
+  took the core pins from 317.4 to 431.6 ps to 321.3 to 388.5 ps (flow constraints, global route); `final-7`'s
+  offsets put that at about 373 ps and a spread of 85 to 90 ps in the extraction, so the skew would still miss before
+  the ECO's clock step. No routed database has the step yet.
+- The tree builder's upper nets are still long and on the default rule; a wire bound on the builder or a wide rule
+  on its upper levels has not been tried.
 - Stitching the chains again in the tree's leaf order doubled the half-perimeter of the scan-input nets (123,820 um on
   `final-6`'s tree database, 242,800 um on `final-7`'s), and the global route of `final-7` came out 11% longer and
   needed all of its 30 overflow passes. Ordering the registers of each leaf and the next sibling by distance would
   shorten the links; it has not been tried.
 - The flow constraints leave scan_en free, so the scan enable pins are timed at the core clock, which no mode does.
   After the global route's slew repair they read -758.2 ps on `final-7`, and the setup repair spent its first passes on
-  them (runs/final-7.rst). Their slew is still missed on 6 split gates' scan enable pins at SS (354.8 ps, run `eco-3`).
+  them (runs/final-7.rst). Their slew is still missed on 6 split gates' scan enable pins at SS (354.8 ps, run `eco-3`),
+  after the ECO routed those nets again; the ECO's electrical repair now keeps a 15% slew margin, which no run has
+  checked yet.
 - The first two ECO routes stopped on a pin without an access point (DRT-1231), each on the scan enable pin of a flop
   whose net kept its wire. The ECO now routes every scan enable net again, and the route of run `eco-3` finished
   without a stop; one route does not show that the rule is the cause's fix.
 - The ECO's clock target (392 ps in the flow constraints) came from run `final-6`'s offset of 61.5 ps between the flow
   and mode constraints, which does not hold for `final-7`'s flow constraints; the clock step times its delay buffers
-  with no wire and counts them at 18 ps each instead.
+  with no wire and counts them at 18 ps each instead. On `eco-3` the FF hold misses into the FIFO's SRAM write data
+  (-22.3 ps) are captured behind two of those buffers, which the ECO's hold round timed without their wire.
+- A stage runs again when its own scripts change (a hash kept with its first database), but not when a variable of
+  config.mk changes: such a stage is run again by removing its first database. A build folder from before the rule
+  takes its present scripts as its own.
 - The ECO's FF round padded input port paths for hold without reading SS: on run `eco-3` three such buffers on
   `desc_tdata[251]` made the only FULL setup misses (-69.6 ps into `u_ingress`). The slow round now writes each port's
   setup slack and no round pads a port below 10 ps of it at 35 ps a buffer; a repair-only trial on `final-7`'s
