@@ -1,8 +1,8 @@
 Core clock tree corrected on the global route
 =============================================
 
-Run ``tree-closure-2``: the global route step's clock correction (flow/grt_clock.tcl, commit fc32e51 and its
-trials) on a copy of run ``final-7``'s global-route database (``5_1_grt.odb``, after its setup repair), in a
+Run ``tree-closure-2``: trials of the global route step's clock correction (flow/grt_clock.tcl as in commit
+fc32e51, then with the sink-pin delay buffers of commit c0f066b) on a copy of run ``final-7``'s global-route database (``5_1_grt.odb``, after its setup repair), in a
 session of its own with the slow corner and the flow constraints, at 3 threads (flow variant ``gclk``). Arrivals are
 those of the 22,600 core clock pins (register clock pins of the core clocks and SRAM clock pins) in the flow
 constraints at SS with the 5% derate. A probe session read the same pins on three parasitics of run ``final-7``.
@@ -41,7 +41,12 @@ slow tree nets over 100 ps of load slew, groups of at most 4 loads within 30 um,
     33 delay buffers in front of 31 leaves  317.1 to 388.5 ps   spread 71.4 ps, median 360.1
 
 After legalization and the incremental route, setup read -5.0 ps (TNS -7.0 ps) in the same session, before the
-step's setup repair, and hold at SS +13.1 ps.
+step's setup repair, and hold at SS +13.1 ps. With the early sinks of mixed drivers and wide leaves padded one by one
+(commit c0f066b), the last trial ended at 321.3 to 388.5 ps (spread 67.2 ps, median 360.1, 95% at 375.6) with 39
+delay buffers in front of 31 leaves and 6 sink pins, setup -15.1 ps (TNS -44.0 ps) and hold at SS +13.1 ps.
+
+Commit c0f066b also splits slow nets that drive a sink beside their tree cells and aims the delay buffers at the
+late target where the latest pin is later; those two changes ran only in run ``final-8`` (below).
 
 - A first threshold of 60 ps split leaf buffers that drive clock gates (60 to 70 ps at their gates), which would
   add a stage to those gates; at 100 ps only the five slow upper nets (124 to 166 ps) are split.
@@ -56,8 +61,26 @@ step's setup repair, and hold at SS +13.1 ps.
 What this does not show
 -----------------------
 
-- The figures are the global route's. From run ``final-7``'s offsets, 388.5 ps and a spread of 71 ps there would
-  read about 373 ps and 85 to 90 ps in the extraction: insertion inside the 380 ps limit, skew not inside 80 ps. The
-  ECO's clock step on the extraction remains for the rest.
+- The figures are the global route's. From run ``final-7``'s offsets, 388.5 ps and a spread of 67 to 71 ps there
+  would read about 373 ps and 85 to 90 ps in the extraction: insertion inside the 380 ps limit, skew not inside
+  80 ps. The ECO's clock step on the extraction remains for the rest.
 - The trial ran on ``final-7``'s global route, whose tree carries the restitch fault (runs/eco-3.rst); the run
   ``final-8`` starts from the tree stage with the fixed restitch.
+
+In run final-8
+--------------
+
+The step of commit c0f066b on run ``final-8``'s own global route (the tree stage again with the fixed restitch),
+at 12 threads::
+
+    before                                  315.5 to 429.2 ps   95% at 401.1
+    9 tree nets split, 54 buffers           315.5 to 418.8 ps   95% at 379.8
+    1 delay buffer of the tree stage out    315.5 to 402.6 ps   95% at 378.2
+    clock step, 15 cells larger             315.5 to 396.4 ps
+    2 delay buffers (1 leaf, 1 sink pin)    322.4 to 396.2 ps   spread 73.9 ps, median 362.4, 95% at 377.0
+
+A first start of that run, with commit fc32e51, left the net that held its latest pins (eight loads, one of them no
+tree cell, 185 ps of slew at a leaf buffer) unsplit, and its delay buffers then padded every leaf below 362.7 ps
+(3,524 buffers in front of 3,043 leaves); it was stopped before the setup repair, and commit c0f066b changed both.
+The latest pins stay 16 ps over the step's goal of 380 ps; from ``final-7``'s offsets that is about 381 ps and a
+spread of about 95 ps in the extraction, over both limits before the ECO.
