@@ -41,9 +41,14 @@ ECO_SETUP_ITERATIONS ?= 2000
 # 416.4 ps, and 63% of them lie between 320 and 350 ps: the tree itself
 # spreads its bulk over about 70 ps, so the ECO's target of 90 ps pads the
 # early tail and leaves the limit of 80 ps to the tree stage.
+# Since run final-8 the global route step corrects the tree first, and the
+# goals here follow eco-3's offset from the flow constraints to the clock
+# check (409.8 ps against 413.3 ps with the derate): 370 ps leaves 6 ps under
+# the limit of 380 ps, and 70 ps of spread 10 ps under the skew limit. The
+# delay buffers aim at the earlier of the latest pin and that goal.
 ECO_CLOCK ?= 1
-ECO_CLOCK_LATE ?= 392
-ECO_CLOCK_SKEW ?= 90
+ECO_CLOCK_LATE ?= 370
+ECO_CLOCK_SKEW ?= 70
 ECO_CLOCK_SLEW ?= 55
 # One delay buffer in front of a leaf, at SS: the balance buffers of run
 # final-7's tree read 17.9 ps from input to output.
