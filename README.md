@@ -17,10 +17,13 @@ the ECO's FF round padded for hold without a check at SS (changed since, commit 
 and 22.3 ps at FF (84 endpoints, into the record FIFO's SRAM write data), 6 scan enable pins of split clock gates
 exceed the slew limit, one clock pin reads 63.2 ps at TT, and the static drop is 3.0097% against 3%. The equivalence
 and RTL checks fail: the tree stage's scan restitch of run `final-7` moved a buffer that also served functional loads
-at a chain's end. That fault is fixed in the flow (commit f3f8f27, checked on the restitched tree database) but the
-routed database still carries it, so the next pass starts at the tree stage. The core tree misses insertion and skew
-(413.3 ps and 105.3 ps in the mode constraints): the tree builder's upper nets are long, narrow and unbuffered, and
-the balancing on estimates padded the latest branch. Every miss stands in `signoff/pending` with its cause.
+at a chain's end. That fault is fixed in the flow (commit f3f8f27), and run `final-8` starts again at the tree stage
+with the fix: `signoff run --only equiv,rtl` passes on its tree and global-route databases. The core tree misses
+insertion and skew (413.3 ps and 105.3 ps in the mode constraints): the tree builder's upper nets are long, narrow
+and unbuffered, and the balancing on placement estimates padded the latest branch. The global route step now corrects
+the tree on the route's parasitics (runs/tree-closure-2.rst); on `final-8`'s global route it reads 322.4 to 396.2 ps
+in the flow constraints. `final-8`'s detailed route, ECO and sign-off had not finished when this was written. Every
+miss stands in `signoff/pending` with its cause.
 
 ## Targets and results
 
