@@ -39,8 +39,8 @@ Detailed route
 --------------
 
 Detailed routing on M2 to M7 at 12 threads started at about 00:50 UTC. Its passes read 51,679 violations after the
-first, then 14,790, 12,970 and 1,275 (``final-7``: 46,392, 12,923, 11,497 and 642); the fifth pass was running at
-543 violations when this record was written, so no routed database of this run exists in the repository's
-figures yet.
+first, then 14,790, 12,970, 1,275, 219, 76, 30 and 14 (``final-7``: 46,392, 12,923, 11,497, 642, 71, 17, 15 and
+then 2 for several passes before 0). It was in its stubborn-tile passes at 14 violations at 03:18 UTC, when the
+session's runs were stopped, so this run has no routed database yet; the route runs again from the global route.
 
 Not run in this pass yet: the ECO, the sign-off run, the own checks and the hand-off views.
