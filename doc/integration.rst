@@ -29,7 +29,7 @@ trc_rst_n
 pll_a, pll_b                 M5         notch, south edge within 5 um of the notch's inner corner
 scan_clk, rate_sel,          M4         notch, west edge  within 5 um of the notch's inner corner
 core_rst_n
-VDD, VSS                     M9         over the L        straps at a 21.6 um pitch
+VDD, VSS                     M9         over the L        straps at a 10.8 um pitch
 ============================ ========== ================= ========================================================
 
 OpenROAD's placement check honours the OVERLAP rectangles for standard cells but compares no block against another

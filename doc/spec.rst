@@ -267,7 +267,8 @@ L core at 53%               50,736 um2
 
 The core sits 0.54 um (two rows) inside the die on every side, and the notch starts at S/2, so the L's core area is
 (S - 1.08)^2 - (S/2 - 0.54)^2. That gives S = 261.2 um for exactly 53%. We set S = 259.2 um, the nearest side that is a
-whole number of 21.6 um M8 and M9 strap pitches, so that both legs carry whole straps. The outline is then:
+whole number of 21.6 um M8 and M9 strap pitches, so that both legs carry whole straps (the straps now stand at
+half that pitch, 10.8 um, which keeps the property). The outline is then:
 
 =========================== ===================================================
 Item                        Value
