@@ -67,6 +67,24 @@ pulsecheck:
 	  grep -q "^CHECK pulse_$${mode}_$${corner}_ps " $$log || { echo "CHECK pulse_$${mode}_$$corner 0 1 FAIL"; status=1; }; \
 	done; done; exit $$status
 
+# SUPPLY GRID PITCH
+# OpenROAD's static drop on a placed database with the grid rebuilt at each
+# M8 and M9 pitch of IR_PITCHES, the rest of flow/pdn.tcl unchanged. Cell
+# power comes from default activities, so the figures compare grids; the
+# sign-off drop is the sign-off run's.
+IR_ODB ?= $(PLACED_ODB)
+IR_PITCHES ?= 21.6 10.8
+
+.PHONY: irgrid
+irgrid:
+	@mkdir -p $(CHECKS_WORK)/ir
+	@for pitch in $(IR_PITCHES); do \
+	  out=$(abspath $(CHECKS_WORK))/ir/pitch_$$pitch; \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/scripts/ir_grid.tcl RUN_LOG_NAME_STEM=ir_grid_$$pitch \
+	    FLOW_ODB=$(abspath $(IR_ODB)) IR_PITCH=$$pitch IR_OUT=$$out > $(CHECKS_WORK)/ir/pitch_$$pitch.log 2>&1 || exit 1; \
+	  python3 scripts/ir_grid_worst.py $$out || exit 1; \
+	done
+
 # CLOCK TREE
 CTS_ODB ?= build/flow/results/asap7/rca/base/4_cts.odb
 CLOCK_CONSTRAINTS ?= constraints
