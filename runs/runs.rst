@@ -36,4 +36,5 @@ final-7        304396a detailed route +11.0 (GRT)    0 (GRT)          +11.8 (FF)
 eco-3          aedf86d sign-off       -69.6 (SS)     -0.42 (SS)       -22.3 (FF) n/a            0 (router) 93,263 inst.      ECO and sign-off on the routed database of run final-7
 tree-closure-2 trial   global route   -15.1 (GRT)    -0.04 (GRT)      +13.1 (SS) n/a            n/a        +63 clock cells   Core tree corrected on final-7's global route
 final-8        c0f066b global route   +10.6 (GRT)    0 (GRT)          +14.5 (FF) 0 (GRT)        n/a        +925 hold buf.    Seventh full pass, tree corrected on the global route
+ir-grid-1      03cd077 placement      n/a            n/a              n/a        n/a            n/a        n/a               Supply mesh pitch against the static drop
 ============== ======= ============== ============== ================ ========== ============== ========== ================= ======================================
