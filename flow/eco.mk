@@ -86,7 +86,8 @@ endef
 eco: $(ECO_RESULTS)/6_final.gds
 
 # SLOW CORNER ROUND
-$(ECO_RESULTS)/eco_1_grt.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/eco_clock.tcl flow/clock_procs.tcl
+$(ECO_RESULTS)/eco_1_grt.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/eco_clock.tcl flow/clock_procs.tcl \
+		flow/eco_parasitics.tcl flow/spef_merge.py
 	@mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_1_repair \
 	  ECO_INPUT=$< ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_OUTPUT=$@ \

@@ -21,14 +21,17 @@ set corner [lindex $::env(CORNERS) 0]
 # round starts from a database that only this flow has routed, so it extracts
 # that one itself.
 if {[env_var_exists_and_non_empty ECO_SPEF]} {
-  log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+  set spef $::env(ECO_SPEF)
 } else {
   define_process_corner -ext_model_index 0 X
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file rootname $::env(ECO_OUTPUT)].spef
   write_spef $spef
-  log_cmd read_spef -corner $corner $spef
 }
+log_cmd read_spef -corner $corner $spef
+# Nets that an earlier round added or changed take placement estimates.
+source [file join $eco_dir eco_parasitics.tcl]
+eco_annotate_changed $spef [file rootname $::env(ECO_OUTPUT)]_parasitics $corner [file join $eco_dir spef_merge.py]
 
 proc eco_report {label} {
   puts "eco $label: setup [format %.1f [sta::worst_slack -max]] ps,\
