@@ -87,7 +87,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # SLOW CORNER ROUND
 $(ECO_RESULTS)/eco_1_grt.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/eco_clock.tcl flow/clock_procs.tcl \
-		flow/eco_parasitics.tcl flow/spef_merge.py
+		flow/eco_parasitics.tcl flow/eco_estimate.tcl flow/spef_merge.py
 	@mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_1_repair \
 	  ECO_INPUT=$< ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_OUTPUT=$@ \
@@ -101,7 +101,7 @@ $(ECO_RESULTS)/eco_1_grt.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.t
 $(ECO_RESULTS)/eco_2_grt.odb: $(ECO_RESULTS)/eco_1_grt.odb
 	$(ECO_ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_2_repair \
 	  ECO_INPUT=$< ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_OUTPUT=$@ \
-	  ECO_DESIGN=0 ECO_CLOCK=0 ECO_SETUP=0 ECO_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN)
+	  ECO_DESIGN=0 ECO_CLOCK=0 ECO_SETUP=0 ECO_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN) ECO_ANNOTATE=1
 	test -s $@
 
 # ROUTE

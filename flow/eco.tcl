@@ -29,9 +29,12 @@ if {[env_var_exists_and_non_empty ECO_SPEF]} {
   write_spef $spef
 }
 log_cmd read_spef -corner $corner $spef
-# Nets that an earlier round added or changed take placement estimates.
-source [file join $eco_dir eco_parasitics.tcl]
-eco_annotate_changed $spef [file rootname $::env(ECO_OUTPUT)]_parasitics $corner [file join $eco_dir spef_merge.py]
+# Nets that an earlier round added or changed take placement estimates
+# (ECO_ANNOTATE, the rounds after the first).
+if {[env_var_exists_and_non_empty ECO_ANNOTATE] && $::env(ECO_ANNOTATE)} {
+  source [file join $eco_dir eco_parasitics.tcl]
+  eco_annotate_changed $spef [file rootname $::env(ECO_OUTPUT)]_parasitics $corner $eco_dir
+}
 
 proc eco_report {label} {
   puts "eco $label: setup [format %.1f [sta::worst_slack -max]] ps,\
