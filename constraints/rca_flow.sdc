@@ -106,9 +106,25 @@ set_false_path -hold -from $trace_clocks -to $core_clocks
 # input, and no chain crosses between the two trees. They keep the bound of
 # the functional crossing. The bound names the registers, so that scan_en,
 # which is timed on the core tree, keeps its full budget to the trace flops.
+# The record FIFO's SRAMs are clocked from both trees (write on the core,
+# read on the trace clock), so all_registers lists them under each clock.
+# They are left out: named here, they took the bound and lost the hold check
+# on the core paths into their write pins and the trace paths from their read
+# pins in every mode, which the mode constraints time in full (run final-9's
+# sign-off: hold -19.2 ps at FF into u_fifo.g_slice[0].u_ram.u_macro/
+# wdata_in[6], a path that these constraints did not time).
+proc rca_flops {clock} {
+    set flops {}
+    foreach cell [all_registers -clock $clock] {
+        if {[get_property $cell ref_name] ne "fakeregfile_64x64"} {
+            lappend flops $cell
+        }
+    }
+    return $flops
+}
 if {$tree_built} {
-    set core_registers [all_registers -clock core_shift]
-    set trace_registers [all_registers -clock trace_shift]
+    set core_registers [rca_flops core_shift]
+    set trace_registers [rca_flops trace_shift]
     set_max_delay 800 -ignore_clock_latency -from $core_registers -to $trace_registers
     set_false_path -hold -from $core_registers -to $trace_registers
     set_max_delay 800 -ignore_clock_latency -from $trace_registers -to $core_registers

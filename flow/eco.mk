@@ -28,9 +28,16 @@ ECO_PORT_SETUP_MARGIN ?= 10
 ECO_HOLD_STEP_PERCENT ?= 0.25
 ECO_HOLD_STEPS ?= 30
 ECO_SETUP ?= 1
-# Slew margin (%) of the slow round's electrical repair.
-ECO_SLEW_MARGIN ?= 15
-ECO_SETUP_MARGIN ?= 10
+# Slew margin (%) of the slow round's electrical repair. The route after the
+# repair takes every scan enable net up again, and on run final-9 eight split
+# gates' scan enable pins then read up to 353.4 ps at SS in sign-off after a
+# repair with a 15% margin (at most 272 ps), so the routed nets came out up
+# to 30% slower than the repair had read.
+ECO_SLEW_MARGIN ?= 30
+# Setup margin of the slow round. On run final-9 the one FULL setup miss in
+# sign-off (desc_tdata[250] into u_ingress, -2.4 ps) read +11.1 ps in the
+# ECO's flow constraints, 13.5 ps better, as port paths read in run final-1.
+ECO_SETUP_MARGIN ?= 20
 ECO_SETUP_ITERATIONS ?= 2000
 # The clock step works in the flow SDC. On run final-6 its arrivals read
 # 61.5 ps later than the mode constraints that the clock check reads, but not

@@ -32,3 +32,40 @@ been written again: the tree and global route databases kept their dates and con
 and placement files were set back to before the tree stage's, and ``make signoff`` was started again at 05:24 UTC;
 it went straight to the detailed route. The floorplan and placement databases in the build folder are since then
 ORFS's unedited outputs, and the tree stage's ORFS log is that of the stopped attempt. No later stage reads them.
+
+Detailed route
+--------------
+
+Detailed routing on M2 to M7 at 12 threads ran from 05:35 to 06:40 UTC. Its passes read 66,414 violations after the
+first, then 16,083, 13,986, 1,035, 162, 2, 2, 2 and 0 (``final-8`` on the same global route and the old mesh: 51,679,
+14,790, 12,970, 1,275, 219, 76, 30 and 14 when it was stopped).
+
+ECO
+---
+
+The first start of the ECO stopped in its slow round: the placement estimates that commit 2dd8643 made inside the ECO
+session put OpenROAD's parasitics in a state that its ``repair_design`` refused once the incremental global route had
+started (``[ERROR EST-0104] inconsistent parasitics state``). Commit e3295ef writes the estimates in a session of its
+own and uses them only in the rounds after the first, where the database differs from the extraction; the ECO then
+started again from the routed database.
+
+Slow round (SS, the extraction of the routed database; flow constraints)::
+
+    eco before (slow): setup -68.2 ps, tns -383.6 ps, hold 22.9 ps, tns 0.0 ps, 22 slew, 0 capacitance, 93416 instances
+    eco after repair_design: setup -68.2 ps, tns -367.7 ps, hold 22.9 ps, tns 0.0 ps, 0 slew, 0 capacitance, 93427 instances
+    eco clock before: 4841 leaves, arrival 287.7 to 370.6 ps, skew 82.9 ps, 5 leaves over 55 ps of slew
+    eco clock pass 1, 5 cells larger: 4841 leaves, arrival 287.7 to 366.4 ps, skew 78.6 ps, 4 leaves over 55 ps of slew
+    eco clock: 3 delay buffers in front of 3 leaves and 0 sink pins, earliest pin 296.6 ps by their count at 18 ps a buffer
+    eco clock after the delay buffers (in the ECO their wires unread): 4841 leaves, arrival 295.9 to 366.4 ps, skew 70.5 ps, 4 leaves over 55 ps of slew
+    eco after setup repair: setup 10.0 ps, tns 0.0 ps, hold 22.9 ps, tns 0.0 ps, 0 slew, 0 capacitance, 93430 instances
+
+The extraction reads the tree 25.8 ps earlier at its latest pin than the global route step did (370.6 against
+396.2 ps), more than the 15 ps that ``final-7`` gave, and the ECO's clock step needed 5 larger cells and 3 delay
+buffers where ``eco-3`` put 516. The slew repair added 11 buffers on 10 nets, and the setup repair resized 87 cells
+(75 of them to a faster threshold voltage) and swapped the pins of 7. Four leaf buffers, already at BUFx24, still drive 61.1 to 73.9 ps of slew at SS.
+
+Fast round (FF): the extraction with the placement estimates of the 38 nets that the slow round added or changed
+(14 new, 24 with other pins), hold +5.8 ps before; 66 buffers on input port paths for their 20 ps margin, 11 ports
+left short of it because their setup slack at SS takes no buffer; no register endpoint under the 5 ps margin.
+The incremental route then had 1,762 nets without a wire (1,529 from the slow round, most of them scan enable nets,
+and 233 from the fast round).
