@@ -69,3 +69,61 @@ Fast round (FF): the extraction with the placement estimates of the 38 nets that
 left short of it because their setup slack at SS takes no buffer; no register endpoint under the 5 ps margin.
 The incremental route then had 1,762 nets without a wire (1,529 from the slow round, most of them scan enable nets,
 and 233 from the fast round).
+
+The incremental route ran 9 passes from 07:07 to 07:50 UTC (19,368 violations after the first, then 1,588, 158, 15,
+14, 4, 4 and 0 in its last passes) and stopped on no pin without an access point.
+
+Sign-off
+--------
+
+``signoff run signoff/rca.toml --record`` on the ECO's final database (07:52 to 08:30 UTC)::
+
+    SIGNOFF FAIL rca (not signed off): 22 passed; failed: equiv, rtl, ir, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``equiv``, ``rtl``, ``ir`` and ``clocks`` failed only on their pending rows: each reads ``nothing fails under the
+pending row ...: remove the row``. The rows are removed. So the equivalence with the synthesized netlist and the RTL
+holds on this database (the restitch fix of commit f3f8f27 is in it), the static drop is 2.26% (15.8 mV; runs/ir-grid-1.rst
+estimated about 2.3% for the finer mesh), and the clock-pin slew is 44.4 ps. What is left (SS with the 5% derate, the
+sign-off's mode constraints)::
+
+    fail setup/full/SS: -0.002398 ns, desc_tdata[250] to u_ingress.hold[0]$_SDFF_PP0_/D; 1 of 52445 endpoints miss
+    fail hold/full/TT: -0.001332 ns, u_format.held[6]$_DFFE_PP_/QN to u_fifo.g_slice[0].u_ram.u_macro/wdata_in[6]; 10 of 52424 endpoints miss
+    fail hold/full/FF: -0.01922 ns, u_format.held[6]$_DFFE_PP_/QN to u_fifo.g_slice[0].u_ram.u_macro/wdata_in[6]; 27 of 52424 endpoints miss
+    fail slew/full/SS: 8 pins over; worst clkgate_split_1895/SE 0.3534 ns (at most 0.32), clkgate_split_1879/SE 0.3506 ns
+
+(HALF and SHIFT give the same hold and slew lines; their setup is met, +216.8 and +639.4 ps.) Power is 117.3 mW, and
+the routed wire is 1,017,659 um.
+
+Causes:
+
+- Hold into the FIFO SRAMs' write data. A flow session on this database with the flow constraints at FF found no
+  hold path to ``u_fifo.g_slice[0].u_ram.u_macro/wdata_in[6]`` (``No paths found``); its setup path was bounded by
+  ``max_delay 800``. The constraints' shift-mode bound between ``all_registers -clock core_shift`` and
+  ``all_registers -clock trace_shift`` lists the two-clock FIFO SRAMs on both sides (write clock on the core tree, read
+  clock on the trace tree), so its ``set_false_path -hold`` took the hold check off the core paths into their write
+  pins, in every flow step. The mode constraints time them. With the SRAMs left out of both lists (commit 7462303) the
+  same session reads -19.2200 ps on that path, as sign-off does (-0.01922 ns). The miss of run ``eco-3`` (-22.3 ps at
+  FF into the same pins) had the same cause; the note in the README that put it on the ECO's unwired delay buffers
+  was wrong.
+- The setup miss is a port path that the ECO read at +11.1 ps at SS, above its 10 ps setup margin; sign-off reads it
+  13.5 ps worse. The ECO's setup margin is 20 ps since commit 7462303.
+- The slew misses are scan enable pins of split clock gates. The ECO's repair read 22 slew violations before it and
+  none after (15% margin), and the route then took every scan enable net up again; the routed nets came out up to
+  30% slower than the repair had read them. The ECO's slew margin is 30% since commit 7462303.
+
+Own checks on the ECO's database (``make checks-routed`` beside the sign-off run; the rate-change runs were still
+going when this was written)::
+
+    clock: full core, 22592 clock pins (12 of SRAMs), arrival 296.4 to 366.6 ps
+    CHECK clock_full_core_insertion_ps 366.6 380 pass
+    CHECK clock_full_core_skew_ps 70.2 80 pass
+    CHECK clock_half_core_insertion_ps 365.2 380 pass
+    CHECK clock_half_core_skew_ps 70.2 80 pass
+    CHECK clock_full_trace_insertion_ps 287.5 350 pass
+    CHECK clock_full_trace_skew_ps 40.6 80 pass
+    CHECK pulse_full_SS_ps 410.587 426.667 FAIL
+    CHECK pulse_full_FF_ps 419.847 426.667 FAIL
+
+The core tree meets its insertion and skew limits on a routed database for the first time: the global route step's
+correction (runs/tree-closure-2.rst) and the ECO's five larger cells and three delay buffers. The four-state reset
+runs and the scan shift through all 16 chains pass.

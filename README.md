@@ -7,23 +7,19 @@ capsule and streams 128-bit records to the trace writer through a two-clock FIFO
 70,300 cells after synthesis (16 queue pairs) and 12 SRAM macros in an L-shaped outline of side 259.2 um, with three
 modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 
-![Run eco-3's final database (run final-7 after the ECO): SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
+![Run final-9's final database after its ECO: SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
 
 The design is **not signed off**, and release 1.0 has not been declared. The best routed database is that of run
-`eco-3`: the ECO on run `final-7`'s routed database (commits 304396a and aedf86d, runs/final-7.rst, runs/eco-3.rst),
-the first ECO whose incremental route finished (0 violations after 12 passes). Its sign-off run (`make signoff
-SIGNOFF_ARGS=--record`, runs/signoff.csv) reads FULL setup -69.6 ps at SS on 16 endpoints, all on one port path that
-the ECO's FF round padded for hold without a check at SS (changed since, commit ea49956); HALF and SHIFT setup are met. Hold misses by 2.5 ps at TT
-and 22.3 ps at FF (84 endpoints, into the record FIFO's SRAM write data), 6 scan enable pins of split clock gates
-exceed the slew limit, one clock pin reads 63.2 ps at TT, and the static drop is 3.0097% against 3%. The equivalence
-and RTL checks fail: the tree stage's scan restitch of run `final-7` moved a buffer that also served functional loads
-at a chain's end. That fault is fixed in the flow (commit f3f8f27), and run `final-8` starts again at the tree stage
-with the fix: `signoff run --only equiv,rtl` passes on its tree and global-route databases. The core tree misses
-insertion and skew (413.3 ps and 105.3 ps in the mode constraints): the tree builder's upper nets are long, narrow
-and unbuffered, and the balancing on placement estimates padded the latest branch. The global route step now corrects
-the tree on the route's parasitics (runs/tree-closure-2.rst); on `final-8`'s global route it reads 322.4 to 396.2 ps
-in the flow constraints. `final-8`'s detailed route, ECO and sign-off had not finished when this was written. Every
-miss stands in `signoff/pending` with its cause.
+`final-9`: a full pass from an empty build folder (commits 7f6b1c9 to e3295ef, runs/final-9.rst) with its ECO. Its
+sign-off run (`make signoff SIGNOFF_ARGS=--record`, runs/signoff.csv) gives `SIGNOFF FAIL`: 22 checks pass, and the
+only real misses are in `slack` and `electrical`. FULL setup misses by 2.4 ps at SS on one port path
+(`desc_tdata[250]`); hold misses by 1.3 ps at TT and 19.2 ps at FF on 27 endpoints, all into the record FIFO's SRAM
+write data; 8 scan enable pins of split clock gates exceed the slew limit (353.4 ps against 320 ps). The equivalence,
+RTL, static drop (2.26%) and clock checks pass; they read as failed only because their pending rows had nothing left
+under them, and those rows are gone. The hold misses come from the flow constraints, which dropped the hold check on
+the paths into the FIFO SRAMs' write pins in every flow step; that is fixed (commit 7462303), with ECO margins for the
+other two misses from this run, and a second ECO pass on `final-9`'s database with the fix has not been signed off.
+HALF and SHIFT setup are met. The rate-change requirement stays open (see `signoff/pending`).
 
 ## Targets and results
 
@@ -37,33 +33,33 @@ typical-only SRAM models are estimates too.
 | Handshake to record at the ports | 14 core + 6 trc_clk cycles (19.4 ns in FULL) | 14.387 ns worst | sign-off bench, 37b8e27 |
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off coverage, 37b8e27 |
 | Mutants caught, all and control | >= 85% and 70% | 29 of 30, 20 of 20 | sign-off mutants, 37b8e27 |
-| Cells | about 50,000 planned, 100,000 ceiling | 69,647 in the synthesized netlist (sign-off's count), 93,263 instances after the ECO before fill (doc/spec.rst, *Planned size*) | eco-3, aedf86d |
+| Cells | about 50,000 planned, 100,000 ceiling | 69,647 in the synthesized netlist (sign-off's count), 93,496 instances after the ECO before fill (doc/spec.rst, *Planned size*) | final-9, e3295ef |
 | Die area (bounding square of the L) | 67,184 to 67,185 um2 | 67,184.64 um2 (side 259.2 um) | every run since 22b0708 |
 | Utilization of the L | 53% +- 1% | 53.6% placed | final-7, 304396a |
 | SLVT share of cells | <= 28% | 7.6% placed | final-7, 304396a |
 | FULL setup, placed | >= -43 ps | -8.2 ps | flow-place-1, 28d9541 |
 | HALF setup, placed | >= -64 ps | +260.1 ps | flow-place-1, 28d9541 |
-| FULL setup, routed (sign-off) | >= 0 | -69.6 ps, 16 endpoints, 0.42 ns, one port path (miss) | eco-3, aedf86d |
-| HALF setup, routed (sign-off) | >= 0 | met | eco-3, aedf86d |
-| SHIFT setup, routed (sign-off) | >= 0 | met | eco-3, aedf86d |
-| Hold at SS / TT / FF, routed (sign-off) | >= 0 | met / -2.5 / -22.3 ps, 84 endpoints at FF (miss) | eco-3, aedf86d |
-| Slew, all pins (sign-off) | <= 320 ps | 6 pins over, 354.8 ps worst, scan enable pins of split clock gates (miss) | eco-3, aedf86d |
-| Clock-pin slew at TT (sign-off) | <= 60 ps | 63.2 ps on 1 pin (miss) | eco-3, aedf86d |
-| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 413.3 ps, 411.8 ps (miss) | eco-3, `make clockcheck`, aedf86d |
-| Core skew, FULL and HALF, routed | <= 80 ps | 105.3 ps (miss) | eco-3, `make clockcheck`, aedf86d |
+| FULL setup, routed (sign-off) | >= 0 | -2.4 ps, 1 endpoint, one port path (miss) | final-9, e3295ef |
+| HALF setup, routed (sign-off) | >= 0 | met (+216.8 ps) | final-9, e3295ef |
+| SHIFT setup, routed (sign-off) | >= 0 | met (+639.4 ps) | final-9, e3295ef |
+| Hold at SS / TT / FF, routed (sign-off) | >= 0 | +27.0 / -1.3 / -19.2 ps, 27 endpoints at FF, all into the FIFO SRAMs' write data (miss; cause fixed in 7462303) | final-9, e3295ef |
+| Slew, all pins (sign-off) | <= 320 ps | 8 pins over, 353.4 ps worst, scan enable pins of split clock gates (miss) | final-9, e3295ef |
+| Clock-pin slew at TT (sign-off) | <= 60 ps | 44.4 ps | final-9, e3295ef |
+| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 366.6 ps, 365.2 ps (413.3 ps on eco-3) | final-9, `make clockcheck`, e3295ef |
+| Core skew, FULL and HALF, routed | <= 80 ps | 70.2 ps, 70.2 ps (105.3 ps on eco-3) | final-9, `make clockcheck`, e3295ef |
 | Core insertion and skew, tree from the floorplan | <= 380 ps, <= 80 ps | 365.8 ps, 64.3 ps (estimate) | tree-closure-1, 9656857 |
-| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 271.6 ps, 25.4 ps | eco-3, `make clockcheck`, aedf86d |
+| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 287.5 ps, 40.6 ps | final-9, `make clockcheck`, e3295ef |
 | Mux cells on the core path (R7) | <= 100 ps | 58.5 ps (FULL), 57.4 ps (HALF) | cts-probe-2, 2bc058c |
-| Routing on M2 to M7 | no router violation | 0 violations after 21 passes (final-7) and after 12 passes of the ECO's route, no global overflow | eco-3, aedf86d |
-| DRC, LVS, IR drop, power (sign-off) | pass | DRC, LVS and power pass (118.9 mW); IR 3.0097% on VDD against 3% (miss) | eco-3, aedf86d |
-| Reset four-state run on the routed netlist (R6) | no unknown control output | pass | eco-3, `make checks-routed`, aedf86d |
-| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | eco-3, `make checks-routed`, aedf86d |
+| Routing on M2 to M7 | no router violation | 0 violations after 9 passes and after 9 passes of the ECO's route, no global overflow | final-9, e3295ef |
+| DRC, LVS, IR drop, power (sign-off) | pass | pass: power 117.3 mW, static drop 2.26% (limit 3%; 3.0097% on eco-3 with the coarser mesh) | final-9, e3295ef |
+| Reset four-state run on the routed netlist (R6) | no unknown control output | pass | final-9, `make checks-routed`, e3295ef |
+| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | final-9, `make checks-routed`, e3295ef |
 | Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 426.667 ps, 46,499 records right | eco-3, `make checks-routed`, aedf86d |
 | Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.1 ps at SS on eco-3 (miss); 420.9 ps at FF on final-6 (rate-change-1, 0ef1575); static timing on eco-3 410.6 and 419.9 ps | eco-3, `make checks-routed`, aedf86d |
 | Hand-off views and integration check | pass | pass on run eco-3's views (21 checks in `make signoff`); the planted faults were seen to fail on final-6's (handoff-2) | eco-3, aedf86d |
-| Equivalence with the synthesized netlist and the RTL (sign-off) | pass | fail: 2 registers and 1 macro input against the synthesized netlist, from the tree stage's restitch (fixed in f3f8f27, not yet routed) | eco-3, aedf86d |
-| Record of the signed-off run | runs/signoff.csv from a --record run | holds run eco-3's figures, which are not signed off | eco-3, aedf86d |
-| SIGNOFF PASS from a clean `make signoff` | pass | not reached: 22 checks pass; equiv, rtl, ir fail; slack, clocks, electrical open | eco-3, aedf86d |
+| Equivalence with the synthesized netlist and the RTL (sign-off) | pass | pass | final-9, e3295ef |
+| Record of the signed-off run | runs/signoff.csv from a --record run | holds run final-9's figures, which are not signed off | final-9, e3295ef |
+| SIGNOFF PASS from a clean `make signoff` | pass | not reached: 22 checks pass; slack and electrical open; equiv, rtl, ir and clocks failed only on pending rows with nothing under them (removed since) | final-9, e3295ef |
 
 The runs are described in runs/, whose table lists every run with its stage, slack, overflow and area.
 
