@@ -111,8 +111,9 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
 - The register copies that shorten the placed paths survive synthesis only through `(* keep *)`.
 - The rate-change requirement (no core_clk pulse shorter than half a FULL period) is missed by the mux path's
   duty-cycle distortion, not by switching: every arc of the path falls slower than it rises, the AO222 root most, and
-  the low phase reads 412.2 ps at SS (420.9 ps at FF) with each arc's own delays (runs/rate-change-1.rst). No choice of
-  masters on the path matches rise and fall at both corners; a different mux structure is needed.
+  static timing of the low phase reads 410.6 ps at SS and 419.8 ps at FF on run `final-9` (412.2 ps and 420.9 ps with
+  each arc's own delays in the simulation of `final-6`, runs/rate-change-1.rst). No choice of masters on the path
+  matches rise and fall at both corners, and with a source of exactly 50% duty any mismatch shortens one phase.
 - The delayed rate-change runs advance 110 to 250 ns of simulated time a minute, so each takes about 2.5 hours and
   sends bursts of 200 descriptors, not 1,000.
 - The rate-change run starts every flop at a random value, so a register read before it is written shows only in the
@@ -128,18 +129,14 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   path, as the mode constraints need.
 - The placement estimate reads 25 ps (median) less slack than the sign-off extraction at the critical endpoints of
   run `final-6`, and the global-route estimate 3 ps more. The setup repairs after the tree and on the global route
-  carry margins of 25 and 11 ps from those figures. On run `eco-3` (`final-7` with the ECO) every core register path
-  meets FULL setup at SS; the 16 misses are one port path (below).
-- The core tree from the floorplan (three trunks from the root to a tap in each quarter) meets its limits on placement
-  estimates only (365.8 ps and 64.3 ps on `final-6`'s placement, 314.0 to 378.8 ps in the flow constraints on
-  `final-7`'s). Routed, it reads 413.3 ps and 105.3 ps after the ECO (run `eco-3`). The placement estimate misses the
-  tree builder's slow upper nets (83 to 166 um, reaching their leaf buffers at 125 to 184 ps of slew on the global
-  route), so the tree stage's balancing padded the branch that routing made latest. The global route step now
-  corrects the tree on the global route's parasitics: it splits those nets, takes the tree stage's delay buffers off
-  late branches, sizes late paths and pads early leaves (runs/tree-closure-2.rst). On `final-7`'s global route it
-  took the core pins from 317.4 to 431.6 ps to 321.3 to 388.5 ps (flow constraints, global route); `final-7`'s
-  offsets put that at about 373 ps and a spread of 85 to 90 ps in the extraction, so the skew would still miss before
-  the ECO's clock step. No routed database has the step yet.
+  carry margins of 25 and 11 ps from those figures. On run `final-9` every core register path meets FULL setup at SS
+  in sign-off; the one miss (-2.4 ps) is a port path that the ECO read 13.5 ps better.
+- The core tree from the floorplan (three trunks from the root to a tap in each quarter) meets its limits routed on
+  run `final-9` (366.6 ps and 70.2 ps in FULL, `make clockcheck`), but only with the global route step's correction
+  (runs/tree-closure-2.rst) and the ECO's clock step. The tree builder's upper nets are long and slow (83 to 166 um,
+  125 to 184 ps of slew at their leaf buffers on the global route), and the global route reads the latest pins 15 ps
+  (`final-7`) to 26 ps (`final-9`) later than the extraction, so the correction aims at a moving target and the
+  margins are 13.4 ps of insertion and 9.8 ps of skew.
 - The tree builder's upper nets are still long and on the default rule; a wire bound on the builder or a wide rule
   on its upper levels has not been tried.
 - Stitching the chains again in the tree's leaf order doubled the half-perimeter of the scan-input nets (123,820 um on
@@ -148,29 +145,36 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   shorten the links; it has not been tried.
 - The flow constraints leave scan_en free, so the scan enable pins are timed at the core clock, which no mode does.
   After the global route's slew repair they read -758.2 ps on `final-7`, and the setup repair spent its first passes on
-  them (runs/final-7.rst). Their slew is still missed on 6 split gates' scan enable pins at SS (354.8 ps, run `eco-3`),
-  after the ECO routed those nets again; the ECO's electrical repair now keeps a 15% slew margin, which no run has
-  checked yet.
+  them (runs/final-7.rst). Their slew is still missed on 8 split gates' scan enable pins at SS (353.4 ps, run
+  `final-9`): the ECO routes every scan enable net again after its repair, and the routed nets came out up to 30%
+  slower than the repair read them. The ECO's slew margin is 30% since commit 7462303, which no sign-off has read.
 - The first two ECO routes stopped on a pin without an access point (DRT-1231), each on the scan enable pin of a flop
-  whose net kept its wire. The ECO now routes every scan enable net again, and the route of run `eco-3` finished
-  without a stop; one route does not show that the rule is the cause's fix.
-- The ECO's clock target (392 ps in the flow constraints) came from run `final-6`'s offset of 61.5 ps between the flow
-  and mode constraints, which does not hold for `final-7`'s flow constraints; the clock step times its delay buffers
-  with no wire and counts them at 18 ps each instead. On `eco-3` the FF hold misses into the FIFO's SRAM write data
-  (-22.3 ps) are captured behind two of those buffers, which the ECO's hold round timed without their wire.
+  whose net kept its wire. The ECO now routes every scan enable net again, and the routes of runs `eco-3` and `final-9`
+  finished without a stop; two routes do not show that the rule is the cause's fix.
+- The flow constraints named the record FIFO's two-clock SRAMs among the registers of both trees in their shift-mode
+  bound, and so dropped the hold check on the core paths into the SRAMs' write pins in every flow step. The FF hold
+  misses of runs `eco-3` (-22.3 ps) and `final-9` (-19.2 ps) are those paths; an earlier note here put them on the
+  ECO's unwired delay buffers, which was wrong. The constraints are fixed (commit 7462303), and a flow session then
+  reads the sign-off figure; no repaired database has been signed off with the fix. ECO rounds after the first now
+  time the nets that an earlier round added or changed on placement estimates (flow/eco_parasitics.tcl).
 - A stage runs again when its own scripts change (a hash kept with its first database), but not when a variable of
   config.mk changes: such a stage is run again by removing its first database. A build folder from before the rule
   takes its present scripts as its own.
+- ORFS runs a stage again when one of its input files has a later date than the stage's database, without the flow's
+  own edit steps. A checkout into a clone while its flow ran gave `flow/pdn.tcl` a new date, and ORFS redid the
+  floorplan and placement stages unedited before the tree stage stopped (run `final-9`, runs/final-9.rst). A checkout
+  belongs between runs and before `make mtimes`.
 - The ECO's FF round padded input port paths for hold without reading SS: on run `eco-3` three such buffers on
   `desc_tdata[251]` made the only FULL setup misses (-69.6 ps into `u_ingress`). The slow round now writes each port's
   setup slack and no round pads a port below 10 ps of it at 35 ps a buffer; a repair-only trial on `final-7`'s
   database left `desc_tdata[251]` at 32.0 ps of setup (SS) and +4.7 ps of hold (FF) in the ECO's own sessions, which
   no route or sign-off has checked.
-- Run `final-7`'s scan restitch joined a new flop to a buffer that also drove the old last flop's functional loads, and
-  the equivalence and RTL checks of `eco-3` fail on it. The restitch is fixed and the fixed step passes the
-  equivalence and RTL checks on the tree builder's database, but no routed database has the fix yet.
-- The static drop reads 3.0097% on VDD at the record FIFO's slice 2 SRAM against 3% (run `eco-3`; 3.00% on
-  `final-6`); more straps over the FIFO's SRAMs have not been tried.
+- Run `final-7`'s scan restitch joined a new flop to a buffer that also drove the old last flop's functional loads,
+  and the equivalence and RTL checks of `eco-3` failed on it. The fixed restitch (commit f3f8f27) passes both on run
+  `final-9`'s final database.
+- The static drop reads 2.26% on run `final-9` with M8 and M9 at a 10.8 um pitch (3.0097% on `eco-3` at 21.6 um),
+  worst at the record FIFO's slice 2 SRAM; the grid was compared on a placement only in OpenROAD's own analysis
+  (runs/ir-grid-1.rst), and the sign-off figure has 0.74 points of margin.
 - The placed FULL figure meets its limit only after the placement step's setup repair: the RTL as synthesized reads
   -277.1 ps on the same placement (runs/place-5.rst).
 - The hand-off LEF carries no antenna data, and OpenROAD's placement check compares no block against another block, so
