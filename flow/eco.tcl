@@ -86,6 +86,11 @@ if {$::env(ECO_DESIGN)} {
   log_cmd repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN)
   eco_report "after repair_design"
 }
+# New cells take the ECO variant's name (eco, eco2, ...), so that a second
+# pass on an ECO's database names no cell that the first one made (a second
+# pass on run final-9 stopped on eco_clock_pad_0).
+set eco_prefix [file tail [file dirname $::env(ECO_OUTPUT)]]
+set ::clock_prefix ${eco_prefix}_clock
 if {[env_var_exists_and_non_empty ECO_CLOCK] && $::env(ECO_CLOCK)} {
   source [file join $eco_dir eco_clock.tcl]
   eco_report "after the clock tree edits"
@@ -176,7 +181,7 @@ foreach port [get_ports -filter "direction == input"] {
       break
     }
     insert_buffer -net $net -buffer_cell $::env(ECO_PORT_BUFFER) \
-      -buffer_name eco_hold_$port_buffers -net_name eco_hold_net_$port_buffers
+      -buffer_name ${eco_prefix}_hold_$port_buffers -net_name ${eco_prefix}_hold_net_$port_buffers
     incr port_buffers
   }
   if {$count > 0} {
