@@ -2,9 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip team that places two copies of the block, one for each 800GbE capture port, beside the
-packet parser, the trace writer and the clock generator. Figures come from the routed database of run ``final-6``
-(commit f804d7e), which is not signed off (FULL setup misses by 98.1 ps at SS and hold by 24.1 ps at FF), and from the
-hand-off views that run ``handoff-2`` wrote from it.
+packet parser, the trace writer and the clock generator. Figures come from the routed database of run ``final-9``
+after its ECO (commit e3295ef), which is not signed off (FULL setup misses by 2.4 ps at SS on one port path and hold
+by 19.2 ps at FF into the record FIFO's SRAM write data), and from the hand-off views that its ``make signoff`` wrote
+from it, unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -56,8 +57,8 @@ the block is timed at the top:
   ``set_max_delay -ignore_clock_latency`` of 0.8 ns and ``set_false_path -hold``, as the block's SDCs do. rate_sel
   changes only with the link idle and must then hold for 8 pll_b cycles (10.24 ns).
 - The insertion delay from the PLL pins through the mux to the core registers is limited to 380 ps, so that the block's
-  tree matches the parser's. Run ``final-6`` reads 392.0 ps at SS, with 99.4 ps of skew, so the parser's tree must be
-  balanced to the block's measured figure until the block meets its limit. The mux path itself takes 63.4 ps (rise) and
+  tree matches the parser's. Run ``final-9`` reads 366.6 ps at SS in FULL (365.2 ps in HALF), with 70.2 ps of skew
+  (``make clockcheck``, 5% derate; 349.2 ps without it), within the limits of 380 ps and 80 ps. The mux path itself takes 63.4 ps (rise) and
   72.3 ps (fall) of it at SS.
 - The PLL's own duty cycle adds to the mux's distortion at the root. The mux path on run ``final-6`` lengthens the high
   phase and shortens the low phase by 8.9 ps at SS and 2.5 ps at FF with scan_clk low, and by 14.5 ps and 5.8 ps with
@@ -82,10 +83,11 @@ which records it loses.
 Power and IR drop
 -----------------
 
-VDD and VSS are M9 straps over both legs of the L, fed from above. The sign-off run of ``final-6`` read 116 mW in FULL
-for the workload, with the SRAMs at the statement of work's assumed 3.0 mW for each 256x128 macro and 1.2 mW for each
-two-clock macro, and a static drop of 3.00% on VDD and 2.93% on VSS with every M9 strap held at the supply along its
-whole length. The block alone therefore takes the whole 3% that the specification allows. The chip's grid must bring
+VDD and VSS are M9 straps over both legs of the L, fed from above. The sign-off run of ``final-9`` read 117.3 mW in
+FULL for the workload, with the SRAMs at the statement of work's assumed 3.0 mW for each 256x128 macro and 1.2 mW for
+each two-clock macro, and a static drop of 2.26% (15.8 mV) with every M9 strap held at the supply along its whole
+length (``final-6``, with half as many M8 and M9 straps, read 3.00%). The block alone therefore takes three quarters of
+the 3% that the specification allows. The chip's grid must bring
 the supply to the block's M9 straps without a further drop, or the budget must be shared out between the chip and the
 block, in which case the block's grid needs more metal. This is open.
 
@@ -117,7 +119,7 @@ desc_order.txt, rec_order.txt   the pin orders
 Timing models against the block
 -------------------------------
 
-We compared each mode's model with the block's own timing on the same database (run ``handoff-2``). Both sessions
+We compared each mode's model with the block's own timing on the same database (the hand-off of run ``final-9``, made by its ``make signoff`` from commit e3295ef). Both sessions
 time the same ports with a delay of zero against the port's clock at the pin, the mode's clocks and uncertainties and
 a 5 fF load. The block session keeps the mode's case analysis and derates and reads the corner's SPEF. The model is read
 as written, and once more without its min and max clock tree path groups. Slack in ps, setup / hold, FULL:
@@ -125,14 +127,14 @@ as written, and once more without its min and max clock tree path groups. Slack 
 ================ ================ ================ ================ ================ ================ ================
 Port             Block, SS        Model as written Model, no tree   Block, FF        Model as written Model, no tree
 ================ ================ ================ ================ ================ ================ ================
-desc_tdata[0]    928.3 / -192.5   866.0 / 198.7    951.2 / -169.1   925.1 / -157.8   887.6 / 100.2    938.6 / -143.8
-desc_tdata[255]  865.5 / -278.8   805.6 / 106.3    890.8 / -261.5   866.0 / -180.9   830.9 / 74.2     882.0 / -169.8
-desc_tvalid      916.9 / -275.3   855.5 / 110.1    940.7 / -257.8   875.9 / -176.7   841.3 / 78.7     892.4 / -165.3
-desc_tready      328.1 / 410.6    707.0 / 379.0    339.2 / 464.2    528.2 / 251.6    780.8 / 230.9    536.7 / 281.9
-rec_tready       1191.9 / -204.7  980.4 / 92.9     1202.8 / -189.6  1205.4 / -134.7  1076.0 / 45.9     1211.7 / -125.5
-rec_tvalid       753.8 / 382.2    1043.3 / 210.0   760.8 / 432.4    955.1 / 216.5    1132.2 / 107.5   960.8 / 243.2
-rec_tdata[0]     737.4 / 399.2    1030.5 / 229.6   748.0 / 452.0    946.0 / 225.0    1123.6 / 116.4   952.1 / 252.0
-rec_tdata[255]   788.2 / 358.1    1077.0 / 183.1   794.6 / 405.6    974.5 / 199.7    1151.1 / 89.2    979.6 / 224.8
+desc_tdata[0]    893.6 / -172.7   835.3 / 197.3    920.3 / -146.3   926.2 / -166.5   891.3 / 89.1     942.3 / -149.9
+desc_tdata[255]  735.8 / -219.8   683.7 / 146.9    768.6 / -196.7   830.3 / -177.1   798.8 / 76.3     849.8 / -162.7
+desc_tvalid      736.2 / -229.9   683.7 / 136.6    768.7 / -207.0   801.9 / -178.3   770.8 / 75.4     821.8 / -163.7
+desc_tready      311.8 / 423.2    667.2 / 397.3    323.6 / 482.3    504.7 / 269.6    753.3 / 253.5    514.3 / 304.5
+rec_tready       1137.6 / -166.0  931.9 / 120.5    1150.6 / -148.1  1184.3 / -116.9  1060.6 / 60.0    1191.3 / -106.7
+rec_tvalid       776.2 / 367.5    1053.6 / 198.6   784.9 / 417.2    966.2 / 207.0    1138.1 / 101.7   971.4 / 232.5
+rec_tdata[0]     743.3 / 393.6    1022.3 / 227.8   753.6 / 446.4    948.1 / 222.9    1120.8 / 119.3   954.1 / 250.1
+rec_tdata[255]   809.4 / 334.9    1083.1 / 164.6   814.5 / 383.2    984.9 / 189.0    1156.1 / 84.0    989.5 / 214.8
 ================ ================ ================ ================ ================ ================ ================
 
 HALF gives the same differences within 0.5 ps on the same ports. In SHIFT, scan_in[0] and desc_tready on scan_clk
@@ -141,13 +143,14 @@ hold slack than the block at SS and FF. Ports on the generated shift clocks (cha
 mux flops) are not compared.
 
 - The models hold the clock tree inside every check and clock-to-output arc, and also list it as a min and max clock
-  tree path at each clock pin (pll_a: 85.2 and 367.8 ps rising at SS, 51.1 and 244.0 ps at FF; the minimum is the
+  tree path at each clock pin (pll_a: 84.9 and 343.6 ps rising at SS, 51.0 and 239.0 ps at FF; the minimum is the
   mux's own synchronizer flops). OpenSTA adds that path to every check at the clock pin a second time. As written, input
-  hold then reads 298 to 391 ps better than the block's at SS, and output setup 289 to 379 ps better. A top timed in
+  hold then reads 287 to 370 ps better than the block's at SS, and output setup 274 to 355 ps better. A top timed in
   OpenSTA must drop the two groups from the models, or it will pass hold at the descriptor inputs that the block fails.
-- Without the groups, the models read 5 to 25 ps more setup slack and 9 to 54 ps more hold slack than the block. The
+- Without the groups, the models read 4.5 to 32.8 ps more setup slack and 10.2 to 59.0 ps more hold slack than the
+  block. The
   models carry no derate, and give each clock-to-output arc one delay, the late one, so hold at the outputs is the most
-  optimistic (up to 54 ps at SS and 30 ps at FF). Keep that margin at the top, or time hold with the netlist and SPEF.
+  optimistic (up to 59.0 ps at SS and 34.9 ps at FF). Keep that margin at the top, or time hold with the netlist and SPEF.
 - The path from each PLL pin to the core root is not in the models. Static timing of the routed database gives 63.4 ps
   rising and 72.3 ps falling at SS, and 37.8 and 40.3 ps at FF, for pll_a (runs/rate-change-1.rst).
 - The SDCs in the views give the port delays against a register clock pin inside the block (``-reference_pin``), as
@@ -165,5 +168,5 @@ What the views leave out
 - Signal integrity. No noise or crosstalk data is given, and the SPEF has no coupling to the top's wires.
 - The SRAMs have a typical view only, with a 10% derate in the block's own timing, so every figure through them is an
   estimate.
-- The block is not signed off: FULL setup misses at SS and hold at FF on run ``final-6``, and the models carry those
-  misses into the top.
+- The block is not signed off: FULL setup misses at SS on one port path and hold at FF into the FIFO SRAMs on run
+  ``final-9``, and the models carry those misses into the top.
