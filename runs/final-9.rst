@@ -127,3 +127,25 @@ going when this was written)::
 The core tree meets its insertion and skew limits on a routed database for the first time: the global route step's
 correction (runs/tree-closure-2.rst) and the ECO's five larger cells and three delay buffers. The four-state reset
 runs and the scan shift through all 16 chains pass.
+
+Second ECO pass with the fixed constraints (variant eco2)
+---------------------------------------------------------
+
+``make eco FLOW_VARIANT=eco ECO_VARIANT=eco2 FLOW_CORES=8`` in a clone of commit 7462303 (with the ECO's cell names of
+commit de4a896; a first start stopped on ``eco_clock_pad_0 exists already``), on the ECO's final database and its
+extraction, at 8 threads beside the own checks. Its rounds read (flow constraints with the fix)::
+
+    eco before (slow): setup 6.9 ps, tns 0.0 ps, hold 27.0 ps, tns 0.0 ps, 8 slew, 0 capacitance, 93496 instances
+    eco after repair_design: setup 6.9 ps, tns 0.0 ps, hold 27.0 ps, tns 0.0 ps, 0 slew, 0 capacitance, 93701 instances
+    eco clock before: 4841 leaves, arrival 296.6 to 366.9 ps, skew 70.2 ps, 4 leaves over 55 ps of slew
+    eco clock: 2 delay buffers in front of 2 leaves and 0 sink pins, earliest pin 296.9 ps by their count at 18 ps a buffer
+    eco after setup repair: setup 20.0 ps, tns 0.0 ps, hold 27.0 ps, tns 0.0 ps, 0 slew, 0 capacitance, 93703 instances
+    spef_merge: 361 nets from the estimate (207 new, 154 with other pins than in the extraction)
+    eco before (fast): setup 165.1 ps, tns 0.0 ps, hold -19.2 ps, tns -313.6 ps, 0 slew, 0 capacitance, 93703 instances
+    eco: 3 buffers on port paths
+    eco after hold step 1: setup 165.1 ps, tns 0.0 ps, hold 5.2 ps, tns 0.0 ps, 0 slew, 0 capacitance, 93833 instances
+
+The fast round now sees the FIFO SRAM hold misses that sign-off read (-19.2 ps) and mends them with 127 hold buffers;
+the slow round's electrical repair, with its 30% margin, added 205 buffers for the 8 scan enable pins' nets. The
+incremental route of 1,963 nets was still running when this record was written, so this pass has no routed database
+and no sign-off run yet.

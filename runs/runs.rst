@@ -37,4 +37,6 @@ eco-3          aedf86d sign-off       -69.6 (SS)     -0.42 (SS)       -22.3 (FF)
 tree-closure-2 trial   global route   -15.1 (GRT)    -0.04 (GRT)      +13.1 (SS) n/a            n/a        +63 clock cells   Core tree corrected on final-7's global route
 final-8        c0f066b global route   +10.6 (GRT)    0 (GRT)          +14.5 (FF) 0 (GRT)        n/a        +925 hold buf.    Seventh full pass, tree corrected on the global route
 ir-grid-1      03cd077 placement      n/a            n/a              n/a        n/a            n/a        n/a               Supply mesh pitch against the static drop
+final-9        e3295ef sign-off       -2.4 (SS)      -0.002 (SS)      -19.2 (FF) 0 (GRT)        0 (router) 93,496 inst.      Eighth full pass, from an empty build folder
+eco2 (final-9) 7462303 ECO, unrouted  +20.0 (flow)   0 (flow)         +5.2 (FF)  n/a            n/a        93,833 inst.      Eighth full pass, from an empty build folder
 ============== ======= ============== ============== ================ ========== ============== ========== ================= ======================================
