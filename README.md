@@ -128,7 +128,9 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   more than FULL on every core path. In SHIFT the comparison covers only the 4,012 endpoints outside the clock gates,
   since OpenSTA passes no edge through a gate whose test enable is held at 1. After the tree the flow constraints hold
   the scan output of the chain that ends on the mux flops against the core tree in HALF, so the repair pads that one
-  path, as the mode constraints need.
+  path, as the mode constraints need. The comparison runs on the placed database, before the tree, so it does not
+  see the constraints that apply only after it: the shift-mode bound that took the hold check off the FIFO SRAMs'
+  write pins (fixed in commit 7462303) is one of those.
 - The placement estimate reads 25 ps (median) less slack than the sign-off extraction at the critical endpoints of
   run `final-6`, and the global-route estimate 3 ps more. The setup repairs after the tree and on the global route
   carry margins of 25 and 11 ps from those figures. On run `final-9` every core register path meets FULL setup at SS
