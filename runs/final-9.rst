@@ -46,8 +46,9 @@ ECO
 The first start of the ECO stopped in its slow round: the placement estimates that commit 2dd8643 made inside the ECO
 session put OpenROAD's parasitics in a state that its ``repair_design`` refused once the incremental global route had
 started (``[ERROR EST-0104] inconsistent parasitics state``). Commit e3295ef writes the estimates in a session of its
-own and uses them only in the rounds after the first, where the database differs from the extraction; the ECO then
-started again from the routed database.
+own and uses them only in the rounds after the first, where the database differs from the extraction. Its four files
+(flow/eco.tcl, eco.mk, eco_parasitics.tcl, eco_estimate.tcl) were copied into the clone, without a checkout, and the
+ECO started again from the routed database.
 
 Slow round (SS, the extraction of the routed database; flow constraints)::
 
