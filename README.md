@@ -86,6 +86,7 @@ count of passed and failed steps.
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `make xcheck`, `make scancheck`, `make ratecheck`, `make clockcheck` | the project's own checks: four-state reset run, scan shift through every chain, the 20-switch rate change, clock skew and insertion |
 | `make signoff` | every result from a clean checkout to GDS, the ECO, then the sign-off run, the floorplan check and the hand-off views, with the own checks on the ECO's database beside them (outside CI, hours); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make irgrid` | OpenROAD's static drop on the placed database with the M8 and M9 mesh rebuilt at each pitch of IR_PITCHES, to compare grids (runs/ir-grid-1.rst) |
 | `make picture` | the layout picture above (PICTURE_ODB chooses the database) |
 | `make mtimes` | dates each file by its last commit, so that a build folder kept from an earlier checkout redoes only the stages whose inputs a later commit changed; each stage also keeps a hash of its own scripts and runs again when they change (config.mk's variables are not hashed) |
 
