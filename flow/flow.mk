@@ -130,7 +130,8 @@ place-timing:
 # with placement parasitics, one session a constraint file, compared endpoint
 # by endpoint. SDC_COMPARE_TREE=1 times a database after the tree with clocks
 # propagated, reading SDC_COMPARE_FIRST (the placement's written SDC) ahead
-# of the flow constraints as the tree's repair steps do.
+# of the flow constraints as the tree's repair steps do, and compares hold
+# slack as well (make sdc-compare-tree).
 SDC_COMPARE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 SDC_COMPARE_FLOW ?= constraints/rca_flow.sdc
 SDC_COMPARE_TREE ?= 0
@@ -151,6 +152,11 @@ sdc-compare:
 	done
 	python3 scripts/sdc_compare.py --flow $(SDC_COMPARE_DIR)/flow.tsv \
 	  $(foreach mode,full half shift,$(mode)=$(SDC_COMPARE_DIR)/$(mode).tsv)
+
+.PHONY: sdc-compare-tree
+sdc-compare-tree:
+	$(MAKE) --no-print-directory sdc-compare SDC_COMPARE_ODB=$(FLOW_RESULTS)/4_cts.odb SDC_COMPARE_TREE=1 \
+	  SDC_COMPARE_FIRST=$(abspath $(FLOW_RESULTS))/3_place.sdc SDC_COMPARE_DIR=build/sdc-compare-tree
 
 # Parasitics of one routed run at SS: the placement and global-route estimates
 # on its 5_1_grt.odb against the sign-off extraction (GAP_SPEF) on its

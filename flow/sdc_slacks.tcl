@@ -19,16 +19,26 @@ if {$::clock_tree_built} {
 }
 report_worst_slack -max -digits 1
 report_tns -digits 1
+if {$::clock_tree_built} {
+  report_worst_slack -min -digits 1
+}
 
 # ENDPOINTS
-# Worst setup slack and required time of every constrained endpoint, over all
-# its path groups.
+# Worst slack and required time of every constrained endpoint, over all its
+# path groups: setup, and hold once the tree is built, since the flow times
+# hold only from then on.
+set checks {setup max}
+if {$::clock_tree_built} {
+  lappend checks hold min
+}
 set table [open $::env(RCA_SLACK_TABLE) w]
-puts $table "endpoint\tslack_ps\trequired_ps\tclock"
-foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
-  set clock [$end target_clk]
-  puts $table [format "%s\t%.2f\t%.2f\t%s" [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]] \
-    [sta::time_sta_ui [$end data_required_time]] [expr {$clock eq "NULL" ? "" : [get_name $clock]}]]
+puts $table "endpoint\tcheck\tslack_ps\trequired_ps\tclock"
+foreach {check side} $checks {
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+    set clock [$end target_clk]
+    puts $table [format "%s\t%s\t%.2f\t%.2f\t%s" [get_full_name [$end pin]] $check [sta::time_sta_ui [$end slack]] \
+      [sta::time_sta_ui [$end data_required_time]] [expr {$clock eq "NULL" ? "" : [get_name $clock]}]]
+  }
 }
 close $table
 puts "endpoint slacks written to $::env(RCA_SLACK_TABLE)"

@@ -77,6 +77,7 @@ count of passed and failed steps.
 | `make place` | synthesis, floorplan, scan insertion, placement and its setup repair at SS into build/flow |
 | `make place-timing` | setup at SS on the global placement and on the detailed placement before and after its repair, with the flow SDC and each mode's SDC |
 | `make sdc-compare` | the flow SDC against each mode's SDC, endpoint by endpoint, on the placed database (fails where the flow SDC is looser) |
+| `make sdc-compare-tree` | the same on the tree database, setup and hold |
 | `make parasitics-gap` | the flow's placement and global-route parasitic estimates against a sign-off extraction, by net length and per endpoint |
 | `make cts`, `make route`, `make gds` | the back end (run final-4 reached GDS from a clean clone without a hand step); `make route` corrects the core tree on the global route, then repairs setup at SS and hold at FF there |
 | `make eco` | the ECO on the routed database: clock tree edits, slew, setup and hold at SS, hold at FF, one incremental route, written as the flow variant `eco` that sign-off reads (runs/eco-3.rst) |
@@ -129,9 +130,13 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   more than FULL on every core path. In SHIFT the comparison covers only the 4,012 endpoints outside the clock gates,
   since OpenSTA passes no edge through a gate whose test enable is held at 1. After the tree the flow constraints hold
   the scan output of the chain that ends on the mux flops against the core tree in HALF, so the repair pads that one
-  path, as the mode constraints need. The comparison runs on the placed database, before the tree, so it does not
-  see the constraints that apply only after it: the shift-mode bound that took the hold check off the FIFO SRAMs'
-  write pins (fixed in commit 7462303) is one of those.
+  path, as the mode constraints need. After the tree, `make sdc-compare-tree` compares setup and hold on the
+  tree database. On run `final-9`'s it fails: the flow constraints are up to 12 ps looser than the modes on port paths,
+  because the timer credits clock reconvergence pessimism (13 ps on `desc_tdata[250]`) between the mean-arrival pin of
+  the generated root clock and the capture flop, and no credit under the modes' pll_a. That is the gap behind
+  `final-9`'s one setup miss, which the ECO's 20 ps setup margin covers. The flow constraints are not changed yet
+  (runs/sdc-compare-tree-1.rst). On the constraints from before commit 7462303 it lists the FIFO SRAMs' write pins as
+  untimed for hold.
 - The placement estimate reads 25 ps (median) less slack than the sign-off extraction at the critical endpoints of
   run `final-6`, and the global-route estimate 3 ps more. The setup repairs after the tree and on the global route
   carry margins of 25 and 11 ps from those figures. On run `final-9` every core register path meets FULL setup at SS
