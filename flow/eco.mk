@@ -19,9 +19,12 @@ ECO_FAST_HOLD_MARGIN ?= 5
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_PORT_BUFFERS ?= 12
 # What one such buffer costs at SS (27.9 to 35.4 ps in run eco-3's sign-off),
-# and the setup slack at SS that a port path keeps.
+# and the setup slack at SS that a port path keeps in the flow constraints.
+# The flow constraints credit port paths with up to 13 ps of clock
+# reconvergence pessimism that the mode constraints do not give
+# (runs/sdc-compare-tree-1.rst), so the margin is that and 12 ps more.
 ECO_PORT_BUFFER_SS_DELAY ?= 35
-ECO_PORT_SETUP_MARGIN ?= 10
+ECO_PORT_SETUP_MARGIN ?= 25
 # The hold repair runs in steps of this share of the instances, at most this
 # many steps a round. At FF on run final-1, 15 steps left 1,173 endpoints
 # inside the margin.

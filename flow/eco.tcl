@@ -146,6 +146,7 @@ foreach clock [all_clocks] {
   }
 }
 set port_buffers 0
+set capped_ports {}
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
   set net [[$block findBTerm $name] getNet]
@@ -178,6 +179,7 @@ foreach port [get_ports -filter "direction == input"] {
     }
     if {$count >= $allowed} {
       puts [format "eco: %s hold left at %.1f ps, its setup slack at SS (%.1f ps) takes no more buffers" $name $slack $setup]
+      lappend capped_ports $name
       break
     }
     insert_buffer -net $net -buffer_cell $::env(ECO_PORT_BUFFER) \
@@ -194,6 +196,43 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 puts "eco: $port_buffers buffers on port paths"
+
+# A port that its setup budget stopped keeps its buffer chain as it is. The
+# hold repair below would otherwise pad the port's own net, ahead of every
+# branch: in run eco2's fast round, which cannot see SS, it put a buffer on
+# desc_tdata[249] (hold 4.8 ps, under its 5 ps margin), and the long branch to
+# u_ingress.s1_posting then missed FULL setup by 17.4 ps in sign-off. With the
+# port's net and each net of a single-load buffer behind it untouchable, the
+# repair pads only the branch that needs it.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set port_chain_nets {}
+foreach name $capped_ports {
+  set net [[$block findBTerm $name] getNet]
+  lappend port_chain_nets $net
+  while {[llength [net_loads $net]] == 1} {
+    set inst [[lindex [net_loads $net] 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [net_loads $net]] != 1} {
+      break
+    }
+    lappend port_chain_nets $net
+  }
+}
+foreach net $port_chain_nets {
+  $net setDoNotTouch 1
+}
+puts "eco: [llength $port_chain_nets] nets of [llength $capped_ports] ports kept from the hold repair"
 set file [open $setup_file w]
 puts $file $port_setup
 close $file
@@ -224,6 +263,10 @@ for {set step 1} {$step <= $::env(ECO_HOLD_STEPS)} {incr step} {
   if {!$capped || $worst >= $hold_margin || $flat_steps >= 3} {
     break
   }
+}
+
+foreach net $port_chain_nets {
+  $net setDoNotTouch 0
 }
 
 # LEGALIZATION
