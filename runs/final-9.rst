@@ -148,5 +148,44 @@ extraction, at 8 threads beside the own checks. Its rounds read (flow constraint
 
 The fast round now sees the FIFO SRAM hold misses that sign-off read (-19.2 ps) and mends them with 127 hold buffers;
 the slow round's electrical repair, with its 30% margin, added 205 buffers for the 8 scan enable pins' nets. The
-incremental route of 1,963 nets was still running when this record was written, so this pass has no routed database
-and no sign-off run yet.
+incremental route was started again in the next session (it had been stopped in its first pass) and ended with no
+violation. Sign-off of the result (``signoff run signoff/rca.toml -D results=<eco2>``, in the clone of 7462303, whose
+pending list still held the rows of run eco-3)::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row rca:electrical: remove the row
+    OPEN  slack        53 of 54 items passed
+            fail setup/full/SS: -0.017363 ns (at least 0), desc_tdata[249] to u_ingress.s1_posting$_DFF_P_/D; 3 of 52445 endpoints miss, by 0.03606 ns in all
+    SIGNOFF FAIL rca (not signed off): 22 passed; failed: equiv, rtl, ir, clocks, electrical, record; open: slack
+
+equiv, rtl, ir, clocks and electrical failed only on that clone's stale pending rows, and record on its older
+runs/signoff.csv. Every hold check meets (FF +1.0 ps, TT +17.4 ps, SS +26.9 ps), so the FIFO SRAM misses are gone,
+and so are the slew misses. HALF (+205.9 ps) and SHIFT (+639.6 ps) setup meet. Static drop 2.26%, power 117.3 mW,
+clock-pin slew 44.4 ps, no router or DRC violation.
+
+========================= ===================== =====================
+Figure (sign-off)         final-9 (ECO eco)     eco2
+========================= ===================== =====================
+FULL setup at SS          -2.4 ps, 1 endpoint   -17.4 ps, 3 endpoints
+Hold at TT / FF           -1.3 / -19.2 ps       +17.4 / +1.0 ps
+Pins over the slew limit  8 (353.4 ps)          0
+========================= ===================== =====================
+
+The three FULL misses all run from ``desc_tdata[249]`` through the port's buffer chain and then through the long
+branch (``_096510_`` and five more gates) into ``u_ingress.s1_posting``. The chain begins with ``hold18312``, a hold
+buffer that eco2's fast round put on the port's own net: the port rule had stopped at this port because its SS setup
+slack (26.9 ps) left no room for another buffer, but the fast round's hold repair, which loads FF alone and so sees
+165 ps of setup slack, padded the port's 4.8 ps of hold below its 5 ps margin on the net that feeds both branches. At
+SS that buffer costs about 30 ps, and the flow constraints read port paths up to 13 ps better than the modes
+(runs/sdc-compare-tree-1.rst), which together make the -17.4 ps.
+
+Commit fdb0e0b marks the net of such a port and each single-load buffer net behind it as untouchable during the
+hold repair and frees them afterwards, and widens the port setup margin from 10 to 25 ps. The fast round run again
+by hand on eco2's slow-round database (same inputs, commit fdb0e0b) then put its hold buffer behind the split, on the
+``s1_desc[249]`` branch alone::
+
+    before:  desc_tdata[249] -> hold18312 -> hold17053 -> hold13385 -> hold17054 -> hold12384 -> {s1_desc[249], _096510_}
+    after:   desc_tdata[249] -> hold17053 -> hold13385 -> hold17054 -> hold12384 -> {hold18311 -> s1_desc[249], _096510_}
+
+It reached the same hold figure in the flow's view (+5.2 ps, 127 buffers). That test database was not routed or
+signed off.

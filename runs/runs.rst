@@ -38,6 +38,6 @@ tree-closure-2 trial   global route   -15.1 (GRT)    -0.04 (GRT)      +13.1 (SS)
 final-8        c0f066b global route   +10.6 (GRT)    0 (GRT)          +14.5 (FF) 0 (GRT)        n/a        +925 hold buf.    Seventh full pass, tree corrected on the global route
 ir-grid-1      03cd077 placement      n/a            n/a              n/a        n/a            n/a        n/a               Supply mesh pitch against the static drop
 final-9        e3295ef sign-off       -2.4 (SS)      -0.002 (SS)      -19.2 (FF) 0 (GRT)        0 (router) 93,496 inst.      Eighth full pass, from an empty build folder
-eco2 (final-9) 7462303 ECO, unrouted  +20.0 (flow)   0 (flow)         +5.2 (FF)  n/a            n/a        93,833 inst.      Eighth full pass, from an empty build folder
+eco2 (final-9) 7462303 sign-off       -17.4 (SS)     -0.036 (SS)      +1.0 (FF)  n/a            0 (router) 93,833 inst.      Eighth full pass, from an empty build folder
 sdc-tree-1     3cae98c tree, STA      n/a            n/a              n/a        n/a            n/a        n/a               Flow constraints against the modes after the tree
 ============== ======= ============== ============== ================ ========== ============== ========== ================= ======================================

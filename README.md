@@ -18,9 +18,10 @@ write data; 8 scan enable pins of split clock gates exceed the slew limit (353.4
 RTL, static drop (2.26%) and clock checks pass; they read as failed only because their pending rows had nothing left
 under them, and those rows are gone. The hold misses come from the flow constraints, which dropped the hold check on
 the paths into the FIFO SRAMs' write pins in every flow step; that is fixed (commit 7462303), with ECO margins for the
-other two misses from this run. A second ECO pass on `final-9`'s database with the fix (variant `eco2`) read the
-FIFO SRAM hold miss in its fast round (-19.2 ps) and mended it to +5.2 ps in the flow's view; its route had not
-finished when this was written, and it has no sign-off run.
+other two misses from this run. A second ECO pass on `final-9`'s database with the fix (variant `eco2`) meets every
+hold check in sign-off (+1.0 ps at FF) and the slew limit, and misses FULL setup by 17.4 ps on 3 endpoints behind
+`desc_tdata[249]`, where its fast round padded the port's own net for hold; commit fdb0e0b keeps such ports' nets
+out of the hold repair (runs/final-9.rst).
 HALF and SHIFT setup are met. The rate-change requirement stays open (see `signoff/pending`).
 
 ## Targets and results
