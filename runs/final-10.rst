@@ -1,0 +1,57 @@
+Ninth full pass: the release run
+================================
+
+Run ``final-10``: ``make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`` in a fresh clone of commit 74d1581 with an
+empty build folder, started at 09:42 UTC. While the detailed route ran, the clone was brought to commit fdb0e0b (the
+ECO's port rule, runs/final-9.rst) and 3955b1a (pending rows), and during the ECO to f1b7f89 (a pending row and
+records), each by ``git pull``. The commits between 74d1581 and f1b7f89 change no file that a stage before the ECO reads: they add a make
+target and its scripts (``make sdc-compare-tree``), the ECO's script and settings, signoff/pending, runs/ and the
+README. The run therefore stands for a clean ``make signoff`` of f1b7f89. The flow ran on 7 cores up to the global
+route, on 9 during the detailed route and on all 15 from the ECO on, beside the second ECO pass on ``final-9`` and
+its sign-off and rate-change runs. All figures are at SS with the 5% derate in the flow constraints unless stated,
+from the flow's logs.
+
+Stages to the detailed route
+----------------------------
+
+The flow constraints now time hold into the record FIFO's SRAM write pins from the tree stage on (commit 7462303),
+so this is the first pass whose flow repairs those paths before the ECO. The tree stage's hold repair took 817
+buffers at SS and 3,370 at FF (FF from -22.0 to +13.5 ps), against 802 and 2,686 on ``final-9``. ORFS's global
+route gave 1,227,068 um with no overflow on any layer. The global route step read the core pins at 316.2 to
+430.1 ps, split 8 tree nets with 51 buffers, took one delay buffer of the tree stage out and resized 36 cells in
+three passes, which left 321.7 to 396.7 ps; its setup repair ended at +4.1 ps (153 buffers) and its hold repair at FF
+went from -7.7 to +13.3 ps with 468 buffers.
+
+Detailed routing on M2 to M7 ran from 11:15 to 13:01 UTC, slower than ``final-9``'s 65 minutes because it shared the
+machine. Its passes read 49,770 violations after the first, then 14,668, 12,518, 1,096, 169, 58, 48, 16, 15, 15, 12,
+11, 11, 2 for several passes, and 0.
+
+ECO
+---
+
+Slow round (SS, the extraction of the routed database; flow constraints)::
+
+    eco before (slow): setup -46.2 ps, tns -379.0 ps, hold 28.5 ps, tns 0.0 ps, 0 slew, 0 capacitance, 93699 instances
+    eco after repair_design: setup -46.2 ps, tns -378.1 ps, hold 28.5 ps, tns 0.0 ps, 0 slew, 0 capacitance, 93956 instances
+    eco clock before: 4841 leaves, arrival 289.3 to 368.8 ps, skew 79.4 ps, 6 leaves over 55 ps of slew
+    eco clock: 5 delay buffers in front of 5 leaves and 0 sink pins, earliest pin 298.8 ps by their count at 18 ps a buffer
+    eco after setup repair: setup 20.0 ps, tns 0.0 ps, hold 28.5 ps, tns 0.0 ps, 0 slew, 0 capacitance, 93961 instances
+
+Fast round (FF, the extraction with estimates for the 449 nets that the slow round added or changed)::
+
+    eco before (fast): setup 210.4 ps, tns 0.0 ps, hold -0.0 ps, tns -0.0 ps, 0 slew, 0 capacitance, 93961 instances
+    eco: 60 buffers on port paths
+    eco: 18 nets of 4 ports kept from the hold repair
+    eco after hold step 1: setup 210.4 ps, tns 0.0 ps, hold 6.4 ps, tns 0.0 ps, 0 slew, 0 capacitance, 94021 instances
+
+The fast round started at -0.0 ps of hold, where ``final-9``'s ECO had met -19.2 ps in sign-off, because the flow
+had repaired the FIFO SRAM paths. The port rule stopped at four ports (``desc_tvalid`` and ``desc_tdata[249]`` to
+``[251]``), whose chains the hold repair then left alone; it needed no other buffer. The incremental route took 2,653
+nets.
+
+The first attempt of the incremental route stopped before its first pass on a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_table.g_bank\[1\].u_buffer.entry_data\[1251\]$_DFFE_PP_/D does not have access point
+
+This time the pin is a data input, not a scan enable pin as in runs eco-1 and eco-2. The route rule of the ECO took
+that pin's net up as well and started again (13:44 UTC); the second attempt went through its passes without a stop.

@@ -116,11 +116,11 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
 - The register copies that shorten the placed paths survive synthesis only through `(* keep *)`.
 - The rate-change requirement (no core_clk pulse shorter than half a FULL period) is missed by the mux path's
   duty-cycle distortion, not by switching: every arc of the path falls slower than it rises, the AO222 root most, and
-  static timing of the low phase reads 410.6 ps at SS and 419.8 ps at FF on run `final-9` (412.2 ps and 420.9 ps with
-  each arc's own delays in the simulation of `final-6`, runs/rate-change-1.rst). No choice of masters on the path
+  static timing of the low phase reads 410.6 ps at SS and 419.8 ps at FF on `eco2`, and the simulation with each
+  arc's own delays 412.1 ps and 420.8 ps (runs/rate-change-2.rst); the zero-delay run passes. No choice of masters on the path
   matches rise and fall at both corners, and with a source of exactly 50% duty any mismatch shortens one phase.
-- The delayed rate-change runs advance 110 to 250 ns of simulated time a minute, so each takes about 2.5 hours and
-  sends bursts of 200 descriptors, not 1,000.
+- The delayed rate-change runs with traffic send bursts of 200 descriptors, not 1,000: with 200 they took 78 and 83
+  minutes on `eco2` (runs/rate-change-2.rst). `make signoff` starts them with 1,000; no such run has been seen to its end on this machine.
 - The rate-change run starts every flop at a random value, so a register read before it is written shows only in the
   four-state reset run, which watches the control outputs alone.
 - From an all-X start the mux gives no clean edge for about three source cycles, so an 8-cycle power-up reset leaves 5
@@ -156,17 +156,18 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   shorten the links; it has not been tried.
 - The flow constraints leave scan_en free, so the scan enable pins are timed at the core clock, which no mode does.
   After the global route's slew repair they read -758.2 ps on `final-7`, and the setup repair spent its first passes on
-  them (runs/final-7.rst). Their slew is still missed on 8 split gates' scan enable pins at SS (353.4 ps, run
+  them (runs/final-7.rst). Their slew was missed on 8 split gates' scan enable pins at SS (353.4 ps, run
   `final-9`): the ECO routes every scan enable net again after its repair, and the routed nets came out up to 30%
-  slower than the repair read them. The ECO's slew margin is 30% since commit 7462303, which no sign-off has read.
+  slower than the repair read them. With a slew margin of 30% (commit 7462303) the sign-off of `eco2` finds no pin
+  over the limit.
 - The first two ECO routes stopped on a pin without an access point (DRT-1231), each on the scan enable pin of a flop
   whose net kept its wire. The ECO now routes every scan enable net again, and the routes of runs `eco-3` and `final-9`
   finished without a stop; two routes do not show that the rule is the cause's fix.
 - The flow constraints named the record FIFO's two-clock SRAMs among the registers of both trees in their shift-mode
   bound, and so dropped the hold check on the core paths into the SRAMs' write pins in every flow step. The FF hold
   misses of runs `eco-3` (-22.3 ps) and `final-9` (-19.2 ps) are those paths; an earlier note here put them on the
-  ECO's unwired delay buffers, which was wrong. The constraints are fixed (commit 7462303), and a flow session then
-  reads the sign-off figure; no repaired database has been signed off with the fix. ECO rounds after the first now
+  ECO's unwired delay buffers, which was wrong. The constraints are fixed (commit 7462303), a flow session then
+  reads the sign-off figure, and the sign-off of `eco2` meets every hold check (+1.0 ps at FF). ECO rounds after the first now
   time the nets that an earlier round added or changed on placement estimates (flow/eco_parasitics.tcl).
 - A stage runs again when its own scripts change (a hash kept with its first database), but not when a variable of
   config.mk changes: such a stage is run again by removing its first database. A build folder from before the rule
@@ -177,9 +178,11 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   belongs between runs and before `make mtimes`.
 - The ECO's FF round padded input port paths for hold without reading SS: on run `eco-3` three such buffers on
   `desc_tdata[251]` made the only FULL setup misses (-69.6 ps into `u_ingress`). The slow round now writes each port's
-  setup slack and no round pads a port below 10 ps of it at 35 ps a buffer; a repair-only trial on `final-7`'s
-  database left `desc_tdata[251]` at 32.0 ps of setup (SS) and +4.7 ps of hold (FF) in the ECO's own sessions, which
-  no route or sign-off has checked.
+  setup slack and no round pads a port below its setup margin at 35 ps a buffer. The general hold repair after the
+  port rule still padded a port that the rule had stopped: on `eco2` it put a buffer on `desc_tdata[249]`'s own net,
+  and FULL setup missed by 17.4 ps behind it. Since commit fdb0e0b such a port's net and its single-load buffer chain
+  are kept out of the hold repair, and the port setup margin is 25 ps, which covers the flow constraints' 13 ps of
+  reconvergence credit on port paths.
 - Run `final-7`'s scan restitch joined a new flop to a buffer that also drove the old last flop's functional loads,
   and the equivalence and RTL checks of `eco-3` failed on it. The fixed restitch (commit f3f8f27) passes both on run
   `final-9`'s final database.
