@@ -55,3 +55,53 @@ The first attempt of the incremental route stopped before its first pass on a pi
 
 This time the pin is a data input, not a scan enable pin as in runs eco-1 and eco-2. The route rule of the ECO took
 that pin's net up as well and started again (13:44 UTC); the second attempt went through its passes without a stop.
+
+Sign-off
+--------
+
+``signoff run signoff/rca.toml --record`` on the ECO's final database, inside ``make signoff`` (14:41 to 15:31 UTC)::
+
+    SIGNOFF FAIL rca (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It reads no FIFO SRAM hold miss and passes equivalence, the static drop, DRC, LVS and routing, and misses three
+things::
+
+    FAIL  electrical   16 of 19 items passed
+            fail slew/full/SS: 3 pins over; worst wire18381/A 0.3411 ns (at most 0.32), u_update.write_word[104]$_DFFE_PP_/SI 0.3204 ns (at most 0.32)
+    OPEN  slack        50 of 54 items passed
+            fail setup/full/SS: -0.039527 ns (at least 0), u_table.late_valid$_DFF_P_/QN to u_update.s8[68]$_DFFE_PP_/D; 2 of 52445 endpoints miss, by 0.06387 ns in all
+            fail hold/full/FF: -0.003221 ns (at least 0), desc_tdata[249] to u_ingress.s1_desc[249]$_DFF_P_/D; 3 of 52424 endpoints miss, by 0.005232 ns in all
+            fail hold/half/FF: -0.00247 ns (at least 0), desc_tdata[249] to u_ingress.s1_desc[249]$_DFF_P_/D; 2 of 52423 endpoints miss
+            fail hold/shift/FF: -0.001992 ns (at least 0), desc_tdata[249] to u_ingress.s1_desc[249]$_DFF_P_/D; 2 of 52426 endpoints miss
+
+The setup miss and the slew miss have one cause. ``wire18303``, ``wire18304`` and ``wire18381`` are buffers that the
+ECO's slow round added in its electrical repair (257 buffers on 154 nets with the 30% slew margin, against 11 on
+``final-9``); none is in the database before the ECO. The slow round times the nets that it makes itself without any
+wire, because the placement estimates of changed nets are read only in the rounds after the first, so its setup
+repair saw +20.0 ps where sign-off reads -39.5 ps on the path through ``wire18304`` and ``wire18303`` (BUFx3 driving 7
+and 9 loads at 102 and 82 ps of slew), and its slew repair passed ``wire18381``'s input at 341.1 ps. The fix that
+follows from this is a second slow round with the estimates of the first round's nets (the mechanism of
+``ECO_ANNOTATE``), before the fast round; it has not been written or run.
+
+The hold miss is on the port whose padding the port rule stopped: ``desc_tdata[249]`` kept 16.4 ps of hold in the
+ECO's fast round and reads -3.2 ps at FF in sign-off, so the flow constraints' view of port paths is also optimistic
+for hold by about 20 ps at FF (runs/sdc-compare-tree-1.rst found 11 ps at SS on placement parasitics). The port rule
+no longer pads the port's own net ahead of the long branch, which was eco2's setup miss.
+
+Other sign-off figures: HALF setup +255.9 ps and SHIFT +649.4 ps at SS, hold +20.9 ps at SS and +11.0 ps at TT,
+clock-pin slew 45.2 ps, static drop 2.27%, power 117.4 mW, no DRC or router violation, 69,647 synthesized cells.
+
+Own checks and hand-off
+-----------------------
+
+``make checks-routed`` ran beside the sign-off: the four-state reset runs pass, the scan shift passes on all 16 chains
+(core chains 1,505 to 1,510 flops), and ``make clockcheck`` reads the core tree at 371.2 ps of insertion and 73.4 ps
+of skew in FULL (369.7 and 73.4 ps in HALF) and the trace tree at 265.6 and 19.9 ps, all within their limits.
+``make pulsecheck`` reads the FULL low phase at 410.597 ps (SS) and 419.837 ps (FF), HALF passes. The four
+rate-change runs with 1,000-descriptor bursts were still running when this record was written; eco2's runs stand in
+(runs/rate-change-2.rst). The floorplan check, ``make handoff`` and ``make integration-check`` follow the sign-off
+run inside ``make signoff`` and had not ended when this record was written.
+
+``signoff run signoff/rca.toml --release`` was started on the same database beside the sign-off run and stopped after
+its first 8 checks had passed (size, design, structure, placement, equiv and three more), because the two runs
+together left no free memory. With the rate change open in signoff/pending, the release bars cannot pass.

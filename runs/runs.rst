@@ -41,4 +41,5 @@ final-9        e3295ef sign-off       -2.4 (SS)      -0.002 (SS)      -19.2 (FF)
 eco2 (final-9) 7462303 sign-off       -17.4 (SS)     -0.036 (SS)      +1.0 (FF)  n/a            0 (router) 93,833 inst.      Eighth full pass, from an empty build folder
 sdc-tree-1     3cae98c tree, STA      n/a            n/a              n/a        n/a            n/a        n/a               Flow constraints against the modes after the tree
 rate-change-2  3955b1a sim and STA    eco2's         eco2's           eco2's     n/a            n/a        eco2's            Rate change on the routed database of eco2
+final-10       f1b7f89 sign-off       -39.5 (SS)     -0.064 (SS)      -3.2 (FF)  0 (GRT)        0 (router) 94,021 inst.      Ninth full pass: the release run
 ============== ======= ============== ============== ================ ========== ============== ========== ================= ======================================

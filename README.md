@@ -7,22 +7,24 @@ capsule and streams 128-bit records to the trace writer through a two-clock FIFO
 70,300 cells after synthesis (16 queue pairs) and 12 SRAM macros in an L-shaped outline of side 259.2 um, with three
 modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 
-![Run final-9's final database after its ECO: SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
+![Run final-10's final database after its ECO: SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
 
-The design is **not signed off**, and release 1.0 has not been declared. The best routed database is that of run
-`final-9`: a full pass from an empty build folder (commits 7f6b1c9 to e3295ef, runs/final-9.rst) with its ECO. Its
-sign-off run (`make signoff SIGNOFF_ARGS=--record`, runs/signoff.csv) gives `SIGNOFF FAIL`: 22 checks pass, and the
-only real misses are in `slack` and `electrical`. FULL setup misses by 2.4 ps at SS on one port path
-(`desc_tdata[250]`); hold misses by 1.3 ps at TT and 19.2 ps at FF on 27 endpoints, all into the record FIFO's SRAM
-write data; 8 scan enable pins of split clock gates exceed the slew limit (353.4 ps against 320 ps). The equivalence,
-RTL, static drop (2.26%) and clock checks pass; they read as failed only because their pending rows had nothing left
-under them, and those rows are gone. The hold misses come from the flow constraints, which dropped the hold check on
-the paths into the FIFO SRAMs' write pins in every flow step; that is fixed (commit 7462303), with ECO margins for the
-other two misses from this run. A second ECO pass on `final-9`'s database with the fix (variant `eco2`) meets every
-hold check in sign-off (+1.0 ps at FF) and the slew limit, and misses FULL setup by 17.4 ps on 3 endpoints behind
-`desc_tdata[249]`, where its fast round padded the port's own net for hold; commit fdb0e0b keeps such ports' nets
-out of the hold repair (runs/final-9.rst).
-HALF and SHIFT setup are met. The rate-change requirement stays open (see `signoff/pending`).
+Release 1.0 is commit f1b7f89, built by run `final-10`: `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a
+fresh clone with an empty build folder (runs/final-10.rst). The design is **not signed off**. The sign-off run of that
+database gives `SIGNOFF FAIL rca (not signed off): 26 passed; failed: electrical; open: slack`. What remains, at SS with 5% OCV unless stated:
+
+- FULL setup -39.5 ps on 2 endpoints (`u_table.late_valid` into `u_update.s8[68]`), through buffers that the ECO's
+  slow round added and timed without wire;
+- hold -3.2 ps at FF on 3 endpoints from `desc_tdata[249]`, a port that the ECO's port rule stopped short;
+- 3 pins over the slew limit (341.1 ps against 320 ps), the first of them on a buffer of the same ECO repair;
+- the rate-change requirement: the shortest core_clk phase at the mux output is 412.1 ps at SS and 420.8 ps at FF
+  against 426.67 ps, from the mux path's duty-cycle distortion (runs/rate-change-2.rst).
+
+HALF and SHIFT setup, every other hold check, equivalence, the static drop, DRC, LVS and routing pass.
+`signoff run signoff/rca.toml --release` was started on the same database and stopped after its first 8 checks had
+passed, to leave memory to the sign-off run; with the rate change open it cannot pass. The best database for
+timing is the second ECO pass on run `final-9` (variant `eco2`), whose only miss in sign-off is FULL setup -17.4 ps on
+3 port paths (runs/final-9.rst).
 
 ## Targets and results
 
@@ -36,33 +38,33 @@ typical-only SRAM models are estimates too.
 | Handshake to record at the ports | 14 core + 6 trc_clk cycles (19.4 ns in FULL) | 14.387 ns worst | sign-off bench, 37b8e27 |
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off coverage, 37b8e27 |
 | Mutants caught, all and control | >= 85% and 70% | 29 of 30, 20 of 20 | sign-off mutants, 37b8e27 |
-| Cells | about 50,000 planned, 100,000 ceiling | 69,647 in the synthesized netlist (sign-off's count), 93,496 instances after the ECO before fill (doc/spec.rst, *Planned size*) | final-9, e3295ef |
+| Cells | about 50,000 planned, 100,000 ceiling | 69,647 in the synthesized netlist (sign-off's count), 94,021 instances after the ECO before fill (doc/spec.rst, *Planned size*) | final-10, f1b7f89 |
 | Die area (bounding square of the L) | 67,184 to 67,185 um2 | 67,184.64 um2 (side 259.2 um) | every run since 22b0708 |
 | Utilization of the L | 53% +- 1% | 53.6% placed | final-7, 304396a |
 | SLVT share of cells | <= 28% | 7.6% placed | final-7, 304396a |
 | FULL setup, placed | >= -43 ps | -8.2 ps | flow-place-1, 28d9541 |
 | HALF setup, placed | >= -64 ps | +260.1 ps | flow-place-1, 28d9541 |
-| FULL setup, routed (sign-off) | >= 0 | -2.4 ps, 1 endpoint, one port path (miss) | final-9, e3295ef |
-| HALF setup, routed (sign-off) | >= 0 | met (+216.8 ps) | final-9, e3295ef |
-| SHIFT setup, routed (sign-off) | >= 0 | met (+639.4 ps) | final-9, e3295ef |
-| Hold at SS / TT / FF, routed (sign-off) | >= 0 | +27.0 / -1.3 / -19.2 ps, 27 endpoints at FF, all into the FIFO SRAMs' write data (miss; cause fixed in 7462303) | final-9, e3295ef |
-| Slew, all pins (sign-off) | <= 320 ps | 8 pins over, 353.4 ps worst, scan enable pins of split clock gates (miss) | final-9, e3295ef |
-| Clock-pin slew at TT (sign-off) | <= 60 ps | 44.4 ps | final-9, e3295ef |
-| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 366.6 ps, 365.2 ps (413.3 ps on eco-3) | final-9, `make clockcheck`, e3295ef |
-| Core skew, FULL and HALF, routed | <= 80 ps | 70.2 ps, 70.2 ps (105.3 ps on eco-3) | final-9, `make clockcheck`, e3295ef |
+| FULL setup, routed (sign-off) | >= 0 | -39.5 ps, 2 endpoints, through ECO slew buffers timed without wire (miss); -17.4 ps on eco2 | final-10, f1b7f89 |
+| HALF setup, routed (sign-off) | >= 0 | met (+255.9 ps) | final-10, f1b7f89 |
+| SHIFT setup, routed (sign-off) | >= 0 | met (+649.4 ps) | final-10, f1b7f89 |
+| Hold at SS / TT / FF, routed (sign-off) | >= 0 | +20.9 / +11.0 / -3.2 ps, 3 endpoints at FF from `desc_tdata[249]` (miss); eco2 met every hold check (+1.0 ps at FF) | final-10, f1b7f89 |
+| Slew, all pins (sign-off) | <= 320 ps | 3 pins over, 341.1 ps worst, on a buffer of the ECO's electrical repair (miss); none over on eco2 | final-10, f1b7f89 |
+| Clock-pin slew at TT (sign-off) | <= 60 ps | 45.2 ps | final-10, f1b7f89 |
+| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 371.2 ps, 369.7 ps | final-10, `make clockcheck` in `make signoff`, f1b7f89 |
+| Core skew, FULL and HALF, routed | <= 80 ps | 73.4 ps, 73.4 ps | final-10, `make clockcheck` in `make signoff`, f1b7f89 |
 | Core insertion and skew, tree from the floorplan | <= 380 ps, <= 80 ps | 365.8 ps, 64.3 ps (estimate) | tree-closure-1, 9656857 |
-| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 287.5 ps, 40.6 ps | final-9, `make clockcheck`, e3295ef |
+| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 265.6 ps, 19.9 ps | final-10, `make clockcheck` in `make signoff`, f1b7f89 |
 | Mux cells on the core path (R7) | <= 100 ps | 58.5 ps (FULL), 57.4 ps (HALF) | cts-probe-2, 2bc058c |
-| Routing on M2 to M7 | no router violation | 0 violations after 9 passes and after 9 passes of the ECO's route, no global overflow | final-9, e3295ef |
-| DRC, LVS, IR drop, power (sign-off) | pass | pass: power 117.3 mW, static drop 2.26% (limit 3%; 3.0097% on eco-3 with the coarser mesh) | final-9, e3295ef |
-| Reset four-state run on the routed netlist (R6) | no unknown control output | pass | final-9, `make checks-routed`, e3295ef |
-| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | final-9, `make checks-routed`, e3295ef |
-| Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 426.667 ps, 46,499 records right | eco-3, `make checks-routed`, aedf86d |
-| Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.1 ps at SS on eco-3 (miss); 420.9 ps at FF on final-6 (rate-change-1, 0ef1575); static timing on eco-3 410.6 and 419.9 ps | eco-3, `make checks-routed`, aedf86d |
+| Routing on M2 to M7 | no router violation | 0 violations, no global overflow; the ECO's route restarted once on DRT-1231 and ended with 0 | final-10, f1b7f89 |
+| DRC, LVS, IR drop, power (sign-off) | pass | pass: power 117.4 mW, static drop 2.27% (limit 3%) | final-10, f1b7f89 |
+| Reset four-state run on the routed netlist (R6) | no unknown control output | pass | final-10, `make checks-routed` in `make signoff`, f1b7f89 |
+| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | final-10, `make checks-routed` in `make signoff`, f1b7f89 |
+| Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 426.667 ps, 46,499 records right, 40 switches | eco2, rate-change-2, 3955b1a |
+| Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.1 ps at SS, 420.8 ps at FF (miss), every record right; static timing 410.6 and 419.8 ps on final-10 | eco2, rate-change-2, 3955b1a; final-10 `make pulsecheck` |
 | Hand-off views and integration check | pass | pass on run eco-3's views (21 checks in `make signoff`); the planted faults were seen to fail on final-6's (handoff-2) | eco-3, aedf86d |
-| Equivalence with the synthesized netlist and the RTL (sign-off) | pass | pass | final-9, e3295ef |
-| Record of the signed-off run | runs/signoff.csv from a --record run | holds run final-9's figures, which are not signed off | final-9, e3295ef |
-| SIGNOFF PASS from a clean `make signoff` | pass | not reached: 22 checks pass; slack and electrical open; equiv, rtl, ir and clocks failed only on pending rows with nothing under them (removed since) | final-9, e3295ef |
+| Equivalence with the synthesized netlist and the RTL (sign-off) | pass | pass | final-10, f1b7f89 |
+| Record of the signed-off run | runs/signoff.csv from a --record run | holds run final-10's figures, which are not signed off | final-10, f1b7f89 |
+| SIGNOFF PASS from a clean `make signoff` | pass | not reached: 26 checks pass; electrical fails (3 slew pins); slack open (FULL setup, FF hold); the rate change open in signoff/pending | final-10, f1b7f89 |
 
 The runs are described in runs/, whose table lists every run with its stage, slack, overflow and area.
 
