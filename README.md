@@ -61,7 +61,7 @@ typical-only SRAM models are estimates too.
 | Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | final-10, `make checks-routed` in `make signoff`, f1b7f89 |
 | Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 426.667 ps, 46,499 records right, 40 switches | eco2, rate-change-2, 3955b1a |
 | Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.1 ps at SS, 420.8 ps at FF (miss), every record right; static timing 410.6 and 419.8 ps on final-10 | eco2, rate-change-2, 3955b1a; final-10 `make pulsecheck` |
-| Hand-off views and integration check | pass | pass on run eco-3's views (21 checks in `make signoff`); the planted faults were seen to fail on final-6's (handoff-2) | eco-3, aedf86d |
+| Hand-off views and integration check | pass | pass on run eco-3's views (21 checks in `make signoff`) and final-9's; final-10's were still being built when this was written; the planted faults were seen to fail on final-6's (handoff-2) | eco-3, aedf86d; final-9, e3295ef |
 | Equivalence with the synthesized netlist and the RTL (sign-off) | pass | pass | final-10, f1b7f89 |
 | Record of the signed-off run | runs/signoff.csv from a --record run | holds run final-10's figures, which are not signed off | final-10, f1b7f89 |
 | SIGNOFF PASS from a clean `make signoff` | pass | not reached: 26 checks pass; electrical fails (3 slew pins); slack open (FULL setup, FF hold); the rate change open in signoff/pending | final-10, f1b7f89 |
