@@ -99,8 +99,8 @@ Own checks and hand-off
 of skew in FULL (369.7 and 73.4 ps in HALF) and the trace tree at 265.6 and 19.9 ps, all within their limits.
 ``make pulsecheck`` reads the FULL low phase at 410.597 ps (SS) and 419.837 ps (FF), HALF passes. The four
 rate-change runs with 1,000-descriptor bursts were still running when this record was written; eco2's runs stand in
-(runs/rate-change-2.rst). The floorplan check, ``make handoff`` and ``make integration-check`` follow the sign-off
-run inside ``make signoff`` and had not ended when this record was written.
+(runs/rate-change-2.rst). The floorplan check on the final database passes (``floorplan check: PASS (0 failed)``). ``make handoff``
+and ``make integration-check`` follow inside ``make signoff`` and had not ended when this record was written.
 
 ``signoff run signoff/rca.toml --release`` was started on the same database beside the sign-off run and stopped after
 its first 8 checks had passed (size, design, structure, placement, equiv and three more), because the two runs
