@@ -44,4 +44,5 @@ rate-change-2  3955b1a sim and STA    eco2's         eco2's           eco2's    
 final-10       f1b7f89 sign-off       -39.5 (SS)     -0.064 (SS)      -3.2 (FF)  0 (GRT)        0 (router) 94,021 inst.      Ninth full pass: the release run
 eco2 (fin-10)  83d2efc sign-off       -33.8 (SS)     -0.034 (SS)      +6.2 (FF)  n/a            0 (router) 94,083 inst.      Ninth full pass: the release run
 eco3 (fin-10)  68b4592 sign-off       +11.2 (SS)     0 (SS)           +6.2 (FF)  n/a            0 (router) 94,083 inst.      Ninth full pass: the release run
+final-11       43241f5 sign-off       +14.1 (SS)     0 (SS)           +5.6 (FF)  n/a            0 (router) 94,078 inst.      Release run on a kept build folder
 ============== ======= ============== ============== ================ ========== ============== ========== ================= ======================================
