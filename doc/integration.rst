@@ -2,11 +2,11 @@ Integration notes
 =================
 
 These notes are for the chip team that places two copies of the block, one for each 800GbE capture port, beside the
-packet parser, the trace writer and the clock generator. Figures come from the signed-off database ``eco3`` (release
-1.1, commit 68b4592): the routed database of run ``final-10`` after its second ECO pass and the threshold swap, whose
-sign-off run gives SIGNOFF PASS in FULL, HALF and SHIFT, and from the hand-off views that ``make handoff`` wrote from
-it, unless a figure names another run. The rate-change requirement on the core clock's pulse widths is open
-(below).
+packet parser, the trace writer and the clock generator. Figures come from the signed-off database of run
+``final-11`` (release 1.2, commit 43241f5), one ``make signoff`` from a clean checkout with the stages up to the route
+kept from run ``final-10``, and from the hand-off views that ``make handoff`` wrote from it inside that run, unless a
+figure names another run. The run's sign-off gives SIGNOFF PASS in FULL, HALF and SHIFT. The rate-change requirement on
+the core clock's pulse widths is open (below).
 
 Outline and pins
 ----------------
@@ -58,8 +58,8 @@ the block is timed at the top:
   ``set_max_delay -ignore_clock_latency`` of 0.8 ns and ``set_false_path -hold``, as the block's SDCs do. rate_sel
   changes only with the link idle and must then hold for 8 pll_b cycles (10.24 ns).
 - The insertion delay from the PLL pins through the mux to the core registers is limited to 380 ps, so that the block's
-  tree matches the parser's. ``eco3`` reads 371.2 ps at SS in FULL (369.7 ps in HALF), with 73.5 ps of skew
-  (``make clockcheck``, 5% derate; 353.5 ps and 70.0 ps without it), within the limits of 380 ps and 80 ps. The mux
+  tree matches the parser's. ``final-11`` reads 371.3 ps at SS in FULL (369.8 ps in HALF), with 73.6 ps of skew
+  (``make clockcheck``, 5% derate; 353.6 ps and 70.1 ps without it), within the limits of 380 ps and 80 ps. The mux
   path itself takes 66.1 ps (rise) and 82.1 ps (fall) of it at SS (``make pulsecheck``).
 - The PLL's own duty cycle adds to the mux's distortion at the root. The mux path on run ``final-6`` lengthens the high
   phase and shortens the low phase by 8.9 ps at SS and 2.5 ps at FF with scan_clk low, and by 14.5 ps and 5.8 ps with
@@ -84,7 +84,7 @@ which records it loses.
 Power and IR drop
 -----------------
 
-VDD and VSS are M9 straps over both legs of the L, fed from above. The sign-off run of ``eco3`` read 117.4 mW in
+VDD and VSS are M9 straps over both legs of the L, fed from above. The sign-off run of ``final-11`` read 117.4 mW in
 FULL for the workload, with the SRAMs at the statement of work's assumed 3.0 mW for each 256x128 macro and 1.2 mW for
 each two-clock macro, and a static drop of 2.27% (15.9 mV) with every M9 strap held at the supply along its whole
 length (``final-6``, with half as many M8 and M9 straps, read 3.00%). The block alone therefore takes three quarters of
@@ -120,8 +120,8 @@ desc_order.txt, rec_order.txt   the pin orders
 Timing models against the block
 -------------------------------
 
-Each mode's model is compared with the block's own timing on the same database by ``make handoff`` (here its run on
-``eco3``, commit 68b4592, figures from its compare logs). Both sessions
+Each mode's model is compared with the block's own timing on the same database by ``make handoff`` (here its run inside
+``final-11``, commit 43241f5, figures from its compare logs). Both sessions
 time the same ports with a delay of zero against the port's clock at the pin, the mode's clocks and uncertainties and
 a 5 fF load. The block session keeps the mode's case analysis and derates and reads the corner's SPEF. The model is read
 as written, and once more without its min and max clock tree path groups. Slack in ps, setup / hold, FULL:
@@ -129,30 +129,30 @@ as written, and once more without its min and max clock tree path groups. Slack 
 ================ ================ ================ ================ ================ ================ ================
 Port             Block, SS        Model as written Model, no tree   Block, FF        Model as written Model, no tree
 ================ ================ ================ ================ ================ ================ ================
-desc_tdata[0]    900.6 / -180.4   843.0 / 194.2    927.6 / -153.7   934.2 / -175.3   899.9 / 86.5     950.7 / -158.2
-desc_tdata[255]  764.4 / -210.0   711.7 / 161.9    796.3 / -186.1   840.0 / -174.2   808.5 / 85.5     859.3 / -159.2
-desc_tvalid      764.3 / -224.9   710.3 / 146.4    795.0 / -201.5   820.5 / -175.7   788.5 / 84.2     839.3 / -160.6
-desc_tready      303.7 / 429.3    663.8 / 404.0    315.9 / 488.6    497.9 / 275.4    752.5 / 259.9    507.8 / 310.7
-rec_tready       1132.2 / -162.7  927.7 / 102.8    1145.0 / -144.9  1182.2 / -114.7  1059.0 / 45.3    1189.0 / -104.4
-rec_tvalid       770.5 / 371.4    1027.3 / 203.9   779.6 / 421.1    964.3 / 208.9    1119.4 / 104.5   969.6 / 234.4
-rec_tdata[0]     772.7 / 369.2    1029.3 / 203.1   781.6 / 420.4    967.4 / 205.6    1122.3 / 101.6   972.5 / 231.5
-rec_tdata[255]   819.1 / 325.9    1071.5 / 156.6   823.7 / 373.9    991.2 / 183.3    1145.2 / 78.8    995.5 / 208.8
+desc_tdata[0]    900.9 / -180.7   843.3 / 194.0    927.9 / -154.0   934.4 / -175.4   900.1 / 86.4     950.9 / -158.4
+desc_tdata[255]  769.3 / -214.7   716.4 / 157.0    801.0 / -191.0   842.4 / -176.5   810.8 / 83.2     861.6 / -161.6
+desc_tvalid      765.4 / -226.2   711.4 / 145.1    796.0 / -202.9   821.2 / -176.7   789.2 / 83.2     840.1 / -161.7
+desc_tready      304.1 / 428.8    664.4 / 403.6    316.3 / 488.2    498.0 / 275.2    752.8 / 259.7    507.9 / 310.5
+rec_tready       1132.3 / -162.7  927.7 / 102.8    1145.1 / -144.9  1182.2 / -114.7  1059.0 / 45.3    1189.0 / -104.5
+rec_tvalid       770.5 / 371.5    1027.3 / 203.9   779.5 / 421.2    964.3 / 209.0    1119.4 / 104.4   969.6 / 234.4
+rec_tdata[0]     772.6 / 369.3    1029.3 / 203.1   781.5 / 420.4    967.4 / 205.6    1122.3 / 101.6   972.5 / 231.6
+rec_tdata[255]   819.1 / 326.0    1071.4 / 156.6   823.7 / 373.9    991.2 / 183.4    1145.2 / 78.8    995.5 / 208.8
 ================ ================ ================ ================ ================ ================ ================
 
 HALF gives the same differences within 2.3 ps on the same ports. In SHIFT, scan_in[0] and desc_tready on scan_clk
-show the same pattern: without the tree path groups the model reads 9 to 20 ps more setup slack and 12 to 56 ps more
+show the same pattern: without the tree path groups the model reads 9 to 19 ps more setup slack and 12 to 56 ps more
 hold slack than the block at SS and FF. Ports on the generated shift clocks (chain 15 and the chain that ends on the
 mux flops) are not compared.
 
 - The models hold the clock tree inside every check and clock-to-output arc, and also list it as a min and max clock
-  tree path at each clock pin (pll_a: 84.6 and 347.9 ps rising at SS, 50.8 and 244.7 ps at FF; the minimum is the
+  tree path at each clock pin (pll_a: 84.6 and 348.0 ps rising at SS, 50.8 and 244.8 ps at FF; the minimum is the
   mux's own synchronizer flops). OpenSTA adds that path to every check at the clock pin a second time. As written, input
-  hold then reads 266 to 375 ps better than the block's at SS, and output setup 252 to 361 ps better. A top timed in
+  hold then reads 266 to 375 ps better than the block's at SS, and output setup 252 to 360 ps better. A top timed in
   OpenSTA must drop the two groups from the models, or it will pass hold at the descriptor inputs that the block fails.
-- Without the groups, the models read 4.2 to 31.9 ps more setup slack and 10.2 to 59.4 ps more hold slack than the
+- Without the groups, the models read 4.2 to 31.7 ps more setup slack and 10.2 to 59.4 ps more hold slack than the
   block. The models carry no derate, and give each clock-to-output arc one delay, the late one, so hold at the outputs
   is the most optimistic (up to 59.4 ps at SS and 35.3 ps at FF). Keep that margin at the top, or time hold with the netlist and SPEF.
-- The path from each PLL pin to the core root is not in the models. Static timing of ``eco3`` gives 66.1 ps rising
+- The path from each PLL pin to the core root is not in the models. Static timing of ``final-11`` gives 66.1 ps rising
   and 82.1 ps falling at SS, and 39.9 and 46.8 ps at FF, for pll_a (``make pulsecheck``).
 - The SDCs in the views give the port delays against a register clock pin inside the block (``-reference_pin``), as
   sign-off reads them. They serve the netlist, not the models, whose arcs count from the block's pins.
@@ -169,6 +169,6 @@ What the views leave out
 - Signal integrity. No noise or crosstalk data is given, and the SPEF has no coupling to the top's wires.
 - The SRAMs have a typical view only, with a 10% derate in the block's own timing, so every figure through them is an
   estimate.
-- The pulse-width requirement at the core root. ``eco3`` is signed off, but the mux path's duty-cycle distortion
+- The pulse-width requirement at the core root. ``final-11`` is signed off, but the mux path's duty-cycle distortion
   leaves the shortest core_clk low phase at 410.6 ps at SS and 419.8 ps at FF against half a FULL period (426.67 ps);
   the models cannot show it, since the root is inside every arc.

@@ -7,28 +7,28 @@ capsule and streams 128-bit records to the trace writer through a two-clock FIFO
 70,300 cells after synthesis (16 queue pairs) and 12 SRAM macros in an L-shaped outline of side 259.2 um, with three
 modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 
-![Run final-10's routed database after its second ECO pass and the threshold swap (variant eco3): SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
+![Run final-11's routed database (variant eco, after both ECO passes): SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
 
-Release 1.1 is commit 68b4592 with the database `eco3`: the routed database of run `final-10` (`make signoff` from a
-fresh clone of f1b7f89 with an empty build folder), repaired by a second ECO pass (`make eco-pass`, commit 83d2efc)
-and the threshold swap (`make eco-vt`, commit 68b4592), both run in that clone (runs/final-10.rst).
-`signoff run signoff/rca.toml --record` on it gives `SIGNOFF PASS rca: 28 passed`: setup and hold in FULL, HALF and
+Release 1.2 is commit 43241f5 with the database of run `final-11`: one `make signoff FLOW_CORES=12
+SIGNOFF_ARGS=--record` in a fresh clone of 43241f5 after `make mtimes`, whose build folder held run `final-10`'s
+stages up to the route and nothing after them. No file that those stages read changed between f1b7f89, which built
+them, and 43241f5, so make redid none of them; the two ECO passes, the threshold swap, the sign-off run, the floorplan
+check, the hand-off views, the integration check and the own checks on the routed database all ran inside the one
+command (runs/final-11.rst). Its sign-off run gives `SIGNOFF PASS rca: 28 passed`: setup and hold in FULL, HALF and
 SHIFT at SS, TT and FF from one routed database with no mode-specific ECO (the ECO's rounds load the merged flow
-constraints only), the electrical limits, equivalence with the synthesized netlist and the RTL, DRC, LVS, routing,
-the static drop and power. `signoff run signoff/rca.toml --release` on the same database gives `SIGNOFF PASS rca: 29
-passed` (the record check compares runs/signoff.csv with the run). What is not closed:
+constraints only), the electrical limits, equivalence with the synthesized netlist and the RTL, DRC, LVS, routing, the
+static drop and power. `signoff run signoff/rca.toml --release` on the same database gives `SIGNOFF PASS rca: 29
+passed` (the record check compares runs/signoff.csv with the run). What is not closed is the rate-change requirement,
+which the sign-off command does not judge and which stays open as the project's own row in signoff/pending: the
+shortest core_clk phase at the mux output is 410.6 ps at SS and 419.8 ps at FF in static timing, and 412.1 ps at SS
+and 420.8 ps at FF in the simulation with each arc's own delays, against 426.67 ps, from the mux path's duty-cycle
+distortion (runs/rate-change-2.rst, runs/final-11.rst). The rate-change checks inside `make signoff` fail on that
+miss, so the command exits with an error; every other step of it passed.
 
-- the rate-change requirement, which the sign-off command does not judge and which stays open as the project's own
-  row in signoff/pending: the shortest core_clk phase at the mux output is 410.6 ps at SS and 419.8 ps at FF in
-  static timing and 412.1 ps at SS and 420.8 ps at FF in the simulation with each arc's own delays, against
-  426.67 ps, from the mux path's duty-cycle distortion (runs/rate-change-2.rst, runs/final-10.rst);
-- the database was not built by one `make signoff` from a clean checkout: its first ECO pass ran f1b7f89's ECO,
-  without the second slow round and the branch rule, and the later steps were started by hand. `make signoff` at
-  68b4592 runs both passes and the swap with the present scripts; no such run has been made.
-
-Release 1.0 (commit f1b7f89, run `final-10` itself) gave `SIGNOFF FAIL rca (not signed off): 26 passed; failed:
-electrical; open: slack`, with FULL setup -39.5 ps, FF hold -3.2 ps and 3 pins over the slew limit, all on nets that
-its ECO had changed and timed without their routed wire.
+Release 1.1 (commit 68b4592, database `eco3`: final-10's route with a second ECO pass and the swap started by hand)
+also gave SIGNOFF PASS (runs/final-10.rst). Release 1.0 (commit f1b7f89, run `final-10` itself) gave `SIGNOFF FAIL
+rca (not signed off): 26 passed; failed: electrical; open: slack`, with FULL setup -39.5 ps, FF hold -3.2 ps and 3
+pins over the slew limit, all on nets that its ECO had changed and timed without their routed wire.
 
 ## Targets and results
 
@@ -42,33 +42,33 @@ typical-only SRAM models are estimates too.
 | Handshake to record at the ports | 14 core + 6 trc_clk cycles (19.4 ns in FULL) | 14.387 ns worst | sign-off bench, 37b8e27 |
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off coverage, 37b8e27 |
 | Mutants caught, all and control | >= 85% and 70% | 29 of 30, 20 of 20 | sign-off mutants, 37b8e27 |
-| Cells | about 50,000 planned, 100,000 ceiling | 69,647 in the synthesized netlist (sign-off's count), 94,083 instances after the ECO before fill (doc/spec.rst, *Planned size*) | eco3 (final-10), 68b4592 |
+| Cells | about 50,000 planned, 100,000 ceiling | 69,647 in the synthesized netlist (sign-off's count), 94,078 instances after the ECO before fill (doc/spec.rst, *Planned size*) | final-11, 43241f5 |
 | Die area (bounding square of the L) | 67,184 to 67,185 um2 | 67,184.64 um2 (side 259.2 um) | every run since 22b0708 |
-| Utilization of the L | 53% +- 1% | 53.6% placed (final-7); 58.3% on eco3 after the tree and repairs, which the limit does not judge | final-7, 304396a; eco3 (final-10), 68b4592 |
-| SLVT share of cells | <= 28% | 14.7% (12,830 of 87,057 cells, floorplan check) | eco3 (final-10), 68b4592 |
+| Utilization of the L | 53% +- 1% | 53.6% placed (final-7); 58.3% on final-11's database after the tree and repairs, which the limit does not judge | final-7, 304396a; final-11, 43241f5 |
+| SLVT share of cells | <= 28% | 14.8% (12,878 of 87,052 cells, floorplan check) | final-11, 43241f5 |
 | FULL setup, placed | >= -43 ps | -8.2 ps | flow-place-1, 28d9541 |
 | HALF setup, placed | >= -64 ps | +260.1 ps | flow-place-1, 28d9541 |
-| FULL setup, routed (sign-off) | >= 0 | met (+11.2 ps at SS, into bank 2's SRAM write data); -39.5 ps on final-10 before the second pass | eco3 (final-10), 68b4592 |
-| HALF setup, routed (sign-off) | >= 0 | met (+255.0 ps) | eco3 (final-10), 68b4592 |
-| SHIFT setup, routed (sign-off) | >= 0 | met (+649.4 ps) | eco3 (final-10), 68b4592 |
-| Hold at SS / TT / FF, routed (sign-off) | >= 0 | met: +22.5 / +15.3 / +6.2 ps, worst of the three modes | eco3 (final-10), 68b4592 |
-| Slew, all pins (sign-off) | <= 320 ps | met: no pin over, 270.2 ps worst | eco3 (final-10), 68b4592 |
-| Clock-pin slew at TT (sign-off) | <= 60 ps | 44.9 ps | eco3 (final-10), 68b4592 |
-| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 371.2 ps, 369.7 ps | eco3 (final-10), 68b4592, `make clockcheck` |
-| Core skew, FULL and HALF, routed | <= 80 ps | 73.5 ps, 73.5 ps | eco3 (final-10), 68b4592, `make clockcheck` |
+| FULL setup, routed (sign-off) | >= 0 | met (+14.1 ps at SS, into bank 0's SRAM write data) | final-11, 43241f5 |
+| HALF setup, routed (sign-off) | >= 0 | met (+255.6 ps) | final-11, 43241f5 |
+| SHIFT setup, routed (sign-off) | >= 0 | met (+649.5 ps) | final-11, 43241f5 |
+| Hold at SS / TT / FF, routed (sign-off) | >= 0 | met: +22.7 / +14.6 / +5.6 ps, worst of the three modes | final-11, 43241f5 |
+| Slew, all pins (sign-off) | <= 320 ps | met: no pin over, 271.3 ps worst | final-11, 43241f5 |
+| Clock-pin slew at TT (sign-off) | <= 60 ps | 44.7 ps | final-11, 43241f5 |
+| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 371.3 ps, 369.8 ps | final-11, 43241f5, `make clockcheck` |
+| Core skew, FULL and HALF, routed | <= 80 ps | 73.6 ps, 73.6 ps | final-11, 43241f5, `make clockcheck` |
 | Core insertion and skew, tree from the floorplan | <= 380 ps, <= 80 ps | 365.8 ps, 64.3 ps (estimate) | tree-closure-1, 9656857 |
-| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 265.6 ps, 20.0 ps | eco3 (final-10), 68b4592, `make clockcheck` |
+| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 265.6 ps, 20.0 ps | final-11, 43241f5, `make clockcheck` |
 | Mux cells on the core path (R7) | <= 100 ps | 58.5 ps (FULL), 57.4 ps (HALF) | cts-probe-2, 2bc058c |
-| Routing on M2 to M7 | no router violation | 0 violations; the second pass's route (1,629 nets) had no access-point stop, the first pass's restarted once on DRT-1231 | eco3 (final-10), 68b4592 |
-| DRC, LVS, IR drop, power (sign-off) | pass | pass: power 117.4 mW, static drop 2.27% (limit 3%) | eco3 (final-10), 68b4592 |
-| Reset four-state run on the routed netlist (R6) | no unknown control output | pass | eco3 (final-10), 68b4592, `make checks-routed` |
-| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | eco3 (final-10), 68b4592, `make checks-routed` |
-| Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 426.667 ps, 46,499 records right, 40 switches, bursts of 1,000 descriptors | eco3 (final-10), 68b4592, `make checks-routed` |
-| Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.1 ps at SS with the link idle, 420.8 ps at FF with 200-descriptor bursts (miss), every record right at FF and at SS with clocks x1.25; static timing 410.6 ps at SS and 419.8 ps at FF (miss) | eco3 (final-10), 68b4592, `make checks-routed`, `make ratecheck-sdf`, `make pulsecheck` |
-| Hand-off views and integration check | pass | pass: 12 model comparisons in `make handoff`, 9 checks in `make integration-check`; the planted faults were seen to fail on final-6's views (handoff-2) | eco3 (final-10), 68b4592 |
-| Equivalence with the synthesized netlist and the RTL (sign-off) | pass | pass | eco3 (final-10), 68b4592 |
-| Record of the signed-off run | runs/signoff.csv from a --record run | holds the signed-off figures of `eco3` | eco3 (final-10), 68b4592 |
-| SIGNOFF PASS from a clean `make signoff` | pass | SIGNOFF PASS on `eco3`, whose ECO steps after the first pass were run by hand in run final-10's clone; no clean `make signoff` of 68b4592 has been run | eco3 (final-10), 68b4592 |
+| Routing on M2 to M7 | no router violation | 0 violations; the first pass's route (2,688 nets) restarted once on DRT-1231, the second pass's (1,672 nets) had no stop | final-11, 43241f5 |
+| DRC, LVS, IR drop, power (sign-off) | pass | pass: power 117.4 mW, static drop 2.27% (limit 3%) | final-11, 43241f5 |
+| Reset four-state run on the routed netlist (R6) | no unknown control output | pass | final-11, 43241f5, `make checks-routed` |
+| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,510 flops | final-11, 43241f5, `make checks-routed` |
+| Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 426.667 ps, 46,499 records right, 40 switches, bursts of 1,000 descriptors | final-11, 43241f5, `make checks-routed` |
+| Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.1 ps at SS with the link idle, 420.8 ps at FF with 200-descriptor bursts (miss), every record right at FF and at SS with clocks x1.25 (13,507 each); static timing 410.6 ps at SS and 419.8 ps at FF (miss) | final-11, 43241f5, `make checks-routed` |
+| Hand-off views and integration check | pass | pass: 12 model comparisons in `make handoff`, 9 checks in `make integration-check`; the planted faults were seen to fail on final-6's views (handoff-2) | final-11, 43241f5 |
+| Equivalence with the synthesized netlist and the RTL (sign-off) | pass | pass | final-11, 43241f5 |
+| Record of the signed-off run | runs/signoff.csv from a --record run | holds the signed-off figures of `final-11` | final-11, 43241f5 |
+| SIGNOFF PASS from a clean `make signoff` | pass | SIGNOFF PASS rca (28 passed) from one `make signoff` of 43241f5, with the stages up to the route kept from final-10 (their inputs unchanged since f1b7f89) | final-11, 43241f5 |
 
 The runs are described in runs/, whose table lists every run with its stage, slack, overflow and area.
 
@@ -122,13 +122,15 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
 - The register copies that shorten the placed paths survive synthesis only through `(* keep *)`.
 - The rate-change requirement (no core_clk pulse shorter than half a FULL period) is missed by the mux path's
   duty-cycle distortion, not by switching: every arc of the path falls slower than it rises, the AO222 root most, and
-  static timing of the low phase reads 410.6 ps at SS and 419.8 ps at FF on `eco3`, and the simulation with each
-  arc's own delays 412.1 ps and 420.8 ps there (runs/final-10.rst, runs/rate-change-2.rst); the zero-delay run
-  passes. No choice of masters on the path
-  matches rise and fall at both corners, and with a source of exactly 50% duty any mismatch shortens one phase.
+  static timing of the low phase reads 410.6 ps at SS and 419.8 ps at FF on `final-11`'s database, and the
+  simulation with each arc's own delays 412.1 ps and 420.8 ps there (runs/final-11.rst, runs/rate-change-2.rst); the
+  zero-delay run passes. No choice of masters on the path matches rise and fall at both corners, and with a source of
+  exactly 50% duty any mismatch shortens one phase. These checks fail inside `make signoff`, so the command exits
+  with an error although the sign-off run passes.
 - The delayed rate-change runs with traffic send bursts of 200 descriptors, not 1,000: with 1,000 neither had ended
   after 2 hours 19 minutes on `final-10`'s `eco2` or after 2 hours 51 minutes on `eco3`, and with 200 they took 78 to
-  89 minutes (runs/rate-change-2.rst, runs/final-10.rst). The zero-delay run sends 1,000 (57 to 67 minutes on `final-10`'s `eco2` and `eco3`).
+  94 minutes (runs/rate-change-2.rst, runs/final-10.rst, runs/final-11.rst). The zero-delay run sends 1,000 (57 to
+  67 minutes on `final-10`'s `eco2` and `eco3`, 63 minutes in `final-11`).
 - The rate-change run starts every flop at a random value, so a register read before it is written shows only in the
   four-state reset run, which watches the control outputs alone.
 - From an all-X start the mux gives no clean edge for about three source cycles, so an 8-cycle power-up reset leaves 5
@@ -188,8 +190,10 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   than the estimate by more than any margin: run `final-10`'s first pass left FULL setup -39.5 ps, 3 slew pins and FF
   hold -1.8 ps on such nets, and its second pass one endpoint at -33.8 ps behind a net that the estimate read at
   10.3 fF and the route made 26.4 fF. `make eco` therefore runs a second pass on the first one's extraction and ends
-  with a threshold swap, which changes no wire; a residual that a faster threshold cannot mend would stay, and the
-  two passes and the swap have run only by hand, on one database (runs/final-10.rst).
+  with a threshold swap, which changes no wire; a residual that a faster threshold cannot mend would stay. `make eco`
+  has run end to end once, in run `final-11` on `final-10`'s route: its second pass's route left +14.1 ps in the flow
+  constraints and the swap found nothing under its margin, so the swap has changed a cell only on `eco3`, by hand
+  (runs/final-10.rst, runs/final-11.rst). Both runs rest on one routed database.
 - The flow constraints credit port paths with clock reconvergence pessimism under the generated root clock that the
   mode constraints do not give: on run `final-10`'s routed database at FF, `desc_tdata[249]` into
   `u_ingress.s1_desc[249]` reads +3.3 ps of hold in the flow constraints and -3.2 ps in FULL's. The ECO's port
@@ -206,7 +210,7 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
 - Run `final-7`'s scan restitch joined a new flop to a buffer that also drove the old last flop's functional loads,
   and the equivalence and RTL checks of `eco-3` failed on it. The fixed restitch (commit f3f8f27) passes both on run
   `final-9`'s final database.
-- The static drop reads 2.27% on `eco3` (2.26% on run `final-9`) with M8 and M9 at a 10.8 um pitch (3.0097% on `eco-3` at 21.6 um),
+- The static drop reads 2.27% on `final-11`'s database (2.26% on run `final-9`) with M8 and M9 at a 10.8 um pitch (3.0097% on `eco-3` at 21.6 um),
   worst at the record FIFO's slice 2 SRAM; the grid was compared on a placement only in OpenROAD's own analysis
   (runs/ir-grid-1.rst), and the sign-off figure has 0.74 points of margin.
 - The placed FULL figure meets its limit only after the placement step's setup repair: the RTL as synthesized reads
