@@ -14,16 +14,17 @@ SIGNOFF_ARGS=--record` in a fresh clone of 43241f5 after `make mtimes`, whose bu
 stages up to the route and nothing after them. No file that those stages read changed between f1b7f89, which built
 them, and 43241f5, so make redid none of them; the two ECO passes, the threshold swap, the sign-off run, the floorplan
 check, the hand-off views, the integration check and the own checks on the routed database all ran inside the one
-command (runs/final-11.rst). Its sign-off run gives `SIGNOFF PASS rca: 28 passed`: setup and hold in FULL, HALF and
-SHIFT at SS, TT and FF from one routed database with no mode-specific ECO (the ECO's rounds load the merged flow
-constraints only), the electrical limits, equivalence with the synthesized netlist and the RTL, DRC, LVS, routing, the
-static drop and power. `signoff run signoff/rca.toml --release` on the same database gives `SIGNOFF PASS rca: 29
-passed` (the record check compares runs/signoff.csv with the run). What is not closed is the rate-change requirement,
-which the sign-off command does not judge and which stays open as the project's own row in signoff/pending: the
-shortest core_clk phase at the mux output is 410.6 ps at SS and 419.8 ps at FF in static timing, and 412.1 ps at SS
-and 420.8 ps at FF in the simulation with each arc's own delays, against 426.67 ps, from the mux path's duty-cycle
-distortion (runs/rate-change-2.rst, runs/final-11.rst). The rate-change checks inside `make signoff` fail on that
-miss, so the command exits with an error; every other step of it passed.
+command (runs/final-11.rst). The commits after 43241f5 change only the README, runs/, doc/ and the text of
+signoff/pending. Its sign-off run gives `SIGNOFF PASS rca: 28 passed`: setup and hold in FULL, HALF and SHIFT at SS,
+TT and FF from one routed database with no mode-specific ECO (the ECO's rounds load the merged flow constraints only),
+the electrical limits, equivalence with the synthesized netlist and the RTL, DRC, LVS, routing, the static drop and
+power. `signoff run signoff/rca.toml --release` on the same database gives `SIGNOFF PASS rca: 29 passed` (the record
+check compares runs/signoff.csv with the run). What is not closed is the rate-change requirement, which the sign-off
+command does not judge and which stays open as the project's own row in signoff/pending: the shortest core_clk phase
+at the mux output is 410.6 ps at SS and 419.8 ps at FF in static timing, and 412.1 ps at SS and 420.8 ps at FF in the
+simulation with each arc's own delays, against 426.67 ps, from the mux path's duty-cycle distortion
+(runs/rate-change-2.rst, runs/final-11.rst). The rate-change checks inside `make signoff` fail on that miss, so the
+command exits with an error; every other step of it passed.
 
 Release 1.1 (commit 68b4592, database `eco3`: final-10's route with a second ECO pass and the swap started by hand)
 also gave SIGNOFF PASS (runs/final-10.rst). Release 1.0 (commit f1b7f89, run `final-10` itself) gave `SIGNOFF FAIL
