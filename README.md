@@ -15,7 +15,7 @@ stages up to the route and nothing after them. No file that those stages read ch
 them, and 43241f5, so make redid none of them; the two ECO passes, the threshold swap, the sign-off run, the floorplan
 check, the hand-off views, the integration check and the own checks on the routed database all ran inside the one
 command (runs/final-11.rst). The commits after 43241f5 change only the README, runs/, doc/ and the text of
-signoff/pending. Its sign-off run gives `SIGNOFF PASS rca: 28 passed`: setup and hold in FULL, HALF and SHIFT at SS,
+signoff/pending. The run's sign-off gives `SIGNOFF PASS rca: 28 passed`: setup and hold in FULL, HALF and SHIFT at SS,
 TT and FF from one routed database with no mode-specific ECO (the ECO's rounds load the merged flow constraints only),
 the electrical limits, equivalence with the synthesized netlist and the RTL, DRC, LVS, routing, the static drop and
 power. `signoff run signoff/rca.toml --release` on the same database gives `SIGNOFF PASS rca: 29 passed` (the record
