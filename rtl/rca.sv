@@ -32,6 +32,7 @@ module rca
   logic                  core_clk;
   logic                  trace_clk;
   logic                  core_rst;
+  logic                  ready_rst;
   logic                  trc_rst;
   logic                  wr_hold;
   logic                  rd_hold;
@@ -106,6 +107,7 @@ module rca
     .core_rst_n (core_rst_n),
     .trc_rst_n  (trc_rst_n),
     .core_rst   (core_rst),
+    .ready_rst  (ready_rst),
     .trc_rst    (trc_rst),
     .wr_hold    (wr_hold),
     .rd_hold    (rd_hold)
@@ -115,6 +117,7 @@ module rca
   rca_ingress u_ingress (
     .clk             (core_clk),
     .rst             (core_rst),
+    .ready_rst       (ready_rst),
     .desc_tvalid     (desc_tvalid),
     .desc_tready     (desc_tready),
     .desc_tdata      (desc_tdata),

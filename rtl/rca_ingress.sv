@@ -4,6 +4,7 @@ module rca_ingress
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  ready_rst,          // core reset, an edge ahead of rst
   // DESCRIPTOR PORT
   input  logic                  desc_tvalid,
   output logic                  desc_tready,
@@ -261,7 +262,7 @@ module rca_ingress
   assign costly = configuration || double_cost;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ready_rst) begin
       desc_tready <= 1'b0;
     end else begin
       desc_tready <= ready_base && !(desc_tvalid && desc_tready && costly);
@@ -280,12 +281,16 @@ module rca_ingress
   end
 
   // CHECKS
-  // s1_valid is set only in the cycle after a handshake, the one cycle in
-  // which the input register's data fields are read.
+  // s1_valid is set exactly in the cycle after a handshake, the one cycle in
+  // which the input register's data fields are read. A handshake that the
+  // input register drops would be a descriptor lost at the port.
   logic accepted;
 
   always_ff @(posedge clk) begin
     accepted <= accept;
+    if (accepted) begin
+      assert (s1_valid);
+    end
     if (!rst) begin
       assert (!s1_valid || accepted);
       assert (!(desc_tready && sweep_valid));

@@ -5,6 +5,7 @@ module rca_reset (
   input  logic core_rst_n,
   input  logic trc_rst_n,
   output logic core_rst,
+  output logic ready_rst,
   output logic trc_rst,
   output logic wr_hold,
   output logic rd_hold
@@ -20,8 +21,15 @@ module rca_reset (
   ) u_core_in_core (
     .clk      (core_clk),
     .data_in  (~core_rst_n),
-    .data_out (core_rst)
+    .data_out (ready_rst)
   );
+
+  // The descriptor ready register takes the synchronized reset an edge ahead
+  // of the logic behind it, so that a descriptor accepted at the last edge
+  // with desc_tready high enters a pipeline that is not yet in reset.
+  always_ff @(posedge core_clk) begin
+    core_rst <= ready_rst;
+  end
 
   rca_sync #(
     .WIDTH  (1),

@@ -31,6 +31,7 @@ module fifo_tb;
     .core_rst_n (core_rst_n),
     .trc_rst_n  (trc_rst_n),
     .core_rst   (core_rst),
+    .ready_rst  (),
     .trc_rst    (trc_rst),
     .wr_hold    (wr_hold),
     .rd_hold    (rd_hold)

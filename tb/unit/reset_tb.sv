@@ -10,6 +10,7 @@ module reset_tb;
   logic core_rst_n = 1'b0;
   logic trc_rst_n = 1'b0;
   logic core_rst;
+  logic ready_rst;
   logic trc_rst;
   logic wr_hold;
   logic rd_hold;
@@ -21,13 +22,14 @@ module reset_tb;
     .core_rst_n (core_rst_n),
     .trc_rst_n  (trc_rst_n),
     .core_rst   (core_rst),
+    .ready_rst  (ready_rst),
     .trc_rst    (trc_rst),
     .wr_hold    (wr_hold),
     .rd_hold    (rd_hold)
   );
 
   always @(posedge core_clk) begin
-    ready <= !core_rst;
+    ready <= !ready_rst;
   end
 
   // CLOCKS AND EDGE COUNTS
@@ -69,6 +71,7 @@ module reset_tb;
   int core_mark = 0;
   int trc_mark = 0;
   int checked = 0;
+  int hold_edges = 2;                    // wr_hold follows the trace reset after 2 edges, the core reset after 3
   bit judging = 1'b0;
 
   task automatic expect_edges(input string name, input int seen, input int wanted);
@@ -81,8 +84,9 @@ module reset_tb;
     end
   endtask
 
-  always @(core_rst) expect_edges("core_rst", core_edges - core_mark, 2);
-  always @(wr_hold) expect_edges("wr_hold", core_edges - core_mark, 2);
+  always @(ready_rst) expect_edges("ready_rst", core_edges - core_mark, 2);
+  always @(core_rst) expect_edges("core_rst", core_edges - core_mark, 3);
+  always @(wr_hold) expect_edges("wr_hold", core_edges - core_mark, hold_edges);
   always @(ready) expect_edges("desc_tready stand-in", core_edges - core_mark, 3);
   always @(trc_rst) expect_edges("trc_rst", trc_edges - trc_mark, 2);
   always @(rd_hold) expect_edges("rd_hold", trc_edges - trc_mark, 2);
@@ -106,6 +110,7 @@ module reset_tb;
     quiet_moment();
     core_mark = core_edges;
     trc_mark = trc_edges;
+    hold_edges = trc_level != trc_rst_n && (core_level == core_rst_n || !trc_level) ? 2 : 3;
     core_rst_n = core_level;
     trc_rst_n = trc_level;
     #(10.0 * (core_period > trc_period ? core_period : trc_period));
@@ -130,7 +135,7 @@ module reset_tb;
       drive(1'b1, 1'b1);
     end
     $display("latencies checked %0d", checked);
-    if (errors == 0 && checked == 30 * 24) begin
+    if (errors == 0 && checked == 30 * 28) begin
       $display("RESET TEST PASS");
     end else begin
       $display("RESET TEST FAIL (%0d errors)", errors);
