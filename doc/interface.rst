@@ -103,7 +103,8 @@ Opcode Name                  Direction              Cost (cycles)
 
 The cost is the number of cycles that the descriptor occupies the input: after accepting a descriptor of cost 2 the block
 holds desc_tready low for one cycle. Configuration writes cost 12 cycles, and readback requests, reserved kinds and all
-other packets cost 1. The sustained rate is one cost unit per core cycle unless a rule under *Flow control* stalls.
+other packets cost 1. The cost follows the kind, opcode and capsule field alone: a SEND ONLY with capsule 1 and an RDMA
+WRITE ONLY cost 2 in either direction, tracked or not. The sustained rate is one cost unit per core cycle unless a rule under *Flow control* stalls.
 
 Configuration write
 ~~~~~~~~~~~~~~~~~~~
@@ -155,8 +156,9 @@ Index Counter            Counts
 0x0A  untracked          packets whose destination QPN matches no valid pair
 0x0B  psn_gap            packets accepted ahead of the expected PSN
 0x0C  unmatched          response capsules that found no live command with their CID
-0x0D  records_dropped    records that reached the FIFO while its write side was held (counted at the FIFO write,
-                         so a readback may not yet include the one or two records just ahead of it)
+0x0D  records_dropped    records other than null records that reached the FIFO while its write side was held
+                         (counted at the FIFO write, so a readback may not yet include the one or two records just
+                         ahead of it, and a CLEAR keeps the drops from the beat that holds its own record on)
 0x0E  other              descriptors recorded as *other*
 0x0F  configuration      configuration writes other than CLEAR
 ===== ================== ==========================================================================
@@ -169,7 +171,8 @@ Queue pairs and sequence numbers
 
 The block tracks ``NUM_QP`` = 16 pairs, numbered 0 to 15. A packet belongs to pair i when its destination QPN equals pair i's target QPN
 (direction *to target*) or host QPN (direction *to host*). When several pairs match, the lowest index wins. A packet that
-matches no valid pair is recorded as *other* with the untracked flag.
+matches no valid pair is recorded as *other* with the untracked flag. When a pair's two QPNs are equal, every packet to
+that QPN is taken as to target.
 
 Each pair keeps an expected PSN for the host's request sequence (SEND packets to target) and for the target's request
 sequence (SEND, RDMA WRITE and RDMA READ REQUEST packets to host). Let d = (psn - expected) mod 2^24.
@@ -196,8 +199,8 @@ Command capsule (SEND ONLY, capsule 1, to target, in order or ahead):
 2. If the slot was live, the old command is evicted: its interval entry is invalidated, evicted counts it, and the record
    gives the old CID and flags alias (different CID) or reuse (same CID). Later data bound to the old command is late.
 3. The key is inserted into the lowest free way of its interval set. If the set has no free way, the command is still entered but
-   unindexed, unindexed counts it, and no RDMA request can be attributed to it by key. A way that still holds the
-   evicted command of the capsule's own slot counts as free.
+   unindexed, unindexed counts it, and no RDMA request can be attributed to it by key. A way that still holds a command
+   of the capsule's own slot, the evicted one or an older one whose invalidation is pending, counts as free.
 
 Response capsule (SEND ONLY, capsule 2, to host, in order or ahead): if the slot is live with the same CID, the command
 retires, its interval entry is invalidated and a completion record gives its figures (outcome *completed*). If the slot is
@@ -210,7 +213,8 @@ Interval table and attribution
 The interval table has 256 sets of four ways. The set of a key is rkey[7:0] ^ rkey[15:8] ^ rkey[23:16] ^ rkey[31:24],
 and a way stores rkey[31:8] as tag with the address, the length, the slot and the slot's generation. An RDMA WRITE FIRST,
 RDMA WRITE ONLY or RDMA READ REQUEST of pair p with key K and address VA hits way w when w is valid, its tag matches,
-its slot's pair is p, and sgl_address <= VA < sgl_address + sgl_length (64-bit compare). Keys are unique only within one
+its slot's pair is p, and sgl_address <= VA < sgl_address + sgl_length (64-bit values, the sum taken exactly, so an
+interval may end past 2^64). Keys are unique only within one
 host adapter, so the pair is part of the match. If several ways hit, the lowest way wins. A miss gives outcome
 *unattributed*.
 
@@ -231,8 +235,8 @@ RDMA WRITE (to host, target's sequence):
   finds no open message and is unattributed. Without this rule, two packets lost before the capture point let the next
   command's MIDDLE and LAST add their bytes to the previous command's message. Accepted means not dropped as a
   retransmission, so a READ REQUEST refused for read overflow closes the message too.
-- A retransmitted RDMA WRITE packet adds nothing. If the pair's message is open, the message's retry count rises by one
-  and is added to the slot's retry count when the message posts (saturating at 15). Other retransmitted packets leave the
+- A retransmitted RDMA WRITE packet adds nothing. If the pair's message is open, the message's retry count rises by one,
+  saturating at 15, and is added to the slot's retry count when the message posts (saturating at 15). Other retransmitted packets leave the
   message and its retry count as they are.
 
 RDMA READ REQUEST (to host) looks up its key and, when in order or ahead, takes a read entry with the slot, generation,
@@ -245,13 +249,14 @@ still takes an entry, so that its responses are recognised, and they are recorde
 RDMA READ RESPONSE (to target) follows the pair's oldest outstanding read. With e the next expected response PSN of that
 read (its first PSN, then one past the last accepted response) and d = (psn - e) mod 2^24:
 
-- d >= 2^23: retransmission, dropped, and the read's retry count rises. It is added to the slot's retry count when the
+- d >= 2^23: retransmission, dropped, and the read's retry count rises by one, saturating at 15. It is added to the slot's retry count when the
   read posts, as for a write message.
 - psn inside the read's range [first, first + n): accepted, its length is added; psn_gap counts it if d > 0. A response
   that is LAST or ONLY, or whose psn is first + n - 1, closes the read, posts its total and frees the entry.
 - otherwise, or with no outstanding read: outcome *unattributed*.
 
-A post adds the total to the slot's seen bytes (24 bits, saturating) when the slot is live with the posted generation.
+A message's or read's byte total saturates at 2^24 - 1, and a post adds it to the slot's seen bytes (24 bits,
+saturating) when the slot is live with the posted generation.
 Otherwise the post is dropped, late counts it, and the record that posted has outcome *late*. The bytes of one command are
 exact in accept order: posts to one slot apply one after another, whatever their spacing.
 
@@ -264,7 +269,8 @@ Where descriptors meet on one resource the outcome is as follows.
 - Same slot: command table updates are exact in accept order, at full rate.
 - Same interval set or key: a change made by a descriptor (insert, eviction or retirement) is seen by every lookup of a
   descriptor accepted 8 or more cycles later. A lookup by a descriptor accepted 1 to 7 cycles after the change may see the
-  table before or after it, and both outcomes are correct. Two command capsules never take the same way. On a real link the
+  table before or after it, and both outcomes are correct. Changes become visible in accept order: a lookup that sees a
+  change also sees every earlier one. Two command capsules never take the same way. On a real link the
   target answers a capsule microseconds later, so this window is never met.
 - Configuration: exact in accept order (see above).
 - Bank write buffers are not visible at the ports.
@@ -348,7 +354,8 @@ Flow control
 
 desc_tready is a register. It is low in a cycle when any of these holds in the cycle before:
 
-- the core domain is in reset, sweeping the tables after reset, or sees the trace reset (see *Resets*);
+- a core reset has passed the core domain's reset synchronizer, the tables are being swept after reset, or the core sees
+  the trace reset (see *Resets*);
 - the previous accepted descriptor had cost 2 and this is its second cycle, or a configuration write is within its 12
   cycles;
 - the FIFO credit would run out: free FIFO entries as the write side sees them, less the descriptors accepted and not yet
@@ -371,7 +378,8 @@ Latency
 A record reaches the FIFO at most 14 core cycles after the handshake of its descriptor (10 pipeline stages and at most
 one cycle waiting for a partner). At the ports, with rec_tready high, a record is on rec_tdata at most 14 core cycles plus 6 trc_clk cycles after the
 handshake of its descriptor, the extra cycles being the FIFO's pointer crossing, its read and the output register. The
-FIFO holds 64 beats. At most one beat is written every two core cycles, 586 million
+FIFO holds 64 beats. Besides its 64 entries, the read side holds up to three beats: the register files' output register,
+the output register and its skid register. At most one beat is written every two core cycles, 586 million
 a second in FULL, against 800 million that the trace clock can take.
 
 Resets
@@ -380,19 +388,25 @@ Resets
 All logic but the clock mux resets synchronously through a reset synchronizer in each clock domain. The core clock keeps
 running through a core reset.
 
-- Core reset alone (core_rst_n low for at least 8 core cycles and 8 trc_clk cycles): desc_tready is low from the third
-  core edge after core_rst_n falls. The pipeline, contexts, configuration, counters, write buffers and FIFO write side
-  are cleared, and the FIFO is emptied. After release the block writes every command-table and interval-table word to
-  zero (256 cycles) and then raises desc_tready. Records in flight and in the FIFO are lost. rec_tvalid falls once the
-  reset reaches the trace domain.
+- Core reset alone (core_rst_n low for at least 8 core cycles and 8 trc_clk cycles): desc_tready falls at the third core
+  edge after core_rst_n falls (the fourth when the first synchronizer stage misses the fall), and the core logic is
+  cleared from the next edge on. A descriptor accepted at that third edge enters the input register before the reset
+  reaches it and is lost with the descriptors in flight. From the fourth edge on (the fifth when the first stage
+  misses), no descriptor is accepted until desc_tready rises again. The pipeline, contexts, configuration, counters,
+  write buffers and FIFO write side are cleared, and the FIFO is emptied. After release the block writes every
+  command-table and interval-table word to zero (256 cycles) and then raises desc_tready. The FIFO read side stops at
+  the third trc_clk edge after core_rst_n falls (the fourth when the first synchronizer stage misses the fall). Records
+  in flight and in the FIFO are lost, but the output register and its skid register keep the beats that they hold then
+  (at most two), ahead of every later record, and rec_tvalid stays high until they are taken.
 - Trace reset alone (trc_rst_n low for at least 8 trc_clk cycles and 8 core cycles): the egress and the FIFO read side
   are cleared and rec_tvalid is low. The core holds desc_tready low while it sees the trace reset, and records that
   reach the FIFO in that time are dropped and counted (records_dropped). Contexts, tables and configuration keep their
   state.
 - Both pointers of the FIFO are held at zero until both sides have left reset.
 - The minimum length covers the worst case of every synchronizer capturing one edge late: each side must see the other's
-  pointer at zero before it leaves its hold, which needs 4 cycles of one clock and 2 of the other (6.7 ns in FULL, 7.6 ns
-  in HALF). Eight cycles of each clock leave margin in both rates.
+  pointer at zero before it leaves its hold. That takes the longer of 5 core cycles plus 2 trc_clk cycles (the write
+  side, whose hold starts an edge after desc_tready falls) and 4 trc_clk cycles plus 2 core cycles (the read side), which
+  is 6.8 ns in FULL and 8.9 ns in HALF. Eight cycles of each clock leave margin in both rates.
 
 The first descriptor offered when desc_tready rises after a reset is accepted in that cycle.
 

@@ -187,6 +187,11 @@ A core reset stops the FIFO's write side and a trace reset its read side. Each r
 both FIFO pointers stay at zero until both sides have left reset. After a core reset the block writes zero into every
 word of the eight table SRAMs (256 cycles, all in parallel) before desc_tready rises.
 
+In the core domain the synchronizer's output clears the desc_tready register, and a register behind it clears the rest
+of the core logic one edge later. A descriptor accepted at the last edge with desc_tready high therefore enters an input
+register that is not yet in reset, and no handshake completes at an edge at which the logic behind the port is cleared.
+An assertion in the RTL holds that every handshake loads the input register.
+
 RTL freeze
 ----------
 
@@ -207,6 +212,10 @@ The closure round after run ``final-6`` (runs/rtl-closure-1.rst) changed the RTL
 The record output register's data select is driven by 16 copies of the skid flag, one for each 16 bits, after the single
 flag missed HALF setup by 9.1 ps through its fanout buffers. The read pool was cut to the 61 entries that allocation
 can reach. No latency and no port behaviour changed.
+
+The core reset change after release 1.2 (runs/reset-edge-1.rst) clears the core logic one edge after desc_tready, as
+*Resets* above describes, so the FIFO write side's hold and the table sweep start and end one core edge later than at
+release 1.2.
 
 Planned size
 ------------
