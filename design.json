@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=rate",
       "+test=backpressure +seed=2",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

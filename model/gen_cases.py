@@ -25,7 +25,9 @@ OP_SINK = 6
 OP_BLOCK = 7
 OP_MARK = 8
 OP_IDLE = 9
+OP_EDGE_RESET = 10
 OP_END = 15
+CORE_RESETS = (OP_CORE_RESET, OP_BOTH_RESET, OP_EDGE_RESET)
 
 MARK_WINDOW_START = 0
 MARK_WINDOW_END = 1
@@ -186,6 +188,10 @@ class Case:
         self.op(OP_CORE_RESET, length)
         self.mtu_code = 4
 
+    def edge_reset(self, phase):
+        self.op(OP_EDGE_RESET, phase)
+        self.mtu_code = 4
+
     def drain(self, idle=0):
         self.op(OP_DRAIN, idle)
 
@@ -196,7 +202,7 @@ class Case:
         """Runs the model over the items so far, in order, and gives it for checks on the case itself."""
         model = m.RcaModel()
         for item in self.items:
-            if item.op in (OP_CORE_RESET, OP_BOTH_RESET):
+            if item.op in CORE_RESETS:
                 model.reset()
             elif item.op == OP_DESC:
                 model.step(item.data)
@@ -222,7 +228,7 @@ class Case:
         timeline = Timeline()
         recent = []
         for number, item in enumerate(self.items):
-            if item.op in (OP_CORE_RESET, OP_BOTH_RESET):
+            if item.op in CORE_RESETS:
                 model.reset()
                 recent = []
                 continue
@@ -256,7 +262,7 @@ class Case:
         changes = {}
         timeline = Timeline()
         for number, item in enumerate(self.items):
-            if item.op in (OP_CORE_RESET, OP_BOTH_RESET):
+            if item.op in CORE_RESETS:
                 changes = {}
                 continue
             if item.op == OP_IDLE:
@@ -2697,8 +2703,27 @@ def rate_case():
     return case
 
 
+def reset_edge_case():
+    case = Case("reset_edge", 1010)
+
+    # Readbacks of the descriptor count cost one cycle and post nothing, so no stall rule holds when core_rst_n falls.
+    def stream():
+        for _ in range(32):
+            case.readback(m.DESCRIPTORS)
+
+    for half in (0, 1):
+        if half:
+            case.drain(8)
+            case.op(OP_RATE, 1)
+        stream()
+        for phase in range(8):
+            case.edge_reset(phase)
+            stream()
+    return case
+
+
 CASES = (workload_case, lifecycle_case, review_case, churn_case, recovery_case, config_case, backpressure_case,
-         resets_case, rate_case)
+         resets_case, rate_case, reset_edge_case)
 
 
 def main():

@@ -23,6 +23,7 @@ module rca_tb;
   localparam int FIFO_TRC_EDGES = 4;
   localparam int EDGE_HISTORY = 1024;
   localparam real EDGE_GUARD = 0.002;
+  localparam real EDGE_CLEARANCE = 0.003;
   localparam real SETTLE_TIME = 40.0;
   localparam int NUM_QP = 16;
   localparam int READ_POOL = 64;
@@ -39,6 +40,7 @@ module rca_tb;
   localparam int OP_BLOCK = 7;
   localparam int OP_MARK = 8;
   localparam int OP_IDLE = 9;
+  localparam int OP_EDGE_RESET = 10;
   localparam int OP_END = 15;
 
   localparam int MASK_FULL = 0;
@@ -49,6 +51,7 @@ module rca_tb;
 
   localparam logic [255:0] FILLER_DESC = {4'h2, 8'h70, 244'b0};
   localparam logic [127:0] FILLER_RECORD = {4'h5, 8'h70, 116'b0};
+  localparam logic [255:0] COUNT_READBACK = {4'h2, 8'h00, 244'b0};
 
   // PORTS
   logic pll_a;
@@ -124,6 +127,8 @@ module rca_tb;
   longint forbid_until;
   bit core_reset_active;
   longint core_reset_fall_cycle;
+  int edge_resets;
+  int third_edge_taken;
   bit sweep_active;
   longint sweep_release_cycle;
   bit trace_reset_active;
@@ -233,6 +238,8 @@ module rca_tb;
         fail($sformatf("no beat in %s had its FIFO latency judged", half ? "HALF" : "FULL"));
     if (pool_goal && (reads_peak < READ_POOL || pool_refusals == 0))
       fail("the case was to fill the read pool and have a request refused by the pool limit alone");
+    if (edge_resets > 0)
+      $display("edge resets: %0d, handshake at the third core edge in %0d", edge_resets, third_edge_taken);
     $display("records %0d of %0d accepted descriptors, %0d errors", records_received, accepted, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -828,10 +835,16 @@ module rca_tb;
   // The seed moves each reset by a few cycles and a fraction of a cycle, so that runs meet the pipeline and the FIFO
   // crossing in different states.
   task automatic core_reset(input int length, input bit both);
-    int edges;
-    int trace_edges_start;
+    bit [3:1] taken;
     idle(int'(next_random() % 6));
     #(core_period * real'(next_random() % 45) / 100.0);
+    reset_fall(both);
+    desc_tvalid = 1;
+    desc_tdata = FILLER_DESC;
+    reset_hold(length, taken);
+  endtask
+
+  task automatic reset_fall(input bit both);
     core_boundary.push_back(accepted);
     core_boundary_closed = 0;
     core_reset_active = 1;
@@ -843,16 +856,21 @@ module rca_tb;
       trc_rst_n = 0;
       trace_reset_trc_edge = trc_edges;
     end
-    desc_tvalid = 1;
-    desc_tdata = FILLER_DESC;
-    edges = 0;
-    trace_edges_start = int'(trc_edges);
-    while (edges < (length > RESET_CYCLES ? length : RESET_CYCLES) || trc_edges - trace_edges_start < RESET_CYCLES) begin
+  endtask
+
+  // Edges are counted from the fall of core_rst_n, the first core edge after it being edge 1.
+  task automatic reset_hold(input int length, output bit [3:1] taken);
+    longint edges;
+    taken = '0;
+    edges = core_cycle - core_reset_fall_cycle;
+    while (edges < (length > RESET_CYCLES ? length : RESET_CYCLES) || trc_edges - core_reset_trc_edge < RESET_CYCLES) begin
       tick();
-      edges++;
+      edges = core_cycle - core_reset_fall_cycle;
       if (transfer) begin
         if (edges > 3)
           fail("descriptor accepted after the third core edge of a core reset");
+        else
+          taken[edges] = 1'b1;
       end
     end
     core_rst_n = 1;
@@ -864,6 +882,37 @@ module rca_tb;
     sweep_active = 1;
     sweep_release_cycle = core_cycle;
     forbid_until = 0;
+  endtask
+
+  // core_rst_n falls a few picoseconds past the given eighth of a core cycle after a rising edge while the source
+  // keeps offering readbacks. They cost one cycle and post nothing, and the trace writer is ready, so no stall rule
+  // holds and desc_tready is still high at the third edge. Those taken around the fall are lost and not noted as
+  // accepted, so a record from one would match nothing.
+  task automatic edge_reset(input int phase);
+    bit [3:1] taken;
+    string rate;
+    desc_tvalid = 1;
+    desc_tdata = COUNT_READBACK;
+    fork
+      tick();
+      begin
+        @(posedge core_clk);
+        #(core_period * real'(phase) / 8.0 + EDGE_CLEARANCE);
+        reset_fall(0);
+      end
+    join
+    reset_hold(0, taken);
+    edge_resets++;
+    rate = rate_sel ? "HALF" : "FULL";
+    $display("core reset at %0d/8 of a %s cycle: handshake at core edges 1, 2, 3: %b %b %b", phase, rate,
+             taken[1], taken[2], taken[3]);
+    if (taken[3])
+      third_edge_taken++;
+    else
+      fail($sformatf("no handshake at the third core edge of a core reset at %0d/8 of a %s cycle", phase, rate));
+    if (taken[2:1] != 2'b11)
+      fail($sformatf("desc_tready low before the third core edge of a core reset at %0d/8 of a %s cycle", phase,
+                     rate));
   endtask
 
   task automatic trace_reset(input int length);
@@ -996,6 +1045,8 @@ module rca_tb;
     dropped_high = 0;
     core_boundary_closed = 0;
     core_reset_active = 0;
+    edge_resets = 0;
+    third_edge_taken = 0;
     trace_reset_active = 0;
     sweep_active = 0;
     trace_reset_trc_edge = 0;
@@ -1097,6 +1148,7 @@ module rca_tb;
           end
         end
         OP_IDLE: idle(argument);
+        OP_EDGE_RESET: edge_reset(argument);
         OP_END: break;
         default: fail($sformatf("unknown case operation %0d at item %0d", op, item));
       endcase
