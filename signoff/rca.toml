@@ -72,9 +72,15 @@ reason = "each reset port enters each clock domain through its own two-flop sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.*"]
-to = ["u_fifo.u_wr_gray_sync.stage", "u_fifo.u_rd_gray_sync.stage"]
-reason = "Gray pointers of the record FIFO; the sources are named by instance because synthesis merges either pointer's top Gray bit with its binary count"
+from = ["u_fifo.wr_gray", "u_fifo.wr_*6]"]
+to = ["u_fifo.u_wr_gray_sync.stage"]
+reason = "write pointer of the record FIFO in Gray code. Its top bit equals bit 6 of the binary count, so synthesis keeps one flop for both, named wr_gray[6] or wr_count[6], and the second pattern takes that bit under either name"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.rd_gray", "u_fifo.rd_*6]"]
+to = ["u_fifo.u_rd_gray_sync.stage"]
+reason = "read pointer of the record FIFO in Gray code. Its top bit equals bit 6 of the binary count, so synthesis keeps one flop for both, named rd_gray[6] or rd_count[6], and the second pattern takes that bit under either name"
 
 [[crossing]]
 scheme = "static"
