@@ -85,4 +85,8 @@ Not checked
   arrive before the fall.
 - The assertion exists only in the RTL. On a netlist the run judges the ports alone and cannot tell the old reset from
   the mended one, and the routed database of release 1.2 predates 613da28. The gate-level check was not run.
-- Coverage and mutants were not run with the new bench.
+- Coverage and mutants were run afterwards with all twelve runs (``signoff run signoff/rca.toml --only
+  lock,design,bench,coverage,mutants -j 3`` on commit 3ddb962): both pass, with the one survivor that the README
+  lists (the test enable of the mux's second clock gate). The four-state reset run (``make xcheck``) passes on the
+  synthesized netlist of run ``final-12``; it was not run on the RTL, where Icarus stops with an internal assertion
+  while it elaborates ``rca_capsule.sv``.
