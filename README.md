@@ -10,21 +10,35 @@ modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 ![Run final-11's routed database (variant eco, after both ECO passes): SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
 
 Release 1.2 is commit 43241f5 with the database of run `final-11`: one `make signoff FLOW_CORES=12
-SIGNOFF_ARGS=--record` in a fresh clone of 43241f5 after `make mtimes`, whose build folder held run `final-10`'s
-stages up to the route and nothing after them. No file that those stages read changed between f1b7f89, which built
-them, and 43241f5, so make redid none of them; the two ECO passes, the threshold swap, the sign-off run, the floorplan
-check, the hand-off views, the integration check and the own checks on the routed database all ran inside the one
-command (runs/final-11.rst). The commits after 43241f5 change only the README, runs/, doc/ and the text of
-signoff/pending. The run's sign-off gives `SIGNOFF PASS rca: 28 passed`: setup and hold in FULL, HALF and SHIFT at SS,
-TT and FF from one routed database with no mode-specific ECO (the ECO's rounds load the merged flow constraints only),
-the electrical limits, equivalence with the synthesized netlist and the RTL, DRC, LVS, routing, the static drop and
-power. `signoff run signoff/rca.toml --release` on the same database gives `SIGNOFF PASS rca: 29 passed` (the record
+SIGNOFF_ARGS=--record` in a fresh clone of 43241f5 after `make mtimes`, whose build folder held run `final-10`'s stages
+up to the route and nothing after them. No file that those stages read changed between f1b7f89, which built them, and
+43241f5, so make redid none of them; the two ECO passes, the threshold swap, the sign-off run, the floorplan check, the
+hand-off views, the integration check and the own checks on the routed database all ran inside the one command
+(runs/final-11.rst). The run's sign-off gives `SIGNOFF PASS rca: 28 passed`: setup and hold in FULL, HALF and SHIFT at
+SS, TT and FF from one routed database with no mode-specific ECO (the ECO's rounds load the merged flow constraints
+only), the electrical limits, equivalence with the synthesized netlist and the RTL, DRC, LVS, routing, the static drop
+and power. `signoff run signoff/rca.toml --release` on the same database gives `SIGNOFF PASS rca: 29 passed` (the record
 check compares runs/signoff.csv with the run). What is not closed is the rate-change requirement, which the sign-off
-command does not judge and which stays open as the project's own row in signoff/pending: the shortest core_clk phase
-at the mux output is 410.6 ps at SS and 419.8 ps at FF in static timing, and 412.1 ps at SS and 420.8 ps at FF in the
+command does not judge and which stays open as the project's own row in signoff/pending: the shortest core_clk phase at
+the mux output is 410.6 ps at SS and 419.8 ps at FF in static timing, and 412.1 ps at SS and 420.8 ps at FF in the
 simulation with each arc's own delays, against 426.67 ps, from the mux path's duty-cycle distortion
 (runs/rate-change-2.rst, runs/final-11.rst). The rate-change checks inside `make signoff` fail on that miss, so the
 command exits with an error; every other step of it passed.
+
+The RTL has changed since release 1.2. Since commit 613da28 a core reset clears the desc_tready register one core edge
+ahead of the logic behind the descriptor port, so that no handshake completes at an edge at which the input register is
+cleared (doc/interface.rst, *Resets*). In release 1.2's RTL both were cleared at the same edge, and a descriptor
+accepted at the third core edge after core_rst_n fell was dropped at the port. At the ports that loss looks like a
+descriptor lost in flight, which the specification allows, so only the assertion in the RTL that every handshake loads
+the input register tells the two apart; the bench run `reset_edge` fails it on the old reset and passes on the new one
+(runs/reset-edge-1.rst). The present RTL passes the bench, coverage and mutants, and the early sign-off and the
+floorplan check on run `final-12`'s placement. It is not signed off. Run `final-12`, a `make signoff` of 613da28 from an
+empty build folder, routed it with 12 violations left after the router's 64 passes, all of one kind (Rect Only on M5) on
+the two core trunk nets with their double-width rule, and its ECO had just started when this was written
+(runs/final-12.rst). Before the ECO its core tree reads 386.7 ps of insertion and 91.1 ps of skew in FULL (`make
+clockcheck`, limits 380 and 80 ps), both over their limits before the ECO's clock step, which gives late paths larger
+cells and early leaves delay buffers. The ECO, the sign-off run and the own checks on the routed database have not run
+on this RTL, so release 1.2 stays the signed-off database.
 
 Release 1.1 (commit 68b4592, database `eco3`: final-10's route with a second ECO pass and the swap started by hand)
 also gave SIGNOFF PASS (runs/final-10.rst). Release 1.0 (commit f1b7f89, run `final-10` itself) gave `SIGNOFF FAIL
@@ -33,16 +47,17 @@ pins over the slew limit, all on nets that its ECO had changed and timed without
 
 ## Targets and results
 
-Figures are at SS with 5% OCV unless stated. A figure on placement parasitics is an estimate. Figures that rest on the
+The figures are release 1.2's (commit 43241f5, run `final-11`) where a row names that run. Figures are at SS with 5% OCV unless stated. A figure on placement parasitics is an estimate. Figures that rest on the
 typical-only SRAM models are estimates too.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench throughput (`bench_throughput_pct`) | >= 100% | 100.00% | sign-off bench, 37b8e27 |
+| Bench throughput (`bench_throughput_pct`) | >= 100% | 100.00% | sign-off bench, 3ddb962 |
 | Handshake to FIFO write | <= 14 core cycles | 11 core edges, checked exactly by the bench | bench-closure-1, c908f8f |
-| Handshake to record at the ports | 14 core + 6 trc_clk cycles (19.4 ns in FULL) | 14.387 ns worst | sign-off bench, 37b8e27 |
-| Coverage, lines and branches | >= 90% | 100% and 100% | sign-off coverage, 37b8e27 |
-| Mutants caught, all and control | >= 85% and 70% | 29 of 30, 20 of 20 | sign-off mutants, 37b8e27 |
+| Handshake to record at the ports | 14 core + 6 trc_clk cycles (19.4 ns in FULL) | 14.387 ns worst | sign-off bench, 3ddb962 |
+| Coverage, lines and branches | >= 90% | 100% and 100% | sign-off coverage, 3ddb962 |
+| Mutants caught, all and control | >= 85% and 70% | 29 of 30, 20 of 20 | sign-off mutants, 3ddb962 |
+| No transfer accepted while the logic behind the port is in reset | no handshake at an edge that clears the input register | bench `reset_edge`: 16 core resets at eight phases in FULL and HALF, handshake at the third edge in 16, none after; fails on release 1.2's reset | reset-edge-1, 613da28 |
 | Cells | about 50,000 planned, 100,000 ceiling | 69,647 in the synthesized netlist (sign-off's count), 94,078 instances after the ECO before fill (doc/spec.rst, *Planned size*) | final-11, 43241f5 |
 | Die area (bounding square of the L) | 67,184 to 67,185 um2 | 67,184.64 um2 (side 259.2 um) | every run since 22b0708 |
 | Utilization of the L | 53% +- 1% | 53.6% placed (final-7); 58.3% on final-11's database after the tree and repairs, which the limit does not judge | final-7, 304396a; final-11, 43241f5 |
@@ -119,7 +134,16 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   only at scaled sizes (one entry at level 2), and leaves out what doc/spec.rst lists.
 - The RTL assertions are gated by the synchronized reset alone, so an RTL run from a random start can fire one at time
   0, before the reset has acted (2 of 8 `lifecycle` seeds with `+verilator+rand+reset+2`). The sign-off runs start
-  from all ones and netlists carry no assertions, so no check sees it.
+  from all ones and netlists carry no assertions, so no check sees it. The assertion that every handshake loads the
+  input register is not gated by the reset at all, because the fault that it catches happens at the reset's own edge,
+  so from a random start it can fire at the first edge.
+- The bench's core-reset checks assume that the synchronizer takes the fall of core_rst_n at the first edge, so the
+  later edges that the specification allows for a missed capture are not simulated. The bench still fails a run in
+  which rec_tvalid is high eight trc_clk cycles into a core reset, which the specification allows while the trace
+  writer is stalled with beats in the output and skid registers; no bench run stalls the writer through a core reset,
+  so it has not fired (runs/reset-edge-1.rst).
+- `make xcheck NETLIST=rtl` cannot run: Icarus stops with an internal assertion while it elaborates
+  `rca_capsule.sv`. The four-state run is made on the synthesized and routed netlists only.
 - The register copies that shorten the placed paths survive synthesis only through `(* keep *)`.
 - The rate-change requirement (no core_clk pulse shorter than half a FULL period) is missed by the mux path's
   duty-cycle distortion, not by switching: every arc of the path falls slower than it rises, the AO222 root most, and
