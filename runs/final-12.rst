@@ -9,8 +9,9 @@ list of bench runs, doc/, runs/ and the record FIFO's crossing entries in signof
 reads. The run shared the machine with the bench, coverage and mutants (3 threads for 12 minutes) and a CI run on two
 cores (40 minutes). Figures are at SS with the 5% derate in the flow constraints unless stated, from the flow's logs.
 
-This record was written while the first ECO pass ran. Nothing after the route (ECO, sign-off, hand-off views, own
-checks on the ECO's database) has finished on this RTL.
+The run was stopped in its first ECO pass at 13:44 UTC, because that pass could not end before the work had to be
+committed, and ``signoff run signoff/rca.toml -D results=build/flow/results/asap7/rca/base`` was run on the route
+instead (13:44 UTC on, all cores). No ECO, hand-off view or own check on an ECO database exists for this RTL.
 
 Stages to the global route
 --------------------------
@@ -62,7 +63,12 @@ pass on it read 12, all of one kind, on the two core trunk nets (ORFS's report a
 
 Three markers each sit at four places where a trunk's M5 wire meets a via near y = 128.5 to 129.3 um (x = 68.2,
 69.7, 111.0 and 125.7 um). The trunk nets carry the non-default rule of twice the width and spacing on M5 to M7
-(flow/clock_trunk.tcl). ``final-10``'s route also held a handful of violations for several passes before it ended at
+(flow/clock_trunk.tcl). Reading the wires of ``clktrunk_south_west_0_net`` in the final views with an odb script
+(outside the repository) shows the trunk on M6 at y = 128.848 um from x = 67.884 to 125.820 um, with a VIA56 at each
+end and, at x = 125.820 um, a VIA45 to an M4 wire at y = 128.844 um. The M5 piece between the two vias is a 4 nm
+jog on the double-width rule, so the M5 shape there is not a rectangle. The M4 and M6 tracks that the router took lie
+4 nm apart, which is the likely cause; it has not been tried whether a trunk without the wide rule on M5 routes
+clean. ``final-10``'s route also held a handful of violations for several passes before it ended at
 0. This route ended after its 64th pass at 13:29 UTC with the 12 markers, and ORFS went on to the fill and its
 final views (13:33) and the ECO started.
 
@@ -81,6 +87,32 @@ The trace tree passes (288.6 ps, 22.5 ps). The ECO's clock step gives late paths
 buffers, and here it has to take 6.7 ps off the latest pin as well as 11.1 ps off the skew. ``final-11``'s ECO
 database, after that step, read 371.3 ps and 73.6 ps in the same check. The global route step's correction had already
 ended at 400.0 ps on its own estimate, where ``final-10``'s ended at 396.7 ps.
+
+Sign-off on the route
+---------------------
+
+The sign-off run on ORFS's final views of the route, before any ECO, with the crossing entries of 3ddb962 and the
+twelve bench runs. It passes lock, size, structure, design, bench, placement, coverage, mutants (the one survivor
+listed in the README), equiv, rtl (the routed netlist against the RTL of 613da28), gatesim (24 of 24), lvs,
+crossings (10 of 10), grid, power, macros, parasitics, corners, ir, exceptions, constrained, clocks (24 of 24) and
+sdc, and misses these::
+
+    FAIL  drc          3 of 5 items passed, 1180 s
+            fail rule/M5.AUX.3: 4 of 'M5 may not bend' at (68.02, 128.49) in rca, (68.04, 128.49) in rca, (67.87, 128.87) in rca and 1 more; stock blocks have none
+            fail rule/M5.W.3: 1 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (68.03, 128.29) in rca; stock blocks have none
+    FAIL  electrical   10 of 19 items passed, 1281 s
+            fail slew/full/SS: 27 pins over; worst clkgate_split_2505/SE 0.5431 ns (at most 0.32), clkgate_split_2506/SE 0.5425 ns (at most 0.32)
+    FAIL  slack        50 of 54 items passed, 1292 s
+            fail setup/full/SS: -0.012805 ns (at least 0), u_table.g_bank[3].u_buffer.head[10]$_SDFFE_PP0P_/QN to u_table.g_bank[3].u_sram.u_macro/wd_in[52]; 17 of 52351 endpoints miss, by 0.08758 ns in all
+            fail hold/full/FF: -0.001746 ns (at least 0), desc_tdata[251] to u_ingress.s1_desc[251]$_DFF_P_/D; 2 of 52330 endpoints miss, by 0.003336 ns in all
+
+The DRC markers are the router's, at the trunk jogs above. M5.W.3 forbids a horizontal M5 piece whose width is an
+even multiple of the minimum, which is what the trunk rule's double width gives to any horizontal M5 jog, so the rule
+itself is the cause wherever the router has to bend a trunk on M5. The slew misses are the scan enable pins of split
+clock gates, and the setup and hold misses are the SRAM write data and the descriptor input ports, the kinds of
+endpoint that the ECO's two passes closed on ``final-11``. HALF and SHIFT setup and every hold at SS and TT pass.
+The routing check was still running its tiles 38 minutes into the run when this record was written, so it and the
+checks after it have no verdict here, and the run gave no final line.
 
 Not done
 --------

@@ -46,5 +46,5 @@ eco2 (fin-10)  83d2efc sign-off       -33.8 (SS)     -0.034 (SS)      +6.2 (FF) 
 eco3 (fin-10)  68b4592 sign-off       +11.2 (SS)     0 (SS)           +6.2 (FF)  n/a            0 (router) 94,083 inst.      Ninth full pass: the release run
 final-11       43241f5 sign-off       +14.1 (SS)     0 (SS)           +5.6 (FF)  n/a            0 (router) 94,078 inst.      Release run on a kept build folder
 reset-edge-1   f7c0fdb bench          n/a            n/a              n/a        n/a            n/a        n/a               Reset edge 1: descriptor handshakes at the fall of core_rst_n
-final-12       613da28 detailed route +9.1 (GRT)     0 (GRT)          +15.0 (FF) 0 (GRT)        12 (open)  53.6% placed      Tenth full pass: the core reset change
+final-12       613da28 sign-off       -12.8 (SS)     -0.088 (SS)      -1.7 (FF)  0 (GRT)        5 (deck)   53.6% placed      Tenth full pass: the core reset change
 ============== ======= ============== ============== ================ ========== ============== ========== ================= ======================================

@@ -34,11 +34,15 @@ the input register tells the two apart; the bench run `reset_edge` fails it on t
 (runs/reset-edge-1.rst). The present RTL passes the bench, coverage and mutants, and the early sign-off and the
 floorplan check on run `final-12`'s placement. It is not signed off. Run `final-12`, a `make signoff` of 613da28 from an
 empty build folder, routed it with 12 violations left after the router's 64 passes, all of one kind (Rect Only on M5) on
-the two core trunk nets with their double-width rule, and its ECO had just started when this was written
-(runs/final-12.rst). Before the ECO its core tree reads 386.7 ps of insertion and 91.1 ps of skew in FULL (`make
-clockcheck`, limits 380 and 80 ps), both over their limits before the ECO's clock step, which gives late paths larger
-cells and early leaves delay buffers. The ECO, the sign-off run and the own checks on the routed database have not run
-on this RTL, so release 1.2 stays the signed-off database.
+the two core trunk nets with their double-width rule, and its first ECO pass was stopped before it could end. The
+sign-off command on that route, before any ECO, passes the bench, coverage, mutants, equivalence with the synthesized
+netlist and with the RTL, gate-level simulation, LVS, crossings, the static drop and the clock checks, and misses DRC (5
+markers at the trunk jogs), slew (27 scan enable pins), FULL setup (-12.8 ps at SS into a bank SRAM's write data) and FF
+hold (-1.7 ps on descriptor inputs), the last three being the kinds of miss that the ECO closed on `final-11`; its
+routing check had not ended (runs/final-12.rst). Before the ECO its core tree reads 386.7 ps of insertion and 91.1 ps of
+skew in FULL (`make clockcheck`, limits 380 and 80 ps), both over their limits before the ECO's clock step, which gives
+late paths larger cells and early leaves delay buffers. No ECO database, sign-off pass or routed own check exists for
+this RTL, so release 1.2 stays the signed-off database.
 
 Release 1.1 (commit 68b4592, database `eco3`: final-10's route with a second ECO pass and the swap started by hand)
 also gave SIGNOFF PASS (runs/final-10.rst). Release 1.0 (commit f1b7f89, run `final-10` itself) gave `SIGNOFF FAIL
