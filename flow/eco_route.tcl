@@ -18,6 +18,35 @@ if {[file exists $::env(ECO_PINS)]} {
   close $file
 }
 
+# TRUNK RULE ON M5
+# The tree stage gives the core trunk (rule clock_trunk, flow/clock_trunk.tcl)
+# twice the minimum width on M5 to M7. M5 runs vertically, and the deck bars
+# an M5 width that is an even multiple of the minimum (M5.W.3) and any bend in
+# an M5 shape (M5.AUX.3). Where the router joins a trunk's M4 and M6 tracks
+# through M5 it bends the wide shape: run final-12's route kept 12 markers of
+# its own on two trunk nets after 64 passes, and the sign-off deck read 4
+# M5.AUX.3 and 1 M5.W.3 there. The rule keeps twice the spacing on M5 and
+# takes the minimum width, the CTS_NDR rules of the tree's own nets, and every
+# net under the rule is routed again from its guides. A database whose rule
+# already has the minimum width on M5 is left as it is.
+set tech [ord::get_db_tech]
+set m5 [$tech findLayer M5]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule ne "NULL"} {
+  set m5_rule [$trunk_rule getLayerRule $m5]
+  if {$m5_rule ne "NULL" && [$m5_rule getWidth] != [$m5 getWidth]} {
+    puts "eco: trunk rule on M5 from width [$m5_rule getWidth] to [$m5 getWidth], spacing [$m5_rule getSpacing]"
+    $m5_rule setWidth [$m5 getWidth]
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: [$net getName] routed again under the narrowed trunk rule"
+      }
+    }
+  }
+}
+
 # GUIDES
 # Only nets without a wire are routed, from the guides of the incremental
 # global route, which the repair session wrote into the database.
