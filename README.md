@@ -163,7 +163,7 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
 - The rate-change run starts every flop at a random value, so a register read before it is written shows only in the
   four-state reset run, which watches the control outputs alone.
 - From an all-X start the mux gives no clean edge for about three source cycles, so an 8-cycle power-up reset leaves 5
-  clean core_clk edges in HALF, where 3 are needed.
+  clean core_clk edges in HALF, where 4 are needed.
 - Before the tree, the flow constraints time the core on pll_a alone, which covers HALF, and `make sdc-compare` finds
   them at least as strict as each mode's at every endpoint that OpenSTA times (runs/flow-closure-1.rst). Placed FULL
   then reads -8.2 ps (run `flow-place-1`, limit -43 ps), since the old bounds across the core had asked 53 to 66 ps
