@@ -121,8 +121,26 @@ eco-pass: $(ECO_RESULTS)/6_final.gds
 
 eco-vt: $(ECO_RESULTS)/eco_vt.done
 
+# CLOCK ROUND
+# The second pass starts with a round of clock edits alone (flow/eco_clock_late.tcl):
+# the standard clock step, then each cell on the path of a latest pin sized
+# up one at a time and kept only where the tree comes closer to its goals.
+# The first pass's clock step on run final-12's route undid its only pass of
+# 29 larger cells, since its latest pin came later, and left the core tree at
+# 386.9 ps and 91.1 ps of skew. The round's cells and nets are legalized and
+# globally routed, and the pass's own repairs and route take them up.
+ECO_CLOCK_ROUND ?= $(if $(filter $(ECO_SECOND_VARIANT),$(ECO_VARIANT)),1,0)
+ECO_SOURCE = $(if $(filter 1,$(ECO_CLOCK_ROUND)),$(ECO_RESULTS)/eco_0_clock.odb,$(FLOW_RESULTS)/6_final.odb)
+
+$(ECO_RESULTS)/eco_0_clock.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SPEF) flow/eco_clock_late.tcl flow/eco_clock.tcl flow/clock_procs.tcl
+	@mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_late.tcl RUN_LOG_NAME_STEM=eco_0_clock \
+	  ECO_INPUT=$< ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_OUTPUT=$@ \
+	  ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_PAD_DELAY=$(ECO_CLOCK_PAD_DELAY)
+	test -s $@
+
 # SLOW CORNER ROUND
-$(ECO_RESULTS)/eco_1_grt.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/eco_clock.tcl flow/clock_procs.tcl \
+$(ECO_RESULTS)/eco_1_grt.odb: $(ECO_SOURCE) $(ECO_SPEF) flow/eco.tcl flow/eco_clock.tcl flow/clock_procs.tcl \
 		flow/eco_parasitics.tcl flow/eco_estimate.tcl flow/spef_merge.py
 	@mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_1_repair \
