@@ -96,12 +96,14 @@ ECO_RESULTS = $(abspath $(FLOW_WORK))/results/asap7/rca/$(ECO_VARIANT)
 # The sign-off run, the own checks and the hand-off read the ECO's output.
 FINAL_RESULTS ?= $(ECO_RESULTS)
 ECO_LOGS = $(abspath $(FLOW_WORK))/logs/asap7/rca/$(ECO_VARIANT)
-ECO_ROUTE_ATTEMPTS ?= 3
+ECO_ROUTE_ATTEMPTS ?= 6
 
 # A route that stops with DRT-1231 starts again with the nets of the pins
-# that it names taken up as well.
+# that it names taken up as well. The pins found on the same input are kept
+# when make runs the route again. Run final-13's first pass stopped on two
+# pins, after 6 and 15 minutes of routing.
 define eco_route
-	rm -f $(2).pins
+	[ $(2).pins -nt $(1) ] || rm -f $(2).pins
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(3) \
 	    ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_PINS=$(2).pins && break; \
