@@ -173,8 +173,17 @@ $(ECO_RESULTS)/eco_2_grt.odb: $(ECO_RESULTS)/eco_1b_grt.odb
 	  ECO_DESIGN=0 ECO_CLOCK=0 ECO_SETUP=0 ECO_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN) ECO_ANNOTATE=1
 	test -s $@
 
+# TRUNK RULE
+# In the second pass the core trunk's rule takes the minimum width on M5 and
+# M7 and its nets are routed again with the pass (flow/eco_trunk.tcl).
+ECO_ROUTE_SOURCE = $(if $(filter 1,$(ECO_CLOCK_ROUND)),$(ECO_RESULTS)/eco_2t_grt.odb,$(ECO_RESULTS)/eco_2_grt.odb)
+
+$(ECO_RESULTS)/eco_2t_grt.odb: $(ECO_RESULTS)/eco_2_grt.odb flow/eco_trunk.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trunk.tcl RUN_LOG_NAME_STEM=eco_2t_trunk ECO_INPUT=$< ECO_OUTPUT=$@
+	test -s $@
+
 # ROUTE
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_grt.odb flow/eco_route.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_SOURCE) flow/eco_route.tcl
 	$(call eco_route,$<,$@,eco_3_route)
 	cp $(ECO_RESULTS)/eco_2_grt.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
