@@ -2,11 +2,12 @@ Integration notes
 =================
 
 These notes are for the chip team that places two copies of the block, one for each 800GbE capture port, beside the
-packet parser, the trace writer and the clock generator. Figures come from the signed-off database of run
-``final-11`` (release 1.2, commit 43241f5), one ``make signoff`` from a clean checkout with the stages up to the route
-kept from run ``final-10``, and from the hand-off views that ``make handoff`` wrote from it inside that run, unless a
-figure names another run. The run's sign-off gives SIGNOFF PASS in FULL, HALF and SHIFT. The rate-change requirement on
-the core clock's pulse widths is open (below).
+packet parser, the trace writer and the clock generator. Figures come from the database of run ``final-13`` (commit
+3dd8fed, the present RTL), one ``make signoff`` with the stages up to the route kept from run ``final-12``, and from
+the hand-off views that ``make handoff`` wrote from it inside that run, unless a figure names another run. That
+database is not signed off: hold at FF misses by up to 11.6 ps on 17 endpoints in every mode, and the core tree is
+over its insertion and skew limits (below). The last signed-off database is run ``final-11``'s (release 1.2), with the
+earlier core reset. The rate-change requirement on the core clock's pulse widths is open (below).
 
 Outline and pins
 ----------------
@@ -58,9 +59,10 @@ the block is timed at the top:
   ``set_max_delay -ignore_clock_latency`` of 0.8 ns and ``set_false_path -hold``, as the block's SDCs do. rate_sel
   changes only with the link idle and must then hold for 8 pll_b cycles (10.24 ns).
 - The insertion delay from the PLL pins through the mux to the core registers is limited to 380 ps, so that the block's
-  tree matches the parser's. ``final-11`` reads 371.3 ps at SS in FULL (369.8 ps in HALF), with 73.6 ps of skew
-  (``make clockcheck``, 5% derate; 353.6 ps and 70.1 ps without it), within the limits of 380 ps and 80 ps. The mux
-  path itself takes 66.1 ps (rise) and 82.1 ps (fall) of it at SS (``make pulsecheck``).
+  tree matches the parser's. ``final-13`` reads 387.7 ps at SS in FULL (386.6 ps in HALF), with 87.3 ps of skew
+  (``make clockcheck``, 5% derate; 369.2 ps and 83.2 ps without it), over the limits of 380 ps and 80 ps; release 1.2
+  (``final-11``) read 371.3 ps and 73.6 ps. The mux path itself takes 66.4 ps (rise) and 82.5 ps (fall) of it at SS
+  (``make pulsecheck``).
 - The PLL's own duty cycle adds to the mux's distortion at the root. The mux path on run ``final-6`` lengthens the high
   phase and shortens the low phase by 8.9 ps at SS and 2.5 ps at FF with scan_clk low, and by 14.5 ps and 5.8 ps with
   scan_clk high, because the root's fall delay depends on the level at its scan_clk input (runs/rate-change-1.rst).
@@ -84,9 +86,9 @@ which records it loses.
 Power and IR drop
 -----------------
 
-VDD and VSS are M9 straps over both legs of the L, fed from above. The sign-off run of ``final-11`` read 117.4 mW in
+VDD and VSS are M9 straps over both legs of the L, fed from above. The sign-off run of ``final-13`` read 118.0 mW in
 FULL for the workload, with the SRAMs at the statement of work's assumed 3.0 mW for each 256x128 macro and 1.2 mW for
-each two-clock macro, and a static drop of 2.27% (15.9 mV) with every M9 strap held at the supply along its whole
+each two-clock macro, and a static drop of 2.26% (15.8 mV) with every M9 strap held at the supply along its whole
 length (``final-6``, with half as many M8 and M9 straps, read 3.00%). The block alone therefore takes three quarters of
 the 3% that the specification allows. The chip's grid must bring
 the supply to the block's M9 straps without a further drop, or the budget must be shared out between the chip and the
@@ -121,7 +123,7 @@ Timing models against the block
 -------------------------------
 
 Each mode's model is compared with the block's own timing on the same database by ``make handoff`` (here its run inside
-``final-11``, commit 43241f5, figures from its compare logs). Both sessions
+``final-13``, commit 3dd8fed, figures from its compare logs). Both sessions
 time the same ports with a delay of zero against the port's clock at the pin, the mode's clocks and uncertainties and
 a 5 fF load. The block session keeps the mode's case analysis and derates and reads the corner's SPEF. The model is read
 as written, and once more without its min and max clock tree path groups. Slack in ps, setup / hold, FULL:
@@ -129,31 +131,31 @@ as written, and once more without its min and max clock tree path groups. Slack 
 ================ ================ ================ ================ ================ ================ ================
 Port             Block, SS        Model as written Model, no tree   Block, FF        Model as written Model, no tree
 ================ ================ ================ ================ ================ ================ ================
-desc_tdata[0]    900.9 / -180.7   843.3 / 194.0    927.9 / -154.0   934.4 / -175.4   900.1 / 86.4     950.9 / -158.4
-desc_tdata[255]  769.3 / -214.7   716.4 / 157.0    801.0 / -191.0   842.4 / -176.5   810.8 / 83.2     861.6 / -161.6
-desc_tvalid      765.4 / -226.2   711.4 / 145.1    796.0 / -202.9   821.2 / -176.7   789.2 / 83.2     840.1 / -161.7
-desc_tready      304.1 / 428.8    664.4 / 403.6    316.3 / 488.2    498.0 / 275.2    752.8 / 259.7    507.9 / 310.5
-rec_tready       1132.3 / -162.7  927.7 / 102.8    1145.1 / -144.9  1182.2 / -114.7  1059.0 / 45.3    1189.0 / -104.5
-rec_tvalid       770.5 / 371.5    1027.3 / 203.9   779.5 / 421.2    964.3 / 209.0    1119.4 / 104.4   969.6 / 234.4
-rec_tdata[0]     772.6 / 369.3    1029.3 / 203.1   781.5 / 420.4    967.4 / 205.6    1122.3 / 101.6   972.5 / 231.6
-rec_tdata[255]   819.1 / 326.0    1071.4 / 156.6   823.7 / 373.9    991.2 / 183.4    1145.2 / 78.8    995.5 / 208.8
+desc_tdata[0]    939.7 / -209.0   877.4 / 178.7    962.7 / -184.9   933.8 / -168.6   896.8 / 99.9     948.0 / -154.0
+desc_tdata[255]  765.0 / -208.3   713.0 / 180.5    798.3 / -183.1   829.8 / -169.0   798.9 / 100.1    850.0 / -153.8
+desc_tvalid      816.3 / -252.5   761.6 / 134.2    846.9 / -229.4   849.1 / -172.2   817.0 / 96.5     868.1 / -157.4
+desc_tready      210.8 / 508.7    590.8 / 486.3    227.2 / 571.6    458.3 / 310.7    724.3 / 296.4    470.4 / 347.5
+rec_tready       1115.4 / -179.2  893.9 / 109.2    1130.9 / -159.4  1170.1 / -127.2  1040.1 / 48.0    1178.3 / -115.8
+rec_tvalid       732.3 / 404.4    1011.6 / 219.8   743.1 / 456.8    940.4 / 229.3    1110.6 / 118.8   946.8 / 256.9
+rec_tdata[0]     758.1 / 378.9    1033.7 / 191.3   765.1 / 428.3    966.4 / 206.5    1135.4 / 94.3    971.6 / 232.4
+rec_tdata[255]   794.8 / 348.1    1069.1 / 159.8   800.6 / 396.8    980.1 / 193.7    1148.7 / 81.3    984.9 / 219.5
 ================ ================ ================ ================ ================ ================ ================
 
-HALF gives the same differences within 2.3 ps on the same ports. In SHIFT, scan_in[0] and desc_tready on scan_clk
-show the same pattern: without the tree path groups the model reads 9 to 19 ps more setup slack and 12 to 56 ps more
+HALF gives the same differences within 1.3 ps on the same ports. In SHIFT, scan_in[0] and desc_tready on scan_clk
+show the same pattern: without the tree path groups the model reads 11 to 24 ps more setup slack and 16 to 59 ps more
 hold slack than the block at SS and FF. Ports on the generated shift clocks (chain 15 and the chain that ends on the
 mux flops) are not compared.
 
 - The models hold the clock tree inside every check and clock-to-output arc, and also list it as a min and max clock
-  tree path at each clock pin (pll_a: 84.6 and 348.0 ps rising at SS, 50.8 and 244.8 ps at FF; the minimum is the
+  tree path at each clock pin (pll_a: 85.3 and 363.6 ps rising at SS, 51.1 and 253.9 ps at FF; the minimum is the
   mux's own synchronizer flops). OpenSTA adds that path to every check at the clock pin a second time. As written, input
-  hold then reads 266 to 375 ps better than the block's at SS, and output setup 252 to 360 ps better. A top timed in
+  hold then reads 288 to 389 ps better than the block's at SS, and output setup 274 to 380 ps better. A top timed in
   OpenSTA must drop the two groups from the models, or it will pass hold at the descriptor inputs that the block fails.
-- Without the groups, the models read 4.2 to 31.7 ps more setup slack and 10.2 to 59.4 ps more hold slack than the
+- Without the groups, the models read 4.8 to 33.3 ps more setup slack and 11.4 to 63.0 ps more hold slack than the
   block. The models carry no derate, and give each clock-to-output arc one delay, the late one, so hold at the outputs
-  is the most optimistic (up to 59.4 ps at SS and 35.3 ps at FF). Keep that margin at the top, or time hold with the netlist and SPEF.
-- The path from each PLL pin to the core root is not in the models. Static timing of ``final-11`` gives 66.1 ps rising
-  and 82.1 ps falling at SS, and 39.9 and 46.8 ps at FF, for pll_a (``make pulsecheck``).
+  is the most optimistic (up to 63.0 ps at SS and 36.8 ps at FF). Keep that margin at the top, or time hold with the netlist and SPEF.
+- The path from each PLL pin to the core root is not in the models. Static timing of ``final-13`` gives 66.4 ps rising
+  and 82.5 ps falling at SS, and 40.1 and 47.0 ps at FF, for pll_a (``make pulsecheck``).
 - The SDCs in the views give the port delays against a register clock pin inside the block (``-reference_pin``), as
   sign-off reads them. They serve the netlist, not the models, whose arcs count from the block's pins.
 
@@ -169,6 +171,6 @@ What the views leave out
 - Signal integrity. No noise or crosstalk data is given, and the SPEF has no coupling to the top's wires.
 - The SRAMs have a typical view only, with a 10% derate in the block's own timing, so every figure through them is an
   estimate.
-- The pulse-width requirement at the core root. ``final-11`` is signed off, but the mux path's duty-cycle distortion
-  leaves the shortest core_clk low phase at 410.6 ps at SS and 419.8 ps at FF against half a FULL period (426.67 ps);
-  the models cannot show it, since the root is inside every arc.
+- The pulse-width requirement at the core root. The mux path's duty-cycle distortion leaves the shortest core_clk low
+  phase at 410.6 ps at SS and 419.8 ps at FF on ``final-13`` (and on ``final-11``) against half a FULL period
+  (426.67 ps); the models cannot show it, since the root is inside every arc.

@@ -213,10 +213,6 @@ The record output register's data select is driven by 16 copies of the skid flag
 flag missed HALF setup by 9.1 ps through its fanout buffers. The read pool was cut to the 61 entries that allocation
 can reach. No latency and no port behaviour changed.
 
-The core reset change after release 1.2 (runs/reset-edge-1.rst) clears the core logic one edge after desc_tready, as
-*Resets* above describes, so the FIFO write side's hold and the table sweep start and end one core edge later than at
-release 1.2.
-
 Planned size
 ------------
 
