@@ -168,15 +168,16 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   the wires of its input database, so a resized cell whose nets are routed again can come out slower than it read.
 - The tree builder's upper nets are long and on the default rule; a wire bound on the builder or a wide rule on its
   upper levels has not been tried.
-- Stitching the chains again in the tree's leaf order doubles the half-perimeter of the scan-input nets (123,820 um
-  against 242,800 um on run `final-7`) and lengthens the global route by about 11%. Ordering the registers of each leaf
+- Stitching the chains again in the tree's leaf order doubles the half-perimeter of the scan-input nets (123,820 um on
+  run `final-6`'s tree database, 242,800 um on `final-7`'s), and `final-7`'s global route came out 11% longer. Ordering the registers of each leaf
   and the next sibling by distance would shorten the links; it has not been tried.
 - The flow constraints leave scan_en free, so the scan enable pins are timed at the core clock, which no mode does,
   and the setup repairs after the global route spend their first passes on them (runs/final-7.rst). The ECO routes
   every scan enable net again after its repair, and the routed nets come out up to 30% slower than the repair reads
   them, hence its 30% slew margin.
 - The ECO's incremental route can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
-  touch. The route rule then takes that pin's net up as well and starts again, at most three times.
+  touch. The route rule then takes that pin's net up as well and starts again, at most six times (run `final-13`'s first
+  pass needed three attempts).
 - A stage runs again when its own scripts change (a hash kept with its first database), but not when a variable of
   config.mk changes: such a stage is run again by removing its first database.
 - ORFS runs a stage again when one of its input files has a later date than the stage's database, without the flow's
