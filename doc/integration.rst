@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places two copies of the block, one for each 800GbE capture port, beside the
 packet parser, the trace writer and the clock generator. Figures come from the database of run ``final-13`` (commit
-3dd8fed, the present RTL), one ``make signoff`` with the stages up to the route kept from run ``final-12``, and from
+3dd8fed, the present RTL), ``make signoff`` with the stages up to the route kept from run ``final-12``, and from
 the hand-off views that ``make handoff`` wrote from it inside that run, unless a figure names another run. That
 database is not signed off: hold at FF misses by up to 11.6 ps on 17 endpoints in every mode, and the core tree is
 over its insertion and skew limits (below). The last signed-off database is run ``final-11``'s (release 1.2), with the
