@@ -20,6 +20,7 @@ ECO_VARIANT ?= eco
 ECO_FIRST_VARIANT ?= eco1
 ECO_SECOND_VARIANT ?= eco2
 ECO_SECOND_CLOCK ?= 0
+ECO_THIRD_VARIANT ?= eco3
 # Setup margin at SS of the swap, hold margin at FF that a swapped cell's
 # output keeps, and the most swaps.
 ECO_VT_MARGIN ?= 10
@@ -117,7 +118,8 @@ eco:
 	$(MAKE) --no-print-directory eco-pass ECO_VARIANT=$(ECO_FIRST_VARIANT)
 	$(MAKE) --no-print-directory eco-pass FLOW_VARIANT=$(ECO_FIRST_VARIANT) ECO_VARIANT=$(ECO_SECOND_VARIANT) \
 	  ECO_CLOCK=$(ECO_SECOND_CLOCK)
-	$(MAKE) --no-print-directory eco-vt FLOW_VARIANT=$(ECO_SECOND_VARIANT) ECO_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory eco-pass FLOW_VARIANT=$(ECO_SECOND_VARIANT) ECO_VARIANT=$(ECO_THIRD_VARIANT) ECO_CLOCK=0
+	$(MAKE) --no-print-directory eco-vt FLOW_VARIANT=$(ECO_THIRD_VARIANT) ECO_VARIANT=$(ECO_VARIANT)
 
 eco-pass: $(ECO_RESULTS)/6_final.gds
 
@@ -132,7 +134,22 @@ eco-vt: $(ECO_RESULTS)/eco_vt.done
 # 386.9 ps and 91.1 ps of skew. The round's cells and nets are legalized and
 # globally routed, and the pass's own repairs and route take them up.
 ECO_CLOCK_ROUND ?= $(if $(filter $(ECO_SECOND_VARIANT),$(ECO_VARIANT)),1,0)
-ECO_SOURCE = $(if $(filter 1,$(ECO_CLOCK_ROUND)),$(ECO_RESULTS)/eco_0_clock.odb,$(FLOW_RESULTS)/6_final.odb)
+
+# DELAY STAGES
+# The third pass starts by taking out delay stages that the latest pins pass
+# (flow/eco_balance.tcl), and makes no other clock edit. On run final-13 the
+# second pass's route left the south-east quarter, behind the tree stage's
+# delay buffer at its head, at 312.4 to 387.7 ps and the rest of the tree at
+# 300.4 to 369.0 ps.
+ECO_BALANCE_ROUND ?= $(if $(filter $(ECO_THIRD_VARIANT),$(ECO_VARIANT)),1,0)
+ECO_SOURCE = $(if $(filter 1,$(ECO_CLOCK_ROUND)),$(ECO_RESULTS)/eco_0_clock.odb,$(if $(filter 1,$(ECO_BALANCE_ROUND)),$(ECO_RESULTS)/eco_0_balance.odb,$(FLOW_RESULTS)/6_final.odb))
+
+$(ECO_RESULTS)/eco_0_balance.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SPEF) flow/eco_balance.tcl flow/clock_procs.tcl
+	@mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco_balance.tcl RUN_LOG_NAME_STEM=eco_0_balance \
+	  ECO_INPUT=$< ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_OUTPUT=$@ \
+	  ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+	test -s $@
 
 $(ECO_RESULTS)/eco_0_clock.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SPEF) flow/eco_clock_late.tcl flow/eco_clock.tcl flow/clock_procs.tcl
 	@mkdir -p $(ECO_RESULTS)
