@@ -390,14 +390,16 @@ running through a core reset.
 
 - Core reset alone (core_rst_n low for at least 8 core cycles and 8 trc_clk cycles): desc_tready falls at the third core
   edge after core_rst_n falls (the fourth when the first synchronizer stage misses the fall), and the core logic is
-  cleared from the next edge on. A descriptor accepted at that third edge enters the input register before the reset
+  cleared at the next two edges. A descriptor accepted at that third edge enters the input register before the reset
   reaches it and is lost with the descriptors in flight. From the fourth edge on (the fifth when the first stage
-  misses), no descriptor is accepted until desc_tready rises again. The pipeline, contexts, configuration, counters,
-  write buffers and FIFO write side are cleared, and the FIFO is emptied. After release the block writes every
-  command-table and interval-table word to zero (256 cycles) and then raises desc_tready. The FIFO read side stops at
-  the third trc_clk edge after core_rst_n falls (the fourth when the first synchronizer stage misses the fall). Records
-  in flight and in the FIFO are lost, but the output register and its skid register keep the beats that they hold then
-  (at most two), ahead of every later record, and rec_tvalid stays high until they are taken.
+  misses), no descriptor is accepted until desc_tready rises again. The pipeline, the message state and read queues of
+  the pairs, the write buffers and the FIFO write side are cleared at the fourth edge, and the pair registers, path MTU,
+  expected PSNs and counters at the fifth (one edge later each when the first stage misses). The FIFO is emptied. After
+  release the block writes every command-table and interval-table word to zero (256 cycles) and then raises desc_tready.
+  The FIFO read side stops at the third trc_clk edge after core_rst_n falls (the fourth when the first synchronizer
+  stage misses the fall). Records in flight and in the FIFO are lost, but the output register and its skid register keep
+  the beats that they hold then (at most two), ahead of every later record, and rec_tvalid stays high until they are
+  taken.
 - Trace reset alone (trc_rst_n low for at least 8 trc_clk cycles and 8 core cycles): the egress and the FIFO read side
   are cleared and rec_tvalid is low. The core holds desc_tready low while it sees the trace reset, and records that
   reach the FIFO in that time are dropped and counted (records_dropped). Contexts, tables and configuration keep their
@@ -405,8 +407,9 @@ running through a core reset.
 - Both pointers of the FIFO are held at zero until both sides have left reset.
 - The minimum length covers the worst case of every synchronizer capturing one edge late: each side must see the other's
   pointer at zero before it leaves its hold. That takes the longer of 5 core cycles plus 2 trc_clk cycles (the write
-  side, whose hold starts an edge after desc_tready falls) and 4 trc_clk cycles plus 2 core cycles (the read side), which
-  is 6.8 ns in FULL and 8.9 ns in HALF. Eight cycles of each clock leave margin in both rates.
+  side, whose hold starts an edge after desc_tready falls) and 4 trc_clk cycles plus 2 core cycles (the read side),
+  which is 6.8 ns in FULL and 8.9 ns in HALF. The core logic needs 6 core edges in that case to be cleared, which the
+  write side's figure covers. Eight cycles of each clock leave margin in both rates.
 
 The first descriptor offered when desc_tready rises after a reset is accepted in that cycle.
 

@@ -190,6 +190,8 @@ word of the eight table SRAMs (256 cycles, all in parallel) before desc_tready r
 In the core domain the synchronizer's output clears the desc_tready register, and a register behind it clears the rest
 of the core logic one edge later. A descriptor accepted at the last edge with desc_tready high therefore enters an input
 register that is not yet in reset, and no handshake completes at an edge at which the logic behind the port is cleared.
+The queue-pair registers, the path MTU, the expected PSNs and the counters take the reset from copies of that register
+near them, one edge later again, so the core logic is fully cleared at the fifth core edge after core_rst_n falls.
 An assertion in the RTL holds that every handshake loads the input register.
 
 RTL freeze

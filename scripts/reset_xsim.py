@@ -115,11 +115,14 @@ def build(arguments, work):
         fail("iverilog failed")
 
 
-def run(work, rate, scenario):
+def run(work, rate, scenario, fault):
     log = os.path.join(work, f"{rate}_{scenario}.log")
+    command = ["vvp", "-n", os.path.join(work, "xsim.vvp"), f"+rate={rate}", f"+resets={scenario}"]
+    # The first core reset ends at the third clean edge, two short of what the core logic needs.
+    if fault == "short":
+        command.append("+short_edges=3")
     try:
-        result = subprocess.run(["vvp", "-n", os.path.join(work, "xsim.vvp"), f"+rate={rate}", f"+resets={scenario}"],
-                                capture_output=True, text=True, timeout=RUN_SECONDS, cwd=work)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=RUN_SECONDS, cwd=work)
         output = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
         output = f"CHECK xsim_{rate}_{scenario}_finished 0 1 FAIL\nxsim: time-out after {RUN_SECONDS} s\n"
@@ -132,7 +135,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "xsim"))
-    parser.add_argument("--fault", default="", choices=("", "ready"))
+    parser.add_argument("--fault", default="", choices=("", "ready", "short"))
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()
     if not arguments.netlist:
@@ -145,7 +148,7 @@ def main():
 
     failed = False
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        runs = [pool.submit(run, work, rate, scenario) for rate in RATES for scenario in SCENARIOS]
+        runs = [pool.submit(run, work, rate, scenario, arguments.fault) for rate in RATES for scenario in SCENARIOS]
         for future in runs:
             rate, scenario, output = future.result()
             checks = [line for line in output.splitlines() if line.startswith("CHECK ")]

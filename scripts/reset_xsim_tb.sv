@@ -15,7 +15,9 @@ module reset_xsim_tb;
   localparam int CHECK_CYCLES = 64;
   localparam int READBACKS = 4;
   localparam int RECORD_WAIT = 200;
-  localparam int EDGES_NEEDED = 3;         // two synchronizer stages and one clearing edge
+  // The queue-pair registers, expected PSNs and counters are cleared only at the fifth edge, because their reset
+  // passes two synchronizer stages, the core reset register and their own reset copies.
+  localparam int EDGES_NEEDED = 5;
   localparam real WATCHDOG_NS = 40000.0;
 
   logic pll_a;
@@ -64,6 +66,8 @@ module reset_xsim_tb;
   string scenario;
   string prefix;
   real core_period;
+  int short_edges;
+  bit short_done;
   int failures;
   int source_edges;
   int trc_edges;
@@ -165,7 +169,8 @@ module reset_xsim_tb;
   // Each reset is held for exactly eight rising edges of the selected source and of trc_clk, whichever ends later.
   // desc_tready must be low from the third core_clk edge at the mux output in a core reset until the reset ends. At
   // power-up the mux output is unknown for a few source cycles while its synchronizers settle, and only clean rising
-  // edges count.
+  // edges count. With +short_edges=N the first core reset of the run ends after N clean edges instead, to see the
+  // edge count fail. A core reset alone so cut is also shorter than 8 trc_clk cycles, so rec_tvalid can stay unknown.
   int ready_in_reset;
 
   task automatic watch_ready();
@@ -195,16 +200,25 @@ module reset_xsim_tb;
     end
     if (trace)
       trc_rst_n = 0;
+    if (core && short_edges > 0 && !short_done) begin
+      short_done = 1;
+      wait (edges_in_reset >= short_edges);
+      #(RELEASE_DELAY);
+      release_core();
+    end
     wait (source_edges - source_start >= RESET_CYCLES && trc_edges - trc_start >= RESET_CYCLES);
     #(RELEASE_DELAY);
-    core_rst_n = 1;
     trc_rst_n = 1;
-    if (core) begin
-      core_reset_on = 0;
-      if (edges_in_reset < fewest_edges)
-        fewest_edges = edges_in_reset;
-      $display("xsim: %0d core_clk edges at the mux output during the core reset", edges_in_reset);
-    end
+    if (core_reset_on)
+      release_core();
+  endtask
+
+  task automatic release_core();
+    core_rst_n = 1;
+    core_reset_on = 0;
+    if (edges_in_reset < fewest_edges)
+      fewest_edges = edges_in_reset;
+    $display("xsim: %0d core_clk edges at the mux output during the core reset", edges_in_reset);
   endtask
 
   task automatic wait_ready(input int limit, output int cycles);
@@ -269,6 +283,9 @@ module reset_xsim_tb;
     if (!$value$plusargs("resets=%s", scenario))
       scenario = "both";
     prefix = {"xsim_", rate_name, "_", scenario};
+    if (!$value$plusargs("short_edges=%d", short_edges))
+      short_edges = 0;
+    short_done = 0;
     failures = 0;
     ready_in_reset = 0;
     unknown_cycles = 0;
