@@ -31,6 +31,15 @@ def stop(run, message):
     sys.exit(1)
 
 
+def port_clock(path):
+    """Net at the clock pin of the desc_tready register in a prepared netlist, or None."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^\s*\w+\s+\\u_ingress[./]desc_tready\S*\s+\((.*?)\)\s*;", text, re.S | re.M)
+    pins = dict(nl.PIN.findall(match.group(1))) if match else {}
+    return nl.normal(pins["CLK"]) if "CLK" in pins else None
+
+
 # CASE
 def build_case(work, round_trips, burst):
     case = cases.Case("rate_switch", SEED)
@@ -186,11 +195,16 @@ def main():
             arcs, net = sdf_arcs.conditional_model(prepared, sdf, name)
             root_pin = f"dut.{nl.escaped(net)}"
             print(f"rate: {name} takes its {arcs} arcs by state, pulses measured on its net {net}")
+    parser_clock = port_clock(prepared)
+    if parser_clock is None:
+        stop(run, f"no clock pin of the desc_tready register in {prepared}")
+    print(f"rate: descriptors driven and desc_tready sampled on {parser_clock}")
     print(f"rate: {len(netlist.instances)} cells, start state "
           f"{'random (seed ' + str(SEED) + ')' if seed is not None else 'unknown (all X)'}")
     watchdog = (200000.0 + 6.0 * items * 1.28) * arguments.period_scale
     with open(os.path.join(work, "paths.vh"), "w") as handle:
         handle.write(f"`define CORE_ROOT {root_pin} \n"
+                     f"`define PARSER_CLOCK dut.{nl.escaped(parser_clock)}\n"
                      f"`define RUN_NAME \"{run}\"\n"
                      f"`define DESC_FILE \"{os.path.join(work, 'rate_switch.desc.hex')}\"\n"
                      f"`define REC_FILE \"{os.path.join(work, 'rate_switch.rec.hex')}\"\n"

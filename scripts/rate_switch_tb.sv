@@ -62,8 +62,10 @@ module rate_switch_tb;
     .scan_out    (scan_out)
   );
 
-  // The parser runs from its own copy of the mux, so the source changes clock with rate_sel.
-  wire source_clk = rate_sel ? pll_b : pll_a;
+  // The parser's mux and tree match the block's, so the source is clocked from the desc_tready register's clock pin.
+  // From the ideal PLL edges it would sample desc_tready half a period after the PLL edge, which at SS comes before
+  // the tree's insertion delay and the register's output path have passed, and would see each handshake a cycle late.
+  wire source_clk = `PARSER_CLOCK;
   wire root = `CORE_ROOT;
 
   logic [287:0] items [MAX_ITEMS];
