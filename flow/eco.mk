@@ -1,21 +1,15 @@
 # ECO ON THE ROUTED DATABASE
-# One pass (eco-pass) repairs the final database of FLOW_VARIANT on the
-# parasitics that the final report extracted from it, and writes the flow
-# variant ECO_VARIANT. Its first slow corner round edits the clock tree and
-# repairs slew, capacitance, setup and hold at SS; a second slow round does
-# so again with placement estimates of the nets that the first one changed;
-# the fast corner round repairs hold at FF; one incremental route follows.
-# Each round loads its own corner and the merged flow SDC, so no round is
-# mode-specific.
-# `make eco` runs two passes and a threshold swap. The nets that a pass adds
-# or reroutes read estimates in that pass, and routed they differ: on run
-# final-10 the first pass left FULL setup -39.5 ps, 3 pins over the slew limit
-# and FF hold -1.8 ps on an SRAM write pin behind a rerouted clock leaf, none
-# of which the pass itself had read. The second pass repairs the first one's
-# routed database on its own extraction, with the clock tree as it is. The
-# swap (flow/eco_vt.tcl) then speeds up what the second pass's route left
-# short by threshold alone, which changes no wire, and writes ECO_VARIANT,
-# whose results the sign-off configuration reads.
+# `make eco` runs three passes and a threshold swap. The first pass (eco1)
+# repairs the base route's final database with a clock step, two slow corner
+# rounds, a fast corner round and one incremental route. The second (eco2)
+# starts with a clock round, narrows the core trunk rule on M5 and M7 and
+# repairs again. The third (eco3) starts by removing delay stages that the
+# latest core pins pass, makes no other clock edit, and repairs again. The
+# swap (flow/eco_vt.tcl) then writes the variant eco that sign-off reads.
+# A pass times the nets that it adds or reroutes on placement estimates, and
+# routed they differ, so each later pass works on the extraction of the
+# previous pass's route. Every round loads one corner and the merged flow
+# SDC, so no round is mode-specific.
 ECO_VARIANT ?= eco
 ECO_FIRST_VARIANT ?= eco1
 ECO_SECOND_VARIANT ?= eco2
@@ -28,59 +22,40 @@ ECO_VT_HOLD_MARGIN ?= 5
 ECO_VT_SWAPS ?= 200
 # The extraction is the same at every corner.
 ECO_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-# The port paths read 13 ps worse in sign-off's mode constraints than in the
-# flow constraints (scan_in[8] at SS in run final-1), so they get a margin of
-# their own. At FF a margin of 20 ps covered 19,961 register endpoints.
+# Port paths read up to 13 ps worse in the mode constraints than in the flow
+# constraints, so they get a margin of their own.
 ECO_PORT_MARGIN ?= 20
 ECO_SLOW_HOLD_MARGIN ?= 10
 ECO_FAST_HOLD_MARGIN ?= 5
 # Port paths are padded with slow buffers, at most this many a port.
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_PORT_BUFFERS ?= 12
-# What one such buffer costs at SS (27.9 to 35.4 ps in run eco-3's sign-off),
-# and the setup slack at SS that a port path keeps in the flow constraints.
-# The flow constraints credit port paths with up to 13 ps of clock
-# reconvergence pessimism that the mode constraints do not give
-# (runs/sdc-compare-tree-1.rst), so the margin is that and 12 ps more.
+# What one such buffer costs at SS, and the setup slack at SS that a port
+# path keeps. The setup margin covers the port paths' 13 ps with 12 ps to
+# spare.
 ECO_PORT_BUFFER_SS_DELAY ?= 35
 ECO_PORT_SETUP_MARGIN ?= 25
 # The hold repair runs in steps of this share of the instances, at most this
-# many steps a round. At FF on run final-1, 15 steps left 1,173 endpoints
-# inside the margin.
+# many steps a round.
 ECO_HOLD_STEP_PERCENT ?= 0.25
 ECO_HOLD_STEPS ?= 30
 ECO_SETUP ?= 1
 # Slew margin (%) of the slow round's electrical repair. The route after the
-# repair takes every scan enable net up again, and on run final-9 eight split
-# gates' scan enable pins then read up to 353.4 ps at SS in sign-off after a
-# repair with a 15% margin (at most 272 ps), so the routed nets came out up
-# to 30% slower than the repair had read.
+# repair takes every scan enable net up again, and routed these nets come out
+# up to 30% slower than the repair reads them.
 ECO_SLEW_MARGIN ?= 30
-# Setup margin of the slow round. On run final-9 the one FULL setup miss in
-# sign-off (desc_tdata[250] into u_ingress, -2.4 ps) read +11.1 ps in the
-# ECO's flow constraints, 13.5 ps better, as port paths read in run final-1.
+# Setup margin of the slow round, above the 13 ps that port paths read
+# better in the flow constraints
 ECO_SETUP_MARGIN ?= 20
 ECO_SETUP_ITERATIONS ?= 2000
-# The clock step works in the flow SDC. On run final-6 its arrivals read
-# 61.5 ps later than the mode constraints that the clock check reads, but not
-# on run final-7's flow constraints: there the latest core pin read 409.8 ps
-# in the ECO and 393.6 ps (413.3 ps with the 5% derate) in the clock check
-# after the route (run eco-3), so the target of 392 ps does not meet the
-# limit of 380 ps. On final-7's extraction the core pins spread from 281.2 to
-# 416.4 ps, and 63% of them lie between 320 and 350 ps: the tree itself
-# spreads its bulk over about 70 ps, so the ECO's target of 90 ps pads the
-# early tail and leaves the limit of 80 ps to the tree stage.
-# Since run final-8 the global route step corrects the tree first, and the
-# goals here follow eco-3's offset from the flow constraints to the clock
-# check (409.8 ps against 413.3 ps with the derate): 370 ps leaves 6 ps under
-# the limit of 380 ps, and 70 ps of spread 10 ps under the skew limit. The
-# delay buffers aim at the earlier of the latest pin and that goal.
+# Clock goals in the flow SDC, whose arrivals carry the 5% derate and read
+# within 1 ps of the clock check's, so a latest pin of 370 ps keeps 10 ps
+# under the 380 ps limit and 70 ps of spread 10 ps under the skew limit.
 ECO_CLOCK ?= 1
 ECO_CLOCK_LATE ?= 370
 ECO_CLOCK_SKEW ?= 70
 ECO_CLOCK_SLEW ?= 55
-# One delay buffer in front of a leaf, at SS: the balance buffers of run
-# final-7's tree read 17.9 ps from input to output.
+# One delay buffer at SS, input to output
 ECO_CLOCK_PAD_DELAY ?= 18
 
 # Windows, in um, around new and resized cells in which unchanged cells may
@@ -101,8 +76,7 @@ ECO_ROUTE_ATTEMPTS ?= 6
 
 # A route that stops with DRT-1231 starts again with the nets of the pins
 # that it names taken up as well. The pins found on the same input are kept
-# when make runs the route again. Run final-13's first pass stopped on two
-# pins, after 6 and 15 minutes of routing.
+# when make runs the route again.
 define eco_route
 	[ $(2).pins -nt $(1) ] || rm -f $(2).pins
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
@@ -126,21 +100,14 @@ eco-pass: $(ECO_RESULTS)/6_final.gds
 eco-vt: $(ECO_RESULTS)/eco_vt.done
 
 # CLOCK ROUND
-# The second pass starts with a round of clock edits alone (flow/eco_clock_late.tcl):
-# the standard clock step, then each cell on the path of a latest pin sized
-# up one at a time and kept only where the tree comes closer to its goals.
-# The first pass's clock step on run final-12's route undid its only pass of
-# 29 larger cells, since its latest pin came later, and left the core tree at
-# 386.9 ps and 91.1 ps of skew. The round's cells and nets are legalized and
-# globally routed, and the pass's own repairs and route take them up.
+# The second pass starts with clock edits alone (flow/eco_clock_late.tcl).
+# Its cells and nets are legalized and globally routed, and the pass's own
+# repairs and route take them up.
 ECO_CLOCK_ROUND ?= $(if $(filter $(ECO_SECOND_VARIANT),$(ECO_VARIANT)),1,0)
 
 # DELAY STAGES
 # The third pass starts by taking out delay stages that the latest pins pass
-# (flow/eco_balance.tcl), and makes no other clock edit. On run final-13 the
-# second pass's route left the south-east quarter, behind the tree stage's
-# delay buffer at its head, at 312.4 to 387.7 ps and the rest of the tree at
-# 300.4 to 369.0 ps.
+# (flow/eco_balance.tcl), and makes no other clock edit.
 ECO_BALANCE_ROUND ?= $(if $(filter $(ECO_THIRD_VARIANT),$(ECO_VARIANT)),1,0)
 ECO_SOURCE = $(if $(filter 1,$(ECO_CLOCK_ROUND)),$(ECO_RESULTS)/eco_0_clock.odb,$(if $(filter 1,$(ECO_BALANCE_ROUND)),$(ECO_RESULTS)/eco_0_balance.odb,$(FLOW_RESULTS)/6_final.odb))
 
@@ -169,12 +136,9 @@ $(ECO_RESULTS)/eco_1_grt.odb: $(ECO_SOURCE) $(ECO_SPEF) flow/eco.tcl flow/eco_cl
 	test -s $@
 
 # SECOND SLOW ROUND
-# The first round reads no wire on the nets that it adds or changes. On run
-# final-10 its electrical repair added 257 buffers, and sign-off read FULL
-# setup -39.5 ps through two of them and 341.1 ps of slew on a third, where
-# the round had read none over. This round reads placement estimates of every
-# net that the first one changed (ECO_ANNOTATE) and repairs slew,
-# capacitance, setup and hold at SS again; the clock tree stays as it is.
+# The first round reads no wire on the nets that it adds or changes, so this
+# round reads placement estimates of them (ECO_ANNOTATE) and repairs slew,
+# capacitance, setup and hold at SS again. The clock tree stays as it is.
 $(ECO_RESULTS)/eco_1b_grt.odb: $(ECO_RESULTS)/eco_1_grt.odb
 	$(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_1b_repair \
 	  ECO_INPUT=$< ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_OUTPUT=$@ \
@@ -208,7 +172,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_SOURCE) flow/eco_route.tcl
 # The final report extracts the routed database again and writes the DEF,
 # netlist and SPEF, and the GDS is merged from that DEF. Sign-off reads the
 # synthesized netlist from the same folder, and the floorplan check the
-# module paths of the canonical RTLIL (its run on eco-3 stopped without it).
+# module paths of the canonical RTLIL.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/

@@ -68,10 +68,8 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Slew and capacitance first, then hold with a margin. Setup repair runs only
-# when asked for, at the slow corner, with the worst endpoint alone, because
-# on this database it takes buffers off the hold paths that the hold repair
-# then puts back.
+# The slow rounds repair slew and capacitance, edit the clock tree where asked
+# and repair setup. Every round then repairs hold with a margin.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -start_incremental
 set_placement_padding -global \
@@ -79,16 +77,12 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 if {$::env(ECO_DESIGN)} {
-  # With a slew margin: the scan enable nets are routed again after this
-  # round (ECO_REROUTE_SCAN_ENABLE), and on run eco-3 six split gates' scan
-  # enable pins then read 321.7 to 354.8 ps at SS in sign-off against the
-  # 320 ps limit, where this round had read none over.
+  # With a slew margin for the scan enable nets that the route takes up again
   log_cmd repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN)
   eco_report "after repair_design"
 }
-# New cells take the ECO variant's name (eco, eco2, ...), so that a second
-# pass on an ECO's database names no cell that the first one made (a second
-# pass on run final-9 stopped on eco_clock_pad_0).
+# New cells take the ECO variant's name (eco1, eco2, ...), so that a later
+# pass names no cell that an earlier one made.
 set eco_prefix [file tail [file dirname $::env(ECO_OUTPUT)]]
 set ::clock_prefix ${eco_prefix}_clock
 if {[env_var_exists_and_non_empty ECO_CLOCK] && $::env(ECO_CLOCK)} {
@@ -111,12 +105,10 @@ if {$::env(ECO_SETUP)} {
 # buffers here instead, one at a time behind the input buffer, until their
 # paths meet their own margin.
 set port_margin $::env(ECO_PORT_MARGIN)
-# The fast round cannot see what a buffer costs at SS: on run eco-3 it put
-# three on desc_tdata[251] (27.9 to 35.4 ps each at SS), which made every
-# FULL setup miss of that run's sign-off. So the slow round writes each input
-# port's setup slack after its own padding, and a port gets no more buffers
-# than keep that slack above the setup margin at ECO_PORT_BUFFER_SS_DELAY a
-# buffer.
+# The fast round cannot see what a buffer costs at SS. So the slow round
+# writes each input port's setup slack after its own padding, and a port gets
+# no more buffers than keep that slack above the setup margin at
+# ECO_PORT_BUFFER_SS_DELAY a buffer.
 set setup_file [file join [file dirname $::env(ECO_OUTPUT)] eco_port_setup.txt]
 set branch_file [file join [file dirname $::env(ECO_OUTPUT)] eco_branch_setup.txt]
 set buffer_ss_delay $::env(ECO_PORT_BUFFER_SS_DELAY)
@@ -152,10 +144,10 @@ foreach clock [all_clocks] {
     lappend clock_sources [get_full_name $source]
   }
 }
-# A port's chain: its net and the output net of each single-load buffer
+# A port's chain is its net and the output net of each single-load buffer
 # behind it. The chain ends at a load that is not a buffer, or at a buffer
-# whose output net has more than one load; the loads of that last net, the
-# branch net, are the port's branches. Returns the chain and the branch net.
+# whose output net has more than one load. The loads of that last net, the
+# branch net, are the port's branches.
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -240,18 +232,11 @@ foreach port [get_ports -filter "direction == input"] {
 puts "eco: $port_buffers buffers on port paths"
 
 # BRANCHES OF STOPPED PORTS
-# A port that its setup budget stops can still have a branch that needs hold
-# and whose own setup slack at SS takes buffers. In run final-10 the fast
-# round stopped desc_tdata[249] at 16.4 ps, and sign-off read hold -3.2 ps at
-# FF into u_ingress.s1_desc[249], a flop right behind the port's buffers,
-# while the port's budget came from its other, long branch. Such a branch gets
-# buffers of its own in front of its load pin, by the port's rule and margin,
-# with the branch pin's own setup slack at SS. The port margin covers the
-# flow constraints' view of port paths: on final-10's routed database at FF
-# they read that path 6.6 ps better than the mode constraints (+3.3 ps
-# against -3.2 ps), by the clock reconvergence credit of the generated root
-# clock. The slow round writes every port branch's setup slack at SS for the
-# fast round.
+# A port's setup budget comes from its longest branch, so a port that the
+# budget stops can still have a short branch that needs hold and has setup
+# slack to spare. Such a branch gets buffers of its own in front of its load
+# pin, by the port's rule and margin, with the branch pin's own setup slack
+# at SS, which the slow round writes for the fast round.
 set branch_buffers 0
 foreach name $capped_ports {
   set branch_net [lindex [port_chain $block $name] 1]
@@ -300,13 +285,9 @@ if {$corner eq "slow"} {
   close $file
 }
 
-# A port that its setup budget stopped keeps its buffer chain as it is. The
-# hold repair below would otherwise pad the port's own net, ahead of every
-# branch: in run eco2's fast round, which cannot see SS, it put a buffer on
-# desc_tdata[249] (hold 4.8 ps, under its 5 ps margin), and the long branch to
-# u_ingress.s1_posting then missed FULL setup by 17.4 ps in sign-off. With the
-# port's net and each net of a single-load buffer behind it untouchable, the
-# repair pads only the branch that needs it.
+# A port that its setup budget stopped keeps its buffer chain out of the hold
+# repair below, which cannot see SS in the fast round and would otherwise pad
+# the port's own net ahead of every branch, the long one too.
 set port_chain_nets {}
 foreach name $capped_ports {
   lappend port_chain_nets {*}[lindex [port_chain $block $name] 0]
@@ -320,11 +301,11 @@ puts $file $port_setup
 close $file
 
 # HOLD REPAIR IN STEPS
-# On this database the hold repair also stalls on a few register paths, on
-# which it adds a buffer each iteration without moving the slack. It runs in
-# steps of a small share of buffers. A step that ends below its buffer cap has
-# repaired every endpoint it could, and three steps that leave the worst hold
-# slack where it was count as a stall.
+# The hold repair also stalls on a few register paths, on which it adds a
+# buffer each iteration without moving the slack. It runs in steps of a small
+# share of buffers. A step that ends below its buffer cap has repaired every
+# endpoint it could, and three steps that leave the worst hold slack where it
+# was count as a stall.
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set best [sta::worst_slack -min]
 set flat_steps 0
@@ -353,9 +334,9 @@ foreach net $port_chain_nets {
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move. A
-# larger clock gate can find no gap in the rows of a bank buffer (DPL-0036 on
-# five gates in run eco-2), so unchanged cells within a window of a new or
-# resized cell are left free, and the window widens after each failure.
+# larger clock gate can find no gap in the rows of a bank buffer (DPL-0036),
+# so unchanged cells within a window of a new or resized cell are left free,
+# and the window widens after each failure.
 set grown {}
 set bins [dict create]
 set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -424,12 +405,12 @@ check_placement -verbose
 # resized or moved. Its old wire is removed, so that the router takes the
 # net from the incremental global route.
 # With ECO_REROUTE_NEIGHBOURS, the nets on the pins of every cell within one
-# site of a changed cell are routed again too. Run eco-2 did so against the
-# DRT-1231 stop of run eco-1, and its route still stopped on a scan enable pin
-# whose cell had no new neighbour, so it is off.
+# site of a changed cell are routed again too. It is off, because the
+# DRT-1231 stops come on scan enable pins whose cells need not have a new
+# neighbour.
 # With ECO_REROUTE_SCAN_ENABLE, every net on a scan flop's SE pin is routed
-# again as well. Both DRT-1231 stops (eco-1, eco-2) were on such a pin whose
-# net had kept its wire and was torn up in a later pass of the router.
+# again as well, because the router can stop with DRT-1231 on such a pin when
+# its net keeps its wire and is torn up in a later pass of the router.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

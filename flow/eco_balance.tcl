@@ -23,15 +23,15 @@ set ::clock_slew $::env(ECO_CLOCK_SLEW)
 
 # DELAY STAGES ON THE LATEST PATH
 # A delay stage is a clock buffer whose only load is the input of another
-# clock buffer within 10 um, unlike a trunk buffer, which drives a
-# long wire. The tree stage puts them at the head of the early quarters and
-# the ECO's clock step in front of early leaves. After the routes of the first
-# two passes the south-east quarter holds the latest pins behind such a stage,
-# so the stage now adds insertion. Taking one out moves every pin behind it
-# earlier by the stage's own delay, which is the predicted change; the stage
-# whose removal lowers the cost most goes, one at a time. Its load then hangs
-# on the stage's driver, which gets slower for all of its loads, and the next
-# round times the tree again.
+# clock buffer within 10 um, unlike a trunk buffer, which drives a long wire.
+# The tree stage puts them at the head of the quarters that it finds early,
+# and the clock step in front of early leaves. The routes can make such a
+# quarter the latest, and its stage then only adds insertion.
+# Taking a stage out moves every pin behind it earlier by the stage's own
+# delay, which is the predicted change. The stage whose removal lowers the
+# cost most goes, one at a time. Its load then hangs on the stage's driver,
+# which gets slower for all of its loads, so the next round times the tree
+# again.
 set ::stage_reach [expr {10 * [$block getDbUnitsPerMicron]}]
 
 proc delay_stage {cell} {

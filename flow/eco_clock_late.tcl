@@ -30,11 +30,10 @@ source [file join $eco_dir eco_clock.tcl]
 
 # LATEST PINS, ONE CELL AT A TIME
 # The standard step sizes every cell that it picks in one pass and undoes the
-# pass when the latest pin comes later. On run final-12's route it picked 29
-# cells, the latest pin came later, and the tree stayed at 295.8 to 386.9 ps.
-# Here each cell on the path of a latest pin is tried alone, one size up, and
-# kept only when the tree comes closer to its goals. The extracted wires stay
-# valid for a resized cell, so each trial is timed on them.
+# whole pass when the latest pin comes later, which can leave the tree as it
+# was. Here each cell on the path of a latest pin is tried alone, one size up,
+# and kept only when the tree comes closer to its goals. The extracted wires
+# stay valid for a resized cell, so each trial is timed on them.
 # The tree's delay buffers (BUFx4f) are on no ladder of the standard step.
 lappend clock_ladders {BUFx4f BUFx6f}
 

@@ -1,8 +1,6 @@
-# Placement estimates of every net of ECO_ESTIMATE_ODB, written as SPEF to
-# ECO_ESTIMATE_SPEF. Run by flow/eco_parasitics.tcl as a session of its own,
-# with the ECO session's environment: estimating inside the ECO session
-# itself made its repair_design stop (EST-0104) after the incremental global
-# route had started.
+# PLACEMENT ESTIMATES
+# A session of its own, because estimating inside the ECO session makes its
+# repair_design stop (EST-0104) once the incremental global route has started.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ESTIMATE_ODB)

@@ -1,15 +1,13 @@
 # PARASITICS OF CHANGED NETS
 # An ECO round reads the extraction of the routed database. The nets that an
 # earlier round added, and those whose pins it changed, have no wire in that
-# file, so the round timed them with their pin loads alone: on run eco-3 the
-# fast round read +5.3 ps of hold at FF where sign-off then read -22.3 ps,
-# into the record FIFO's SRAM write data behind clock delay buffers that the
-# slow round had added. This proc writes the database's connectivity, has a
-# session of its own estimate every net of the round's input database from
-# placement (flow/eco_estimate.tcl), and reads the extraction again with the
-# estimate in place of each net that the extraction does not describe as it
-# now is (flow/spef_merge.py). Nets that this round adds or changes are still
-# timed without a wire.
+# file, and timed on their pin loads alone they can read hold met at FF
+# behind new clock delay buffers where sign-off reads it missed. This proc
+# writes the database's connectivity, has a session of its own estimate every
+# net of the round's input database from placement (flow/eco_estimate.tcl),
+# and reads the extraction again with the estimate in place of each net that
+# the extraction does not describe as it now is (flow/spef_merge.py). Nets
+# that this round adds or changes are still timed without a wire.
 proc eco_annotate_changed {base folder corner dir} {
   set block [ord::get_db_block]
   file mkdir $folder

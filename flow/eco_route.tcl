@@ -20,14 +20,12 @@ if {[file exists $::env(ECO_PINS)]} {
 
 # TRUNK RULE ON M5
 # The tree stage gives the core trunk (rule clock_trunk, flow/clock_trunk.tcl)
-# twice the minimum width on M5 to M7. M5 runs vertically, and the deck bars
-# an M5 width that is an even multiple of the minimum (M5.W.3) and any bend in
-# an M5 shape (M5.AUX.3). Where the router joins a trunk's M4 and M6 tracks
-# through M5 it bends the wide shape: run final-12's route kept 12 markers of
-# its own on two trunk nets after 64 passes, and the sign-off deck read 4
-# M5.AUX.3 and 1 M5.W.3 there. The rule keeps twice the spacing on M5 and
-# takes the minimum width, the CTS_NDR rules of the tree's own nets, and every
-# net under the rule is routed again from its guides. A database whose rule
+# twice the minimum width on M5 to M7. The deck bars an M5 width that is an
+# even multiple of the minimum (M5.W.3) and any bend in an M5 shape
+# (M5.AUX.3), and the router bends the wide shape where it joins the trunk's
+# M4 and M6 tracks through M5. So the rule takes the minimum width on M5 and
+# keeps twice the spacing, like the CTS_NDR rules of the tree's own nets, and
+# every net under the rule is routed again from its guides. A rule that
 # already has the minimum width on M5 is left as it is.
 set tech [ord::get_db_tech]
 set m5 [$tech findLayer M5]

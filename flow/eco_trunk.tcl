@@ -5,12 +5,10 @@ log_cmd read_db $::env(ECO_INPUT)
 # The core trunk runs horizontally on M6, and the router steps it between
 # tracks with short vertical pieces on M5 and M7. The deck bars a short piece
 # whose width is an even multiple of the layer's minimum (M5.W.3, M7.W.3) and
-# any bend (M5.AUX.3, M7.AUX.3), and the rule's double width gives both. Run
-# final-13's first pass narrowed M5 in its route, and the sign-off deck on its
-# result then read one M7.W.3 on a 256 nm M7 step of the trunk at (106.32,
-# 129.71). M5 and M7 take the minimum width, M6 keeps twice the width for the
-# long runs, and the nets under the rule lose their wires, so that the pass's
-# route takes them up again from their guides.
+# any bend (M5.AUX.3, M7.AUX.3), and the rule's double width gives both. M5
+# and M7 take the minimum width, M6 keeps twice the width for the long runs,
+# and the nets under the rule lose their wires, so that the pass's route
+# takes them up again from their guides.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set trunk_rule [$block findNonDefaultRule clock_trunk]

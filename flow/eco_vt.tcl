@@ -1,22 +1,7 @@
 # THRESHOLD SWAP ON THE ROUTED DATABASE
-# The last step of the ECO. A pass times the nets that it adds or reroutes on
-# placement estimates, and the route can make them slower: in the second pass
-# on run final-10 (variant eco2) the electrical repair put buffer wire18526
-# behind a net that the estimate read at 10.3 fF and the route made 26.4 fF,
-# and sign-off read FULL setup -33.8 ps at SS into the write data of bank 2's
-# SRAM, where the pass had read the margin met. A cell swapped to a faster
-# threshold voltage keeps its footprint and pins (the kit's R, L and SL cells
-# differ only in their threshold layers), so the routed wires stay as they
-# are and so does the extraction.
-#
-# With ECO_VT_CHECK unset, this session loads the slow corner, reads the
-# routed database with its extraction, and on the worst path of each endpoint
-# under ECO_VT_MARGIN swaps the combinational cell that gains the endpoint
-# most to the next faster threshold (R to L to SL), one cell at a time, until
-# the endpoint meets the margin or nothing on its path gains. It writes the
-# swaps to ECO_OUTPUT.swaps. With ECO_VT_CHECK=1 it loads the fast corner,
-# reads ECO_INPUT and its swaps, and puts back the original cell wherever the
-# swapped cell's output has less hold slack than ECO_VT_HOLD_MARGIN.
+# A cell swapped to a faster threshold voltage keeps its footprint and pins
+# (the kit's R, L and SL cells differ only in their threshold layers), so the
+# routed wires stay as they are and so does the extraction.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -57,6 +42,8 @@ proc swap {name master} {
 
 if {[env_var_exists_and_non_empty ECO_VT_CHECK] && $::env(ECO_VT_CHECK)} {
   # HOLD AT FF
+  # A swapped cell goes back wherever its output has less hold slack than
+  # ECO_VT_HOLD_MARGIN.
   set file [open $::env(ECO_INPUT).swaps]
   set swaps [read $file]
   close $file
@@ -87,6 +74,9 @@ if {[env_var_exists_and_non_empty ECO_VT_CHECK] && $::env(ECO_VT_CHECK)} {
   }
 } else {
 # SETUP AT SS
+# On the worst path of each endpoint under the margin, the cell that gains the
+# endpoint most goes to the next faster threshold (R to L to SL), one cell at
+# a time, until the endpoint meets the margin or nothing on its path gains.
 vt_report "before ($corner)"
 set margin $::env(ECO_VT_MARGIN)
 # The next faster threshold of a cell, if the kit has it and it may be used.

@@ -1,6 +1,7 @@
 # OWN CHECKS
 # NETLIST, SCAN_NETLIST or SCAN_ODB, RATE_NETLIST or RATE_ODB, and CTS_ODB choose
-# the inputs. A FAULT name plants that fault into a copy, to see the check fail.
+# the inputs. A FAULT name plants that fault, or shortens a reset, to see the
+# check fail.
 CHECKS_WORK ?= build/checks
 CHECKS_THREADS ?= 3
 CHECKS_PYTHON ?= python3
@@ -109,14 +110,13 @@ clockcheck:
 ROUTED_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 ROUTED_SPEF ?= $(HANDOFF_RESULTS)/6_final.spef
 # The delayed run at SS compares records with every clock stretched by this
-# factor, because the routed database misses FULL setup at SS. Its pulses are
-# measured at the real clocks in the run with the link idle.
+# factor, so that a database that misses FULL setup at SS can still be checked
+# for state. Its pulses are measured at the real clocks in the run with the
+# link idle.
 ROUTED_RATE_SCALE ?= 1.25
 # The zero-delay run sends the 1,000-descriptor bursts of the rate-change
-# requirement (57 to 67 minutes on run final-10's ECO databases). The delayed
-# runs with traffic send 200: with 200 they took 78 and 83 minutes on run
-# final-9's eco2, and with 1,000 neither delayed run had ended after 2 hours
-# 19 minutes on final-10's eco2, when they were stopped.
+# requirement. The delayed runs with traffic send 200, because with 1,000 a
+# delayed run does not end within two hours.
 ROUTED_SDF_BURST ?= 200
 
 checks-routed:
