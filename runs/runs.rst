@@ -48,4 +48,5 @@ final-11       43241f5 sign-off       +14.1 (SS)     0 (SS)           +5.6 (FF) 
 reset-edge-1   f7c0fdb bench          n/a            n/a              n/a        n/a            n/a        n/a               Reset edge 1: descriptor handshakes at the fall of core_rst_n
 final-12       613da28 sign-off       -12.8 (SS)     -0.088 (SS)      -1.7 (FF)  0 (GRT)        5 (deck)   53.6% placed      Tenth full pass: the core reset change
 final-13       3dd8fed sign-off       +14.9 (SS)     0 (SS)           -11.6 (FF) n/a            0 (deck)   93,984 inst.      Eleventh full pass: the ECO of the core reset change
+final-14       39d50cb sign-off       +8.1 (SS)      0 (SS)           +5.1 (FF)  n/a            0 (deck)   94,011 inst.      Twelfth full pass: a third ECO pass and the sign-off of the core reset change
 ============== ======= ============== ============== ================ ========== ============== ========== ================= ======================================
