@@ -2,12 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip team that places two copies of the block, one for each 800GbE capture port, beside the
-packet parser, the trace writer and the clock generator. Figures come from the database of run ``final-13`` (commit
-3dd8fed, the present RTL), ``make signoff`` with the stages up to the route kept from run ``final-12``, and from
-the hand-off views that ``make handoff`` wrote from it inside that run, unless a figure names another run. That
-database is not signed off: hold at FF misses by up to 11.6 ps on 17 endpoints in every mode, and the core tree is
-over its insertion and skew limits (below). The last signed-off database is run ``final-11``'s (release 1.2), with the
-earlier core reset. The rate-change requirement on the core clock's pulse widths is open (below).
+packet parser, the trace writer and the clock generator. Figures come from the signed-off database of run
+``final-14`` (the scripts of commit 39d50cb) and from the hand-off views that ``make handoff`` wrote from it inside
+that run's ``make signoff``, unless a figure names another run. The rate-change requirement on the core clock's pulse
+widths is open (below).
 
 Outline and pins
 ----------------
@@ -59,10 +57,9 @@ the block is timed at the top:
   ``set_max_delay -ignore_clock_latency`` of 0.8 ns and ``set_false_path -hold``, as the block's SDCs do. rate_sel
   changes only with the link idle and must then hold for 8 pll_b cycles (10.24 ns).
 - The insertion delay from the PLL pins through the mux to the core registers is limited to 380 ps, so that the block's
-  tree matches the parser's. ``final-13`` reads 387.7 ps at SS in FULL (386.6 ps in HALF), with 87.3 ps of skew
-  (``make clockcheck``, 5% derate; 369.2 ps and 83.2 ps without it), over the limits of 380 ps and 80 ps; release 1.2
-  (``final-11``) read 371.3 ps and 73.6 ps. The mux path itself takes 66.4 ps (rise) and 82.5 ps (fall) of it at SS
-  (``make pulsecheck``).
+  tree matches the parser's. ``final-14`` reads 375.8 ps at SS in FULL (374.6 ps in HALF), with 73.5 ps of skew
+  (``make clockcheck``, 5% derate; 357.9 ps and 70.0 ps without it). The mux path itself takes 69.1 ps (rise) and
+  85.1 ps (fall) of it at SS (``make pulsecheck``).
 - The PLL's own duty cycle adds to the mux's distortion at the root. The mux path on run ``final-6`` lengthens the high
   phase and shortens the low phase by 8.9 ps at SS and 2.5 ps at FF with scan_clk low, and by 14.5 ps and 5.8 ps with
   scan_clk high, because the root's fall delay depends on the level at its scan_clk input (runs/rate-change-1.rst).
@@ -86,7 +83,7 @@ which records it loses.
 Power and IR drop
 -----------------
 
-VDD and VSS are M9 straps over both legs of the L, fed from above. The sign-off run of ``final-13`` read 118.0 mW in
+VDD and VSS are M9 straps over both legs of the L, fed from above. The sign-off run of ``final-14`` read 118.0 mW in
 FULL for the workload, with the SRAMs at the statement of work's assumed 3.0 mW for each 256x128 macro and 1.2 mW for
 each two-clock macro, and a static drop of 2.26% (15.8 mV) with every M9 strap held at the supply along its whole
 length (``final-6``, with half as many M8 and M9 straps, read 3.00%). The block alone therefore takes three quarters of
@@ -123,7 +120,7 @@ Timing models against the block
 -------------------------------
 
 Each mode's model is compared with the block's own timing on the same database by ``make handoff`` (here its run inside
-``final-13``, commit 3dd8fed, figures from its compare logs). Both sessions
+``final-14``, figures from its compare logs). Both sessions
 time the same ports with a delay of zero against the port's clock at the pin, the mode's clocks and uncertainties and
 a 5 fF load. The block session keeps the mode's case analysis and derates and reads the corner's SPEF. The model is read
 as written, and once more without its min and max clock tree path groups. Slack in ps, setup / hold, FULL:
@@ -131,31 +128,31 @@ as written, and once more without its min and max clock tree path groups. Slack 
 ================ ================ ================ ================ ================ ================ ================
 Port             Block, SS        Model as written Model, no tree   Block, FF        Model as written Model, no tree
 ================ ================ ================ ================ ================ ================ ================
-desc_tdata[0]    939.7 / -209.0   877.4 / 178.7    962.7 / -184.9   933.8 / -168.6   896.8 / 99.9     948.0 / -154.0
-desc_tdata[255]  765.0 / -208.3   713.0 / 180.5    798.3 / -183.1   829.8 / -169.0   798.9 / 100.1    850.0 / -153.8
-desc_tvalid      816.3 / -252.5   761.6 / 134.2    846.9 / -229.4   849.1 / -172.2   817.0 / 96.5     868.1 / -157.4
-desc_tready      210.8 / 508.7    590.8 / 486.3    227.2 / 571.6    458.3 / 310.7    724.3 / 296.4    470.4 / 347.5
-rec_tready       1115.4 / -179.2  893.9 / 109.2    1130.9 / -159.4  1170.1 / -127.2  1040.1 / 48.0    1178.3 / -115.8
-rec_tvalid       732.3 / 404.4    1011.6 / 219.8   743.1 / 456.8    940.4 / 229.3    1110.6 / 118.8   946.8 / 256.9
-rec_tdata[0]     758.1 / 378.9    1033.7 / 191.3   765.1 / 428.3    966.4 / 206.5    1135.4 / 94.3    971.6 / 232.4
-rec_tdata[255]   794.8 / 348.1    1069.1 / 159.8   800.6 / 396.8    980.1 / 193.7    1148.7 / 81.3    984.9 / 219.5
+desc_tdata[0]    942.8 / -213.4   880.7 / 163.0    966.0 / -189.1   935.8 / -171.1   898.9 / 83.8     950.0 / -156.4
+desc_tdata[255]  769.2 / -213.4   717.2 / 164.1    802.6 / -188.1   832.4 / -171.9   801.5 / 83.6     852.7 / -156.6
+desc_tvalid      819.5 / -257.1   765.0 / 118.4    850.3 / -233.8   851.1 / -174.9   819.0 / 80.2     870.2 / -160.0
+desc_tready      205.4 / 512.6    574.2 / 491.3    222.1 / 576.7    455.1 / 313.1    707.6 / 299.3    467.4 / 350.5
+rec_tready       1115.6 / -179.2  893.9 / 109.4    1131.2 / -159.5  1170.4 / -127.2  1040.2 / 48.0    1178.5 / -115.8
+rec_tvalid       732.3 / 404.4    1011.9 / 219.5   743.0 / 456.8    940.4 / 229.4    1110.6 / 118.6   946.8 / 256.9
+rec_tdata[0]     757.8 / 379.1    1033.7 / 191.3   764.9 / 428.6    966.2 / 206.7    1135.2 / 94.3    971.4 / 232.6
+rec_tdata[255]   794.5 / 348.3    1069.1 / 159.7   800.3 / 397.0    979.8 / 193.9    1148.5 / 81.3    984.6 / 219.7
 ================ ================ ================ ================ ================ ================ ================
 
 HALF gives the same differences within 1.3 ps on the same ports. In SHIFT, scan_in[0] and desc_tready on scan_clk
-show the same pattern: without the tree path groups the model reads 11 to 24 ps more setup slack and 16 to 59 ps more
+show the same pattern: without the tree path groups the model reads 11 to 24 ps more setup slack and 16 to 60 ps more
 hold slack than the block at SS and FF. Ports on the generated shift clocks (chain 15 and the chain that ends on the
 mux flops) are not compared.
 
 - The models hold the clock tree inside every check and clock-to-output arc, and also list it as a min and max clock
-  tree path at each clock pin (pll_a: 85.3 and 363.6 ps rising at SS, 51.1 and 253.9 ps at FF; the minimum is the
+  tree path at each clock pin (pll_a: 85.4 and 352.1 ps rising at SS, 51.2 and 240.2 ps at FF; the minimum is the
   mux's own synchronizer flops). OpenSTA adds that path to every check at the clock pin a second time. As written, input
-  hold then reads 288 to 389 ps better than the block's at SS, and output setup 274 to 380 ps better. A top timed in
+  hold then reads 288 to 378 ps better than the block's at SS, and output setup 274 to 369 ps better. A top timed in
   OpenSTA must drop the two groups from the models, or it will pass hold at the descriptor inputs that the block fails.
-- Without the groups, the models read 4.8 to 33.3 ps more setup slack and 11.4 to 63.0 ps more hold slack than the
+- Without the groups, the models read 4.8 to 33.4 ps more setup slack and 11.4 to 64.1 ps more hold slack than the
   block. The models carry no derate, and give each clock-to-output arc one delay, the late one, so hold at the outputs
-  is the most optimistic (up to 63.0 ps at SS and 36.8 ps at FF). Keep that margin at the top, or time hold with the netlist and SPEF.
-- The path from each PLL pin to the core root is not in the models. Static timing of ``final-13`` gives 66.4 ps rising
-  and 82.5 ps falling at SS, and 40.1 and 47.0 ps at FF, for pll_a (``make pulsecheck``).
+  is the most optimistic (up to 64.1 ps at SS and 37.4 ps at FF). Keep that margin at the top, or time hold with the netlist and SPEF.
+- The path from each PLL pin to the core root is not in the models. Static timing of ``final-14`` gives 69.1 ps rising
+  and 85.1 ps falling at SS, and 41.6 and 48.5 ps at FF, for pll_a (``make pulsecheck``).
 - The SDCs in the views give the port delays against a register clock pin inside the block (``-reference_pin``), as
   sign-off reads them. They serve the netlist, not the models, whose arcs count from the block's pins.
 
@@ -172,5 +169,5 @@ What the views leave out
 - The SRAMs have a typical view only, with a 10% derate in the block's own timing, so every figure through them is an
   estimate.
 - The pulse-width requirement at the core root. The mux path's duty-cycle distortion leaves the shortest core_clk low
-  phase at 410.6 ps at SS and 419.8 ps at FF on ``final-13`` (and on ``final-11``) against half a FULL period
+  phase at 410.6 ps at SS and 419.8 ps at FF on ``final-14`` against half a FULL period
   (426.67 ps); the models cannot show it, since the root is inside every arc.

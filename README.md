@@ -7,34 +7,25 @@ capsule and streams 128-bit records to the trace writer through a two-clock FIFO
 70,300 cells after synthesis (16 queue pairs) and 12 SRAM macros in an L-shaped outline of side 259.2 um, with three
 modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 
-![Run final-13's routed database (variant eco, after both ECO passes): SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
+![Run final-14's routed database (variant eco, after the three ECO passes): SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
 
-Release 1.2 is commit 43241f5 with the database of run `final-11`, the last database that passes sign-off: `SIGNOFF
-PASS rca: 28 passed`, with setup and hold in FULL, HALF and SHIFT at SS, TT and FF from one routed database with no
-mode-specific ECO (the ECO's rounds load the merged flow constraints only), the electrical limits, equivalence with the
-synthesized netlist and the RTL, DRC, LVS, routing, the static drop and power (runs/final-11.rst). Its RTL clears the
-desc_tready register and the logic behind the descriptor port at the same core edge, which the present RTL does not
-(doc/interface.rst, *Resets*).
+The signed-off database is run `final-14`'s, built by the scripts of commit 39d50cb (later commits change comments,
+documents and run records only): `SIGNOFF PASS rca: 28 passed`, with setup and hold in FULL, HALF and SHIFT at SS, TT
+and FF from one routed database with no mode-specific ECO (the ECO's rounds load the merged flow constraints only), the
+electrical limits, equivalence with the synthesized netlist and the RTL, crossings, DRC, LVS, routing, the static drop
+and power. The project's own checks on the same database pass but for the rate-change pulse widths below: the core
+tree reads 375.8 ps of insertion and 73.5 ps of skew in FULL, the scan shift and the four-state reset run pass, and
+every rate-change run gets every record right through its 40 switches (runs/final-14.rst).
 
-The present RTL (commit 613da28 on) is in the database of run `final-13`, which is not signed off. Its sign-off gives
-`SIGNOFF FAIL rca (not signed off): 27 passed; failed: slack`: every check passes except hold at FF, where 17
-endpoints miss by up to 11.6 ps in all three modes, the worst into bank 1's SRAM write data. Its core tree reads
-387.7 ps of insertion and 87.3 ps of skew in FULL (`make clockcheck`, limits 380 and 80 ps). Both misses are on the
-south-east quarter's tree below `clkbuf_3_6_0_clktap_south_east_net`: the second ECO pass's clock round sized cells
-there on the first pass's wires, and after the route of the nets that it changed the latest pins of that branch read
-17 to 19 ps later than on the first pass's database (runs/final-13.rst). The delayed rate-change simulation at SS with
-every clock stretched by 1.25 also fails on this database, for a cause not yet found. The misses stand in
-signoff/pending, and the layout picture above is this database.
-
-The rate-change requirement is open on both databases, since the sign-off command does not judge it: the shortest
-core_clk phase at the mux output on `final-13` is 410.6 ps at SS and 419.8 ps at FF in static timing and 412.1 ps at SS in
-the simulation with each arc's own delays, against 426.67 ps, from the mux path's duty-cycle distortion
-(runs/rate-change-2.rst, runs/final-13.rst). The rate-change checks inside `make signoff` fail on that miss.
+The rate-change requirement is open, since the sign-off command does not judge it: the shortest core_clk phase at the
+mux output is 410.6 ps at SS and 419.8 ps at FF in static timing, and 412.2 ps at SS in the simulation with each
+arc's own delays, against 426.67 ps, from the mux path's duty-cycle distortion (runs/rate-change-2.rst,
+runs/final-14.rst). The rate-change checks inside `make signoff` fail on that miss, and it stands in signoff/pending.
 
 ## Targets and results
 
-Routed figures are those of run `final-13` (the present RTL, not signed off) where a row names it, and of release 1.2 (run `final-11`) where a row names that run. Figures are at SS with 5% OCV unless stated. A figure on placement parasitics is an estimate. Figures that rest on the
-typical-only SRAM models are estimates too.
+Routed figures are those of run `final-14`, the signed-off database. Figures are at SS with 5% OCV unless stated. A
+figure on placement parasitics is an estimate. Figures that rest on the typical-only SRAM models are estimates too.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -44,33 +35,33 @@ typical-only SRAM models are estimates too.
 | Coverage, lines and branches | >= 90% | 100% and 100% | sign-off coverage, 3ddb962 |
 | Mutants caught, all and control | >= 85% and 70% | 29 of 30, 20 of 20 | sign-off mutants, 3ddb962 |
 | No transfer accepted while the logic behind the port is in reset | no handshake at an edge that clears the input register | bench `reset_edge`: 16 core resets at eight phases in FULL and HALF, handshake at the third edge in 16, none after; seen to fail on a reset that clears both at one edge | reset-edge-1, 613da28 |
-| Cells | about 50,000 planned, 100,000 ceiling | 69,992 in the synthesized netlist (sign-off's count), 93,984 instances after the ECO before fill (doc/spec.rst, *Planned size*) | final-13, 3dd8fed |
+| Cells | about 50,000 planned, 100,000 ceiling | 69,992 in the synthesized netlist (sign-off's count), 94,011 instances after the ECO before fill (doc/spec.rst, *Planned size*) | final-14, 39d50cb |
 | Die area (bounding square of the L) | 67,184 to 67,185 um2 | 67,184.64 um2 (side 259.2 um) | every run since 22b0708 |
-| Utilization of the L | 53% +- 1% | 53.6% placed; 58.3% on the final database after the tree and repairs, which the limit does not judge | final-12, 613da28 (placed); final-13, 3dd8fed |
-| SLVT share of cells | <= 28% | 14.5% (12,646 of 86,958 cells) (floorplan check) | final-13, 3dd8fed |
+| Utilization of the L | 53% +- 1% | 53.6% placed; 58.3% on the final database after the tree and repairs, which the limit does not judge | final-12, 613da28 (placed); final-14, 39d50cb |
+| SLVT share of cells | <= 28% | 14.6% (12,722 of 86,985 cells) (floorplan check) | final-14, 39d50cb |
 | FULL setup, placed | >= -43 ps | -8.2 ps | flow-place-1, 28d9541 |
 | HALF setup, placed | >= -64 ps | +260.1 ps | flow-place-1, 28d9541 |
-| FULL setup, routed (sign-off) | >= 0 | met: +14.9 ps, desc_tdata[253] into u_ingress at SS | final-13, 3dd8fed |
-| HALF setup, routed (sign-off) | >= 0 | met: +237.4 ps | final-13, 3dd8fed |
-| SHIFT setup, routed (sign-off) | >= 0 | met: +663.5 ps | final-13, 3dd8fed |
-| Hold at SS / TT / FF, routed (sign-off) | >= 0 | missed at FF on final-13: +27.5 / +9.2 / -11.6 ps, 17 endpoints in every mode, the worst into bank 1's SRAM write data; met on final-11: +22.7 / +14.6 / +5.6 ps | final-13, 3dd8fed; final-11, 43241f5 |
-| Slew, all pins (sign-off) | <= 320 ps | met: no pin over, 293.1 ps worst | final-13, 3dd8fed |
-| Clock-pin slew at TT (sign-off) | <= 60 ps | 54.9 ps | final-13, 3dd8fed |
-| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 387.7 ps and 386.6 ps on final-13 (miss); 371.3 ps and 369.8 ps on final-11 | final-13, 3dd8fed, `make clockcheck`; final-11, 43241f5 |
-| Core skew, FULL and HALF, routed | <= 80 ps | 87.3 ps and 87.3 ps on final-13 (miss); 73.6 ps and 73.6 ps on final-11 | final-13, 3dd8fed, `make clockcheck`; final-11, 43241f5 |
+| FULL setup, routed (sign-off) | >= 0 | met: +8.1 ps, desc_tdata[250] into u_ingress at SS | final-14, 39d50cb |
+| HALF setup, routed (sign-off) | >= 0 | met: +230.6 ps | final-14, 39d50cb |
+| SHIFT setup, routed (sign-off) | >= 0 | met: +663.5 ps | final-14, 39d50cb |
+| Hold at SS / TT / FF, routed (sign-off) | >= 0 | met in every mode: +32.1 / +16.5 / +5.1 ps | final-14, 39d50cb |
+| Slew, all pins (sign-off) | <= 320 ps | met: no pin over, 293.5 ps worst | final-14, 39d50cb |
+| Clock-pin slew at TT (sign-off) | <= 60 ps | 54.8 ps | final-14, 39d50cb |
+| Core insertion from the PLL pins, FULL and HALF, routed | <= 380 ps | 375.8 ps and 374.6 ps | final-14, 39d50cb, `make clockcheck` |
+| Core skew, FULL and HALF, routed | <= 80 ps | 73.5 ps and 73.5 ps | final-14, 39d50cb, `make clockcheck` |
 | Core insertion and skew, tree from the floorplan | <= 380 ps, <= 80 ps | 365.8 ps, 64.3 ps (estimate) | tree-closure-1, 9656857 |
-| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 287.6 ps, 21.5 ps | final-13, 3dd8fed, `make clockcheck` |
-| Mux cells on the core path (R7) | <= 100 ps | 58.5 ps (FULL), 57.4 ps (HALF) | cts-probe-2, 2bc058c |
-| Routing on M2 to M7 | no router violation | 0 violations; the first pass's route (2,406 nets) restarted twice on DRT-1231, the second pass's (1,681 nets) had no stop | final-13, 3dd8fed |
-| DRC, LVS, IR drop, power (sign-off) | pass | pass: power 118.0 mW, static drop 2.26% (limit 3%) | final-13, 3dd8fed |
-| Reset four-state run on the routed netlist (R6) | no unknown control output | pass | final-13, 3dd8fed, `make checks-routed` |
-| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,509 flops | final-13, 3dd8fed, `make checks-routed` |
-| Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 426.667 ps, 46,499 records right, 40 switches, bursts of 1,000 descriptors | final-13, 3dd8fed, `make checks-routed` |
-| Rate change with each arc's own rise and fall | no pulse < 426.67 ps | 412.1 ps at SS with the link idle, 420.8 ps at FF with 200-descriptor bursts and every record right (13,507) (miss); at SS with clocks x1.25, 125 of the first 291 records wrong and no switch (miss); static timing 410.6 ps at SS and 419.8 ps at FF (miss) | final-13, 3dd8fed, `make checks-routed` |
-| Hand-off views and integration check | pass | pass: 12 model comparisons in `make handoff`; `make integration-check` passes (`CHECK integration 0 0 pass`, pll_a routed 25.056 um and pll_b 24.402 um from the stand-in in the notch); the planted faults were seen to fail on final-6's views (handoff-2) | final-13, 3dd8fed |
-| Equivalence with the synthesized netlist and the RTL (sign-off) | pass | pass | final-13, 3dd8fed |
-| Record of the last sign-off run | runs/signoff.csv from a --record run | holds the figures of `final-13`'s sign-off run, which fails hold at FF | final-13, 3dd8fed |
-| SIGNOFF PASS from a clean `make signoff` | pass | SIGNOFF FAIL rca (27 passed; failed: slack) on final-13, from one `make signoff` with the stages up to the route kept from final-12; SIGNOFF PASS rca (28 passed) on final-11 | final-13, 3dd8fed; final-11, 43241f5 |
+| trc_clk insertion and skew, routed | <= 350 ps, <= 80 ps | 287.8 ps, 21.5 ps | final-14, 39d50cb, `make clockcheck` |
+| Mux cells on the core path (R7) | <= 100 ps | 69.1 ps rising and 85.1 ps falling at SS from pll_a (`make pulsecheck`) | final-14, 39d50cb |
+| Routing on M2 to M7 | no router violation | 0 violations; the third ECO pass's route (1,721 nets) restarted once on DRT-1231 | final-14, 39d50cb |
+| DRC, LVS, IR drop, power (sign-off) | pass | pass: power 118.0 mW, static drop 2.26% (limit 3%) | final-14, 39d50cb |
+| Reset four-state run on the routed netlist (R6) | no unknown control output, at least 5 clean core_clk edges in a core reset | pass, 5 to 11 edges | final-14, 39d50cb, `make checks-routed` |
+| Scan shift through 16 chains, routed | every chain shifts | pass, core chains 1,505 to 1,509 flops | final-14, 39d50cb, `make checks-routed` |
+| Rate change, 20 switches, zero delay | no pulse < 426.67 ps, state intact | 426.667 ps, 46,499 records right, 40 switches, bursts of 1,000 descriptors | final-14, 39d50cb, `make checks-routed` |
+| Rate change with each arc's own rise and fall | no pulse < 426.67 ps, state intact | every record right: 13,507 at FF with 200-descriptor bursts and 13,507 at SS with every clock x1.25, 40 switches each; shortest phase 412.2 ps at SS with the link idle and 420.8 ps at FF (miss); static timing 410.6 ps at SS and 419.8 ps at FF (miss) | final-14, 39d50cb, `make checks-routed` |
+| Hand-off views and integration check | pass | pass: 12 model comparisons in `make handoff`; `make integration-check` passes (`CHECK integration 0 0 pass`, pll_a routed 25.056 um and pll_b 24.402 um from the stand-in in the notch); the planted faults were seen to fail on final-6's views (handoff-2) | final-14, 39d50cb |
+| Equivalence with the synthesized netlist and the RTL (sign-off) | pass | pass | final-14, 39d50cb |
+| Record of the last sign-off run | runs/signoff.csv from a --record run | holds the figures of `final-14`'s sign-off run | final-14, 39d50cb |
+| SIGNOFF PASS from a clean `make signoff` | pass | SIGNOFF PASS rca (28 passed) from `signoff run --record` on `final-14`'s database right after its `make signoff`, whose own sign-off run failed only on the pending row for hold that the database had made stale (runs/final-14.rst) | final-14, 39d50cb |
 
 The runs are described in runs/, whose table lists every run with its stage, slack, overflow and area.
 
@@ -89,7 +80,7 @@ count of passed and failed steps.
 | `make sdc-compare-tree` | the same on the tree database, setup and hold |
 | `make parasitics-gap` | the flow's placement and global-route parasitic estimates against a sign-off extraction, by net length and per endpoint |
 | `make cts`, `make route`, `make gds` | the back end (run final-4 reached GDS from a clean clone without a hand step); `make route` corrects the core tree on the global route, then repairs setup at SS and hold at FF there |
-| `make eco` | the ECO on the routed database: two passes (`make eco-pass` runs one) of clock tree edits, slew, setup and hold at SS, the same again with estimates of the changed nets, hold at FF and one incremental route; the second pass works on the first one's extraction, starts with a clock round that sizes the latest pins' cells one at a time, and routes the core trunk again with the minimum width on M5 and M7; then `make eco-vt` swaps cells to a faster threshold where setup at SS is short, which changes no wire, and writes the flow variant `eco` that sign-off reads (runs/final-13.rst) |
+| `make eco` | the ECO on the routed database: three passes (`make eco-pass` runs one) of clock tree edits, slew, setup and hold at SS, the same again with estimates of the changed nets, hold at FF and one incremental route, each later pass on the previous one's extraction; the second pass starts with a clock round that sizes the latest pins' cells one at a time and routes the core trunk again with the minimum width on M5 and M7, and the third starts by removing delay stages on the latest core path; then `make eco-vt` swaps cells to a faster threshold where setup at SS is short, which changes no wire, and writes the flow variant `eco` that sign-off reads (runs/final-14.rst) |
 | `make pulsecheck`, `make ratecheck-sdf` | static timing of the core_clk phases at the mux output, and the rate change with each arc's own rise and fall delay |
 | `make handoff` | the hand-off views: GDS, LEF of the L with OVERLAP, Liberty for each mode and corner, netlist, SPEF, SDCs, pin orders |
 | `make integration-check` | places a stand-in in the notch of the hand-off LEF and routes it to the notch pins |
@@ -134,21 +125,22 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
 - The register copies that shorten the placed paths survive synthesis only through `(* keep *)`.
 - The rate-change requirement (no core_clk pulse shorter than half a FULL period) is missed by the mux path's
   duty-cycle distortion, not by switching: every arc of the path falls slower than it rises, the AO222 root most, and
-  static timing of the low phase reads 410.6 ps at SS and 419.8 ps at FF on `final-13`'s database, and the simulation
-  with each arc's own delays 412.1 ps at SS and 420.8 ps at FF there (runs/final-13.rst, runs/rate-change-2.rst); the
-  zero-delay run passes (426.667 ps, 46,499 records right). No choice of masters on the path matches rise and fall at
+  static timing of the low phase reads 410.6 ps at SS and 419.8 ps at FF on `final-14`'s database, and the simulation
+  with each arc's own delays 412.2 ps at SS and 420.8 ps at FF there (runs/final-14.rst,
+  runs/rate-change-2.rst); the zero-delay run passes (426.667 ps, 46,499 records right). No choice of masters on the path matches rise and fall at
   both corners, and with a source of exactly 50% duty any mismatch shortens one phase. These checks fail inside
   `make signoff`.
-- On `final-13`'s database the simulation with each arc's own delays at SS, with every clock stretched by 1.25, gets
-  125 of its first 291 records wrong and stops before its first switch, where the same run on `final-11`'s database
-  got all 13,507 right. The same run at FF, where sign-off reads the hold miss, gets all 13,507 right on this
-  database. The cause has not been found (runs/final-13.rst).
+- The delayed rate-change runs clock their descriptor source from the desc_tready register's clock pin, as a
+  stand-in for the parser's matched mux and tree, and drive descriptors half a core period after it. At SS that is
+  about 66 ps later than the 384 ps input delay from the mean clock arrival that the constraints give, so the run with
+  traffic at SS stretches every clock by 1.25, and only the run with the link idle measures pulses at the real clocks.
 - The delayed rate-change runs with traffic send bursts of 200 descriptors, not 1,000, because with 1,000 neither
   ended within 2 hours 19 minutes (runs/rate-change-2.rst, runs/final-10.rst). The zero-delay run sends 1,000.
 - The rate-change run starts every flop at a random value, so a register read before it is written shows only in the
   four-state reset run, which watches the control outputs alone.
 - From an all-X start the mux gives no clean edge for about three source cycles, so an 8-cycle power-up reset leaves 5
-  clean core_clk edges in HALF, where 4 are needed.
+  clean core_clk edges in HALF, exactly the 5 that clear the core logic. A core reset synchronizer that misses the
+  fall of core_rst_n needs a sixth, which that reset does not give.
 - Before the tree, the flow constraints time the core on pll_a alone, which covers HALF, and `make sdc-compare` finds
   them at least as strict as each mode's at every endpoint that OpenSTA times (runs/flow-closure-1.rst). In SHIFT the
   comparison covers only the 4,012 endpoints outside the clock gates, since OpenSTA passes no edge through a gate whose
@@ -162,10 +154,13 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   run `final-6`, and the global-route estimate 3 ps more. The setup repairs after the tree and on the global route
   carry margins of 25 and 11 ps from those figures.
 - The core tree from the floorplan (three trunks from the root to a tap in each quarter) reaches its routed limits
-  only with the global route step's correction (runs/tree-closure-2.rst) and the ECO's clock steps, and on `final-13`
-  it does not: the second ECO pass's clock round brought the tree to 300.2 to 377.6 ps on the first pass's wires, and
-  the route of the nets that it changed left 300.4 to 387.7 ps (runs/final-13.rst). The clock round times its edits on
-  the wires of its input database, so a resized cell whose nets are routed again can come out slower than it read.
+  only with the global route step's correction (runs/tree-closure-2.rst) and the ECO's clock steps, and on `final-14`
+  it keeps 4.2 ps of insertion and 6.5 ps of skew under them. The clock round and the delay-stage step time their
+  edits on the wires of their input database, so a changed net can come out slower once routed.
+- The ECO's incremental global route can plan a clock net above the leaves on M2 to M4 once a load of it moves, where
+  the flow gives clock nets M5 to M7; on `final-13` one such net carried 43 um of M2 to M4 and slowed the latest branch
+  of the tree by up to 19 ps (runs/final-14.rst). The cause has not been found. The delay-stage step lists the guides
+  of the nets that it changes by layer; no step checks the guides of the nets that the other rounds change.
 - The tree builder's upper nets are long and on the default rule; a wire bound on the builder or a wide rule on its
   upper levels has not been tried.
 - Stitching the chains again in the tree's leaf order doubles the half-perimeter of the scan-input nets (123,820 um on
@@ -176,22 +171,25 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
   every scan enable net again after its repair, and the routed nets come out up to 30% slower than the repair reads
   them, hence its 30% slew margin.
 - The ECO's incremental route can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
-  touch. The route rule then takes that pin's net up as well and starts again, at most six times (run `final-13`'s first
-  pass needed three attempts).
+  touch. The route rule then takes that pin's net up as well and starts again, at most six times (run `final-14`'s third
+  pass needed two attempts).
 - A stage runs again when its own scripts change (a hash kept with its first database), but not when a variable of
   config.mk changes: such a stage is run again by removing its first database.
 - ORFS runs a stage again when one of its input files has a later date than the stage's database, without the flow's
   own edit steps (runs/final-9.rst). A checkout belongs between runs and before `make mtimes`.
 - Each ECO pass times the nets that it adds or reroutes on placement estimates, and the route can make them slower
-  than the estimate by more than any margin (runs/final-10.rst). `make eco` therefore runs a second pass on the first
-  one's extraction and ends with a threshold swap, which changes no wire. Nothing repairs the second pass's route:
-  on `final-13` it left hold at FF 11.6 ps short, which the swap does not mend (runs/final-13.rst).
+  than the estimate by more than any margin (runs/final-10.rst). `make eco` therefore runs each later pass on the
+  previous one's extraction and ends with a threshold swap, which changes no wire. Nothing repairs the last pass's
+  route but the swap: on `final-14` that route left a path into bank 3's SRAM address at -65.4 ps, which 13 swapped
+  cells brought to +10.7 ps (runs/final-14.rst).
+- The session start of flow/eco_balance.tcl repeats those of flow/eco.tcl, flow/eco_clock_late.tcl and
+  flow/eco_vt.tcl, and the clock round's legalization loop repeats eco.tcl's.
 - The flow constraints credit port paths with clock reconvergence pessimism under the generated root clock that the
   mode constraints do not give (+3.3 ps of hold in the flow constraints against -3.2 ps in FULL's at FF on
   `desc_tdata[249]`, run `final-10`). The ECO's port rules cover it: no round pads a port below its setup margin of
   25 ps at 35 ps a buffer, a stopped port's net and buffer chain are kept out of the general hold repair, and its
   branches get buffers of their own by their own setup slack.
-- The static drop reads 2.26% on `final-13`'s database with M8 and M9 at a 10.8 um pitch, worst at the record FIFO's
+- The static drop reads 2.26% on `final-14`'s database with M8 and M9 at a 10.8 um pitch, worst at the record FIFO's
   slice 2 SRAM; the grid was compared on a placement only in OpenROAD's own analysis (runs/ir-grid-1.rst), and the
   sign-off figure has 0.74 points of margin.
 - The placed FULL figure meets its limit only after the placement step's setup repair: the RTL as synthesized reads
