@@ -10,12 +10,13 @@ modes: FULL at 1.171875 GHz, HALF at 781.25 MHz and scan SHIFT.
 ![Run final-14's routed database (variant eco, after the three ECO passes): SRAM macros along the north edge of the west arm and the south edge, the notch in the north-east empty](runs/layout.png)
 
 The signed-off database is run `final-14`'s, built by the scripts of commit 39d50cb (later commits change comments,
-documents and run records only): `SIGNOFF PASS rca: 28 passed`, with setup and hold in FULL, HALF and SHIFT at SS, TT
-and FF from one routed database with no mode-specific ECO (the ECO's rounds load the merged flow constraints only), the
-electrical limits, equivalence with the synthesized netlist and the RTL, crossings, DRC, LVS, routing, the static drop
-and power. The project's own checks on the same database pass but for the rate-change pulse widths below: the core
-tree reads 375.8 ps of insertion and 73.5 ps of skew in FULL, the scan shift and the four-state reset run pass, and
-every rate-change run gets every record right through its 40 switches (runs/final-14.rst).
+documents and run records only): `SIGNOFF PASS rca: 28 passed` from the sign-off run on that database right after its
+`make signoff`, with setup and hold in FULL, HALF and SHIFT at SS, TT and FF from one routed database with no
+mode-specific ECO (the ECO's rounds load the merged flow constraints only), the electrical limits, equivalence with the
+synthesized netlist and the RTL, crossings, DRC, LVS, routing, the static drop and power. The project's own checks on
+the same database pass but for the rate-change pulse widths below: the core tree reads 375.8 ps of insertion and 73.5 ps
+of skew in FULL, the scan shift and the four-state reset run pass, and every rate-change run gets every record right
+through its 40 switches (runs/final-14.rst).
 
 The rate-change requirement is open, since the sign-off command does not judge it: the shortest core_clk phase at the
 mux output is 410.6 ps at SS and 419.8 ps at FF in static timing, and 412.2 ps at SS in the simulation with each
