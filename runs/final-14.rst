@@ -58,9 +58,9 @@ no clock edit of its own (21:29 to 21:36 UTC)::
     eco balance: core_clk guides M1 3 M2 3 M3 3 M4 3 M5 2
     eco balance: clknet_0_clktap_south_east_net guides M6 11 M7 4 M5 9 M4 5 M3 5 M2 5 M1 5
 
-The first removal left the latest pin, now outside the south-east, 5.6 ps later than predicted, which fits the
-root's larger load: it now drives the south-east trunk's BUFx24 where it drove the BUFx6f delay buffer. The two nets that changed kept their guides on M5
-to M7 beyond the pin stacks. A first version of the step, which also took trunk buffers for delay stages, made the
+The first removal read the latest pin 5.6 ps later than predicted, which fits the root's larger load: it now drives
+the south-east trunk's BUFx24 where it drove the BUFx6f delay buffer. The two nets that changed kept their guides on
+M5 to M7 beyond the pin stacks. A first version of the step, which also took trunk buffers for delay stages, made the
 same two removals; the trunk buffer was never the best step.
 
 The pass's slow round read 9.1 ps of setup short in the flow constraints (which endpoint was not read) and repaired
