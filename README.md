@@ -127,10 +127,10 @@ orientation, the hand-off LEF). Each was seen to fail on a planted fault (runs/o
 - The rate-change requirement (no core_clk pulse shorter than half a FULL period) is missed by the mux path's
   duty-cycle distortion, not by switching: every arc of the path falls slower than it rises, the AO222 root most, and
   static timing of the low phase reads 410.6 ps at SS and 419.8 ps at FF on `final-14`'s database, and the simulation
-  with each arc's own delays 412.2 ps at SS and 420.8 ps at FF there (runs/final-14.rst,
-  runs/rate-change-2.rst); the zero-delay run passes (426.667 ps, 46,499 records right). No choice of masters on the path matches rise and fall at
-  both corners, and with a source of exactly 50% duty any mismatch shortens one phase. These checks fail inside
-  `make signoff`.
+  with each arc's own delays 412.2 ps at SS and 420.8 ps at FF there (runs/final-14.rst, runs/rate-change-2.rst); the
+  zero-delay run passes (426.667 ps, 46,499 records right). No choice of masters on the path matches rise and fall at
+  both corners, and with a source of exactly 50% duty any mismatch shortens one phase. These checks fail inside `make
+  signoff`.
 - The delayed rate-change runs clock their descriptor source from the desc_tready register's clock pin, as a
   stand-in for the parser's matched mux and tree, and drive descriptors half a core period after it. At SS that is
   about 66 ps later than the 384 ps input delay from the mean clock arrival that the constraints give, so the run with
